@@ -66,7 +66,10 @@ next to its pin and passes two more register stages before it reaches the
 logic of every slice and every top unit, so the whole block enters and
 leaves reset on the same edge, three cycles after the pin.
 
-While the internal reset is asserted every ``core<k>_ready`` and
+``rst_n`` must be held low for at least two cycles, because the
+capturing registers of the seam and status links have no reset of their
+own and are cleared by the launching side. While the internal reset is
+asserted every ``core<k>_ready`` and
 ``out_valid`` is low, every queue, strip, slot, credit and counter is
 emptied, and the configuration registers return to their reset values. The
 SRAM contents are not cleared; no word of them is returned before it has
@@ -169,6 +172,19 @@ and checks each of them.
    accepted, and before any core sends a block of frame ``N+1``.
 7. A disabled column's core sends nothing. A column is enabled or disabled
    only between frames, under rule 6.
+8. Seam deadline. The last seam block of row ``r`` is accepted on the
+   right core's port within 700 cycles after the later of the two last
+   pixel blocks beside that seam. The specification derives this figure
+   from the slot reuse time.
+
+9. Seam order. A core sends its seams in decode order: every seam block of
+   row ``r`` before any seam block of row ``r+1``. Rules 4 and 5 alone would
+   let the seam of row ``r+1`` go first, and with one-row frames and W = 1
+   both slots carry the same row tag, so the tag cannot tell them apart.
+
+In a frame with fewer than 7(W-1) superblocks a column, rules 2 and 6
+meet: core 0 must then wait before it sends the next frame's
+configuration, and is stalled as section 8.4 describes.
 
 5. Slice ports
 ==============
@@ -250,14 +266,23 @@ Bits  Field  Meaning
 2:0   row    the completed beat's row tag
 ====  =====  ==========================================
 
-A completion with ``last`` set marks the left seam of the sender's oldest
-slot whose left seam is still open as done. The row tag alone would not
-do, because with W of 2 or more both slots carry the same row tag.
+Completions leave in beat order. A beat's completion is sent only once the
+beat is in the banks and every older beat's completion has been sent, so
+the completion with ``last`` set follows every beat of its seam into the
+banks. A completion with ``last`` set, on arriving at ``stat_in``, marks as done
+the left seam of the receiving slice's own oldest slot whose left seam is
+still open and whose row tag equals the completion's. The row tag alone
+would not do, because with W of 2 or more both slots carry the same row
+tag. In the same way a seam beat goes to the receiving slice's oldest slot
+that needs its right seam, has not yet taken the last beat of it, and
+carries the beat's row tag.
 
 5.3 Return tag
 --------------
 
-``ret_tag`` travels with ``ret_data``. The top adds the column.
+``ret_tag`` travels with ``ret_data``. The top adds the column. While
+``ret_valid`` is low, ``ret_data`` and ``ret_tag`` are don't-care, and the
+top's pair stations gate them with ``ret_valid``.
 
 =====  ============  ==============================================
 Bits   Field         Meaning
@@ -295,14 +320,21 @@ bottom of the frame are not sent: a superblock of the last row sends
 is the number of its luma lines that lie inside the frame. Superblocks of
 one column leave in decode order. Line bursts of different columns
 interleave, one burst at a time, round-robin from the column after the
-last one served.
+last one served, among the columns whose next burst fits the free room of
+the output stage. Under back-pressure a chroma burst of one column can
+therefore overtake a luma burst of another.
 
 7. Configuration registers
 ==========================
 
 The decoder writes each register into a pending copy. Each column loads the
-pending copy when the first slot of its own next frame opens, and keeps it
-for that frame. The pending copy of the neighbour enables is taken from the
+pending copy two cycles after its ingress accepts the first pixel block of
+its own next frame, and keeps it for that frame. A configuration beat
+accepted on core 0 in cycle ``t`` is in the pending copy from cycle
+``t+2``, so a pixel block that follows it directly already sees it. Loading at acceptance, and not when the
+slot opens later, matters because that block can wait in the ingress for a
+busy slot while core 0 legally sends the following frame's
+configuration. The pending copy of the neighbour enables is taken from the
 column enable register, so each column judges its neighbours by the copy
 that it loaded itself.
 
@@ -329,9 +361,9 @@ Each slice has two slots. Superblock ``n`` of a column uses slot ``n mod
 2``. A slot opens when the first pixel block of its superblock reaches the
 gather buffer, and the slot then latches its frame position, its visible
 line count and two seam-needed flags. The left seam is needed only by the
-first superblock of a tile row where ``cfg_left`` was set at the frame's
-start, and the right seam only by the last superblock of a tile row where
-``cfg_right`` was set.
+first superblock of a tile row where the column's loaded copy (section 7)
+has ``cfg_left`` set, and the right seam only by the last superblock of a
+tile row where it has ``cfg_right`` set.
 
 A slot is complete when its core writes are all in the banks (the last
 block has been taken and its flush written), the right seam is merged if
@@ -343,12 +375,15 @@ raise ``sb_ready`` one at a time in decode order, with ``sb_lines``.
 
 The sequencer counts ready superblocks for each column. It grants one line
 burst at a time, 4 words for a luma line and 2 for a chroma line, only
-while the output FIFO has room for the whole burst. Grants follow each
+while the output stage has room for the whole burst. The output stage
+holds 17 words, 16 in its FIFO and one in the port register, so the
+sequencer starts with 17 credits, spends a burst's length on each grant
+and gets one back for each word that leaves the port. Grants follow each
 other exactly one burst length apart, and no grant cycle is idle while a
 column is ready and room remains. The reader of the slice reads the burst
 one word a cycle from the oldest released slot into its ``ret_``
 register. After the last word of the burst with ``rel_last`` set, the slot
-is free.
+is free from the cycle after that word's SRAM read is clocked.
 
 The release latency is counted from the cycle in which the slice's
 ``sb_ready`` register is high (cycle 0). The grant is registered at cycle
@@ -395,5 +430,7 @@ Reset in mid-traffic                   Section 3.
 With every core on the schedule of rule 2, one pixel block every 10 cycles
 and ``out_ready`` always high, no core sees ``ready`` low. A core that runs
 ahead of the schedule finds both of its slots waiting for seams and is
-stalled until the seams arrive. Rule 5 keeps such a stall from becoming a
+stalled until the seams arrive. A core that runs behind the schedule stalls
+its left neighbour in the same way, since the neighbour's right-edge
+superblocks wait for its seam. Rule 5 keeps such a stall from becoming a
 deadlock.

@@ -1,0 +1,1015 @@
+.. ==========================================================================
+.. plan.rst  Nyasa-FRW specification, floorplan and clocking
+.. ==========================================================================
+
+=========================
+Nyasa-FRW specification
+=========================
+
+1. Design
+=========
+
+Nyasa-FRW is the frame reassembly buffer of an 8K AV1/HEVC decoder on ASAP7
+at 1.0 GHz. Eight reconstruction cores, one for each tile column, write 4x4
+blocks of 10-bit samples into eight identical slice partitions. Each slice
+gathers its core's blocks into line words of 16 samples and merges them into
+four banks that hold the core's two newest 64x64 superblocks with their
+4:2:0 chroma. The core to the right of a tile seam deblocks that seam and
+writes the corrected samples into its left neighbour's slice over a
+one-cycle seam link, and a one-cycle status link returns a completion for
+every beat. When a superblock is complete on its own core and on both seams,
+a release sequencer at the top lets it out as line bursts. The bursts come
+back over an OR spine to one output stage that feeds the frame-store
+compressor.
+
+Ports, tag and beat formats, registers, reset behaviour and ordering rules
+are given in the interface specification. This document gives the levels
+and units, the memories and pipelines behind those ports, and the
+floorplan, clocking, budgets and checks from which the design is built,
+with the derivation of each main size and margin.
+
+The design is sized by the rate at which the cores write. With each core
+writing one pixel block every 10 cycles, the eight cores produce 0.8 words
+a cycle, and the output must carry that rate on average without
+back-pressure on any core. 8K 4:2:0 at 120 frames a second needs
+7680 x 4320 x 1.5 x 120 / 16 = 373 million words a second, or 0.37 words a
+cycle, so the block has more than twice the rate that the video needs.
+
+2. Levels and names
+===================
+
+The design has two levels, each signed off by its own configuration.
+
+=========  =============  ==============================  ==========================================================
+Level      Module         Instances                       Sign-off configuration
+=========  =============  ==============================  ==========================================================
+Partition  ``frw_slice``  ``u_slice_0`` to ``u_slice_7``  ``signoff/frw_slice.toml`` with ``designs/frw_slice.json``
+Top        ``frw_top``    one                             ``signoff/frw_top.toml`` with ``design.json``
+=========  =============  ==============================  ==========================================================
+
+The slice instances are written out one by one in ``frw_top``, west to
+east, so that no netlist or SDC name carries an escaped generate index.
+The slice has one parameter, ``BANKS``, whose default is the chosen value
+of 4, because the top instantiates the slice without an override. Values
+from 3 to 6 are accepted (section 3.1).
+
+There is one clock, ``clk``, and one synchronous active-low reset,
+``rst_n``. Two timing modes are defined.
+
+=========  =======  =============================================================
+Mode       Period   ``scan_en``
+=========  =======  =============================================================
+``func``   1.0 ns   held at 0 by case analysis
+``shift``  10.0 ns  free, an input with the shift budget, so that the scan enable
+                    tree and every clock gate are timed
+=========  =======  =============================================================
+
+Capture at speed is timed by ``func``. Both modes are timed at SS (0.63 V,
+100 C) and at FF, each with 5% OCV on cells and nets, 30 ps setup
+uncertainty and 10 ps hold uncertainty. The SRAM models have a typical view
+only and take a 10% derate, so every figure that rests on them is an
+estimate.
+
+3. Slice
+========
+
+A slice takes its core's blocks, gathers them into line words and merges
+them into its banks. It forwards its core's seam blocks to the left
+neighbour, merges the right neighbour's seam beats and reads released
+superblocks out on request. The units are listed below in data-flow order,
+one module a file.
+
+==============  ==================  =================================================================
+Unit            Module              Function
+==============  ==================  =================================================================
+Ingress         ``frw_ingress``     registered ``core_ready``, two-entry skid buffer, splits pixel,
+                                    seam and configuration beats, drops configuration beats
+Gather buffer   ``frw_gather``      four open 16x4 strips of four line words with a sample mask each,
+                                    plain writes for full strips, masked writes for evicted ones,
+                                    flush on the last block of a superblock
+Seam forwarder  ``frw_seam_tx``     cuts a seam block into two or four beats, holds 16 credits for
+                                    the neighbour's receive FIFO
+Seam receiver   ``frw_seam_rx``     16-entry receive FIFO, passes a beat to the merge only once its
+                                    superblock's core writes are all merged
+Merge           ``frw_merge``       one for each bank, read, merge by mask and write back for gather
+                                    and seam writes in the cycles that the reader leaves free
+Bank            ``frw_bank``        one ``frw_sram_256x128`` and one ``frw_sram_256x32``
+Scoreboard      ``frw_scoreboard``  for each slot, core done, left seam done, right seam done,
+                                    released, and the values latched at slot open, raises
+                                    ``sb_ready`` in decode order
+Reader          ``frw_reader``      reads the granted line one word a cycle into the ``ret_``
+                                    register, frees the slot after its last word
+==============  ==================  =================================================================
+
+3.1 Bank words and bank map
+---------------------------
+
+A bank word is 160 bits, 128 in the 256x128 SRAM and 32 in the 256x32 SRAM
+at the same address. A superblock holds 6144 samples, which is 384 words
+(256 luma, 64 Cb and 64 Cr), and the two slots hold 768 words. Each word of
+a superblock is numbered from its plane, its line ``y`` and its word column
+``c`` as given below.
+
+=====  =========================================  ====================  ==========
+Plane  Word number ``n'``                         Lines and columns     Range
+=====  =========================================  ====================  ==========
+Y      ``4y + ((y+c) mod 4)``                     y 0 to 63, c 0 to 3   0 to 255
+Cb     ``256 + 8(y div 4) + 4c + ((y+c) mod 4)``  y 0 to 31, c 0 and 1  256 to 319
+Cr     ``320 + 8(y div 4) + 4c + ((y+c) mod 4)``  y 0 to 31, c 0 and 1  320 to 383
+=====  =========================================  ====================  ==========
+
+The word is stored in bank ``n' mod BANKS`` at address
+``slot*D + n' div BANKS``, where ``D = ceil(384/BANKS)``.
+
+Every word gets exactly one number. For a luma line, ``(y+c) mod 4`` takes
+each value from 0 to 3 once as ``c`` runs from 0 to 3, so the line fills
+``4y`` to ``4y+3``. For chroma, the eight words of a group of four lines
+fall on ``8(y div 4)`` plus 0 to 3 for ``c = 0`` and plus 4 to 7 for
+``c = 1``. The three ranges meet without overlap, so ``n'`` runs over 0 to
+383 once.
+
+Every number gets exactly one place in each slot, because ``n'`` is
+recovered from the bank and the address as
+``BANKS*(address - slot*D) + bank``. Since ``384 <= BANKS*D``, the largest
+quotient ``383 div BANKS`` is at most ``D-1``, so slot 0 uses addresses 0
+to ``D-1`` and slot 1 uses ``D`` to ``2D-1``. Both slots fit in 256
+addresses while ``2D <= 256``, which holds for ``BANKS`` of 3 or more. The
+fill for each accepted value is given below.
+
+=====  ===  ===================  ================  =================
+BANKS  D    Words a bank a slot  Addresses in use  Free words a bank
+=====  ===  ===================  ================  =================
+3      128  128                  0 to 255          0
+4      96   96                   0 to 191          64
+5      77   77, bank 4 76        0 to 153          102
+6      64   64                   0 to 127          128
+=====  ===  ===================  ================  =================
+
+With ``BANKS`` at 4 the bank is ``(y+c) mod 4`` in every plane, because
+every other term of ``n'`` is a multiple of 4. The four words of a strip
+(lines ``4m`` to ``4m+3`` of one word column) therefore fall in four
+different banks, and so do the four words of a luma line and the two words
+of a chroma line. A luma line sits at address ``slot*96 + y`` in all four
+banks. Cb sits at ``slot*96 + 64 + 2(y div 4) + c`` and Cr 16 addresses
+higher. At 5 and 6 banks the luma lines still spread over four banks but
+some strips do not, and at 3 banks neither does. The reader takes one word
+a cycle from any bank, so bursts are not affected, and only the merge's
+free cycles on a bank change.
+
+3.2 Gather strips
+-----------------
+
+A strip is one word column of four lines, 16 samples by 4 lines, held as
+four line words with a 16-bit sample mask each. A pixel block belongs to
+the strip of its plane, its block row ``by`` and word column ``bx div 4``,
+and fills samples ``4(bx mod 4)`` to ``4(bx mod 4)+3`` of each of its four
+lines. Four blocks fill a strip, which then leaves as four plain writes.
+
+Four open strips hold every luma coding unit of 16x16 and smaller without
+an eviction. An aligned 16x16 luma region is one word column wide and four
+block rows tall, so any order of its 16 blocks touches exactly four strips.
+Smaller coding units lie inside such a region, and the quadtree order
+finishes each 16x16 region before the next one starts. A larger coding unit
+sent in raster order completes each strip within one block row, and in Z
+order it completes each 16x16 region in turn.
+
+Chroma breaks this when the core sends it with each coding unit. The 8x8
+Cb and Cr of a 16x16 coding unit each cover half of two strips, because a
+chroma strip spans 32 luma samples, so a coding unit wants up to eight
+strips. A strip that is needed while four are open evicts the least
+recently opened one, which leaves as masked writes (a read, a merge and a
+write for each word with a mask bit set). The other half arrives with the
+next coding unit and is evicted or flushed as masked writes in turn. The
+data is correct, and the cost is at most one evicted strip for each block.
+
+Because such half strips may never fill, the last block of a superblock
+flushes every open strip. All open strips belong to that superblock at this
+point, since the previous superblock's last block flushed its own. Core done
+is set for the slot only once the flush is merged.
+
+3.3 Merge and bank occupancy
+----------------------------
+
+The reader has every bank first and is never stalled, because the spine
+merges the slices by OR and the cycles of each burst are fixed from its
+grant. Gather and seam writes take the remaining cycles. A masked write
+reads the word, merges by mask and writes it back. A write-back that meets a
+reader cycle waits in its register, and a read of a word still held there
+is bypassed from it. The outcome of each such meeting is given in the
+interface specification, section 8.3.
+
+The worst share of one bank's cycles with ``BANKS`` at 4, with all three
+kinds of access at their peak together, is given below.
+
+======  =============================================================================  ==========
+Access  Peak rate                                                                      Bank share
+======  =============================================================================  ==========
+Reader  one word a cycle during a burst, each bank once in 4 cycles                    25%
+Seam    one chroma seam block in 4 cycles, 4 beats in 4 banks, two bank cycles a beat  50%
+Gather  one evicted strip a block, 4 words in 4 banks, two bank cycles a word          20%
+Total                                                                                  95%
+======  =============================================================================  ==========
+
+The seam peak lasts only while a chroma seam runs. The seam receive FIFO
+absorbs the cycles that the merge loses to the reader (section 3.4).
+
+3.4 Ingress and seam FIFOs
+--------------------------
+
+The ingress has a skid buffer of two entries. Its ready is a register, so
+it falls one cycle after the ingress decides to stop, and the second entry
+holds the block accepted in that cycle. Two entries keep one block a cycle
+moving behind a registered ready. Seam blocks pass through the same buffer.
+The pacing rule (section 5.3) allows one seam block in four cycles, and the
+forwarder sends the four beats of a chroma seam block in four cycles, so a
+seam block never waits at the head of the skid buffer and never holds a
+pixel block back.
+
+The seam forwarder sends a beat only while it holds a credit, and a credit
+comes back with each completion. The loop that a credit travels at one beat
+a cycle, with nothing waiting, is counted below.
+
+=====  ==========================================  ===========
+Cycle  Register or step                            Slice
+=====  ==========================================  ===========
+0      ``seam_out`` link register, credit taken    k+1, sender
+1      ``seam_in`` link register                   k, receiver
+2      receive FIFO entry written                  k
+3      FIFO head to the merge, SRAM read           k
+4      merge by mask into the write-back register  k
+5      SRAM write                                  k
+6      ``stat_out`` completion register            k
+7      ``stat_in`` link register, credit returned  k+1
+8      next beat in ``seam_out`` with that credit  k+1
+=====  ==========================================  ===========
+
+The loop is 8 cycles long, so 8 credits keep one beat a cycle moving when
+nothing waits. The sender holds 16, one for each FIFO entry, so the FIFO
+never overflows even while its head waits, and the link keeps its full rate
+through 8 cycles of waiting. A beat waits when the merge loses a bank cycle
+to the reader, and at the head of the FIFO while the core writes of its
+superblock, flush included, are not all merged. The second wait is short,
+because rule 4 of the interface specification, section 4.5, holds the
+first seam block until both last pixel blocks have been sent. The longest
+head wait in the workload run is (measured: see the run record).
+
+4. Top
+======
+
+The top holds the eight slices and four units of its own.
+
+=====================  =================  =================================================================
+Unit                   Module             Function
+=====================  =================  =================================================================
+Release sequencer      ``frw_sequencer``  for each column, a count of ready superblocks, the visible line
+                                          count and the next plane and line, skips lines below the frame,
+                                          grants bursts in decode order within a column and round-robin
+                                          across the columns whose next burst fits the output stage's free
+                                          room
+Return spine           ``frw_spine``      registered stations that gate each word with its valid and OR
+                                          them, one for each pair of slices and one for each half, so every
+                                          slice has the same latency
+Output stage           ``frw_output``     16-entry FIFO of words and tags behind a registered valid/ready
+                                          port, bypassed into the port register when empty
+Configuration decoder  ``frw_config``     decodes register writes from core 0's accepted beats into a
+                                          pending copy that drives the ``cfg_`` inputs of every slice
+=====================  =================  =================================================================
+
+The top adds the column number to each return word and drives the
+``cfg_left`` and ``cfg_right`` bits of each slice from the slice position
+and the pending column enables (the interface specification, section 7).
+
+4.1 Release pipeline
+--------------------
+
+The release latency counts from the cycle in which a slice's ``sb_ready``
+register is high (cycle 0), as the interface specification gives in
+section 8.2. Each stage is a register, listed below with the longest wire
+into it on the floorplan of section 6.
+
+=====  ====================  =======================  ============================================================
+Cycle  Register              Place                    Path into it
+=====  ====================  =======================  ============================================================
+0      ``sb_ready``          slice scoreboard         slot completion logic
+1      grant                 sequencer, south middle  ``sb_ready`` over up to 410 um, round-robin and credit
+                                                      check
+2      ``rel_`` registers    slice south band         grant over up to 410 um
+3      SRAM clock edge       SRAM pins in a channel   address from plane, line and word, up to 100 um, hold
+                                                      delay cells
+4      ``ret_``              slice south band         SRAM read (218 ps), bank select
+5      pair station          south band, under the    ``ret_`` over up to 65 um, gated by ``ret_valid``, OR of two
+                             pair's channel
+6      half station          south band, middle of    pair station over 117 um, OR of two
+                             the half
+7      output port register  south band, middle       half station over 234 um, OR of two, empty-FIFO bypass
+=====  ====================  =======================  ============================================================
+
+The first word leaves in cycle 7 with ``out_ready`` high, one cycle inside
+the specification's limit of 8. The grant is registered straight from
+``sb_ready`` and the SRAM word goes straight into ``ret_``, because either
+extra register would use up the spare cycle. Another station on the spine
+or on the grant wire is added only for a reason shown by timing, and the
+count is held by an assertion and by the latency run (section 11). The other
+words of a burst follow one a cycle. The count measured by the latency run
+is (measured: see the run record).
+
+The longest single-cycle paths of the pipeline are estimated below at SS,
+with repeated wire at about 45 ps for 100 um. The wire figure is an
+estimate until the first placed run (measured: see the run record).
+
+======  ====================================================================  ======
+Path    Terms (ps)                                                            Total
+======  ====================================================================  ======
+0 to 1  clock to Q 90, wire 190, arbitration 250, setup 30, uncertainty 30,   670 ps
+        clock offset 80
+3 to 4  SRAM clock 40 early, SRAM 240 with derate, wire 50, select 40,        350 ps
+        setup 30, uncertainty 30
+6 to 7  clock to Q 90, wire 110, OR and bypass 60, setup 30, uncertainty 30,  400 ps
+        clock offset 80
+======  ====================================================================  ======
+
+4.2 Output stage and credits
+----------------------------
+
+The sequencer starts with 17 credits, one for each FIFO entry and one for
+the port register. It takes the whole burst's credit at the grant and gets
+one back for each word that leaves the port, so every granted word has a
+place and no word is lost while ``out_ready`` is low. At full rate a credit
+is taken at the grant in cycle 1, its word leaves in cycle 7, and the credit
+is registered back in cycle 8 for the grant registered in cycle 9. One word
+a cycle therefore needs 8 credits. A 4-word burst needs its whole credit at
+the grant, so back-to-back luma bursts need 11, and 6 are spare.
+
+The 16 FIFO entries also keep the port busy when ``out_ready`` returns
+after a stall. The FIFO and the port register then hold 17 words, and the
+first newly granted word arrives about 11 cycles later, once four credits
+have come back and the grant has passed the pipeline.
+
+4.3 Configuration and reset
+---------------------------
+
+The decoder writes each register into a pending copy. Each column loads the
+pending copy when the first slot of its own next frame opens, and each slot
+latches its visible line count and seam-needed flags when it opens. This is
+needed because the columns run up to 7(W-1) superblocks apart, which is 98
+superblocks at W = 15 (section 5.2). The configuration window is rule 6 of
+the interface specification, section 4.5.
+
+``rst_n`` is registered next to its pin in the middle of the south edge and
+passes two more register stages to every slice and every top unit. The
+third stage is one register for each slice, placed under it, and one for
+each top unit, so every register of both levels leaves reset on the same
+edge (the interface specification, section 3).
+
+5. Throughput, schedule and seams
+=================================
+
+5.1 Rates
+---------
+
+A superblock is 384 pixel blocks, so a core that writes one block every 10
+cycles fills a slot in 3840 cycles. Superblock ``n`` uses slot ``n mod 2``,
+so its slot must be released and freed within 3840 cycles of its last pixel
+block, or the first block of superblock ``n+2`` waits. The eight cores
+together write 0.8 words a cycle, and the output carries one word a cycle
+at most.
+
+5.2 Schedule
+------------
+
+Let W be the tile width in superblocks, the same in every column. The
+superblock on the right edge of core k's tile row r waits for the seam that
+core k+1 deblocks, and core k+1 can deblock it only after finishing its own
+first superblock of row r. Core k finishes its right-edge superblock of
+row r after ``(r+1)W`` superblocks, and core k+1 finishes its left-edge
+superblock of row r after ``rW + 1`` superblocks of its own. For both to
+finish together, core k+1 must start ``W-1`` superblock times after core k.
+This is rule 2 of the interface specification, section 4.5. Core k+1 runs
+W-1 superblocks behind core k, and core 7 runs 7(W-1) behind core 0.
+
+On this schedule, with one block every 10 cycles and ``out_ready`` always
+high, both superblocks beside a seam complete together, the seam is merged
+within its deadline (section 5.3) and every slot is free in time, so no
+core sees ``ready`` low. The workload run uses W = 1. Every superblock then
+waits for both seams and all eight columns complete together, which is the
+heaviest case for the output (section 5.4).
+
+5.3 Seam pacing and deadline
+----------------------------
+
+A core sends at most one seam block in any four consecutive cycles (the
+interface specification, section 4.5, rule 3). At that rate the forwarder
+is free again when the next seam block arrives, and the 16 seam credits
+cover the link (section 3.4), so seam blocks never hold back the pixel
+blocks behind them. A seam is 48 blocks, which take at least 192 cycles at
+the pacing limit.
+
+The seam deadline follows from the slot reuse time. Let T be the cycle in
+which the later of the two last pixel blocks beside a seam of row r is
+accepted, one of core k's right-edge superblock and one of core k+1's
+left-edge superblock. With W = 1 all eight columns reach T together, and
+their eight slots hold 3072 words in 1024 bursts. The bursts of the columns
+interleave, so the slots all become free only near the end of the drain.
+The time that the drain and its overheads need is taken from the reuse time
+below.
+
+=============================================================  ======
+Term                                                           Cycles
+=============================================================  ======
+Slot reuse time                                                3840
+Drain of 3072 words at one word a cycle                        -3072
+Release latency, ``sb_ready`` to the first word                -7
+Last seam block accepted to its completion at the right slice  -20
+Flush of the last pixel block, slot turnaround and spare       -41
+Seam deadline after T                                          700
+=============================================================  ======
+
+The last seam block of row r must therefore be accepted on the right core's
+port within 700 cycles after T. The testbench's core model obeys and checks
+this deadline together with the pacing rule.
+
+5.4 Output drain
+----------------
+
+With all eight slots complete together, the drain gets exactly the 3072
+cycles that its words need (section 5.3), so the output must carry one word
+in every cycle while it drains. One idle cycle between bursts would add 1024
+cycles, and the drain would take 4096, more than the whole reuse time.
+Grants must therefore follow each other exactly one burst length apart (4
+cycles for luma, 2 for chroma), with no idle cycle while a column is ready
+and credit remains. The sequencer keeps each column's next plane and line
+for this, because a count of ready superblocks alone cannot tell a luma
+burst from a chroma burst. Over a whole run the output then carries the 0.8
+words a cycle that the cores write.
+
+5.5 Off the schedule
+--------------------
+
+A core that runs ahead of the schedule finishes its left-edge superblock
+before its left neighbour's seam can be deblocked. That slot waits, the core
+moves on to the other slot, and its next pixel block finds both slots
+waiting and is held in the ingress with ``ready`` low. A core that runs
+behind holds back its left neighbour in the same way, through the right
+seam of the neighbour's right-edge superblock. Either way the cores stall
+until the seam arrives, and no data is lost. Rule 5 of the interface
+specification, section 4.5, keeps such a stall from becoming a deadlock,
+because the seam blocks that free a slot are sent before the pixel block
+that needs it.
+
+Where the tile columns differ in width, the columns take different times
+for a tile row and the narrower ones stall against their neighbours, so the
+frame runs at the pace of the widest column. Where rule 6 of the interface
+specification holds core 0 back (a frame of fewer than 7(W-1) superblocks
+a column), core 0 leaves the schedule and the cores behind it stall in the
+same way.
+
+6. Floorplan
+============
+
+6.1 Die
+-------
+
+The die is a strip of about 934 by 186 um (5.0 to 1) between the core array
+on its north side and the compressor on its south side. It is fixed at RTL
+freeze from 52% flat utilization, counting every standard cell of both
+levels and every SRAM over the core area. The regions are listed below,
+with x from the west edge and y from the south edge.
+
+==========  ====================  ==========  ===========================================================
+Region      x (um)                y (um)      Content
+==========  ====================  ==========  ===========================================================
+South band  0 to 934              0 to 16     top units, spine, H-tree, scan pins, output and clock pins
+                                              in the middle
+Slice k     5+117k to 110+117k    16 to 180   ``u_slice_k``, 105 by 164 um
+Channel k   110+117k to 122+117k  16 to 180   12 um plain channel between slices k and k+1, k from 0 to 6
+North band  0 to 934              180 to 186  four rows of pin buffers for the core ports, core pins
+==========  ====================  ==========  ===========================================================
+
+The top units are placed in the south band as listed below.
+
+=======================  ==================  =============================================================
+Unit                     x (um)              Reason
+=======================  ==================  =============================================================
+Clock root               467                 middle of the south edge, next to the ``clk`` pin
+Output stage, sequencer  about 420 to 514    equal spine depth from both halves, next to the ``out_`` pins
+Pair stations            116, 350, 584, 818  under the channel between the two slices of a pair
+Half stations            233, 701            middle of each half
+Configuration decoder    under slice 0       next to core 0's data, which reaches it on M7
+Third reset stage        under each slice    short reset path into each slice
+=======================  ==================  =============================================================
+
+The flat utilization is estimated below. A slice has about 7,500 registers
+(section 6.4) at 0.36 um2 for a scan flop and about 14,500 other cells at
+about 0.1 um2. The top has about 4,200 registers, mostly in the output FIFO
+and the stations, and 7,800 other cells.
+
+=======================================  ==========
+Item                                     Area (um2)
+=======================================  ==========
+Core area, about 934 x 186               173,724
+32 ``fakeram_256x128``, 16.72 x 84.0 um  44,943
+32 ``fakeram7_256x32``, 8.36 x 42.0 um   11,236
+Slice cells, 8 x 4,200 (estimate)        33,600
+Top cells (estimate)                     2,300
+Utilization                              53%
+=======================================  ==========
+
+The outline is settled at RTL freeze from the area of the first full-size
+synthesis of both levels at 52% (measured: see the run record). At
+``BANKS`` other than 4 the slice width follows its column count, and the
+die is derived again in the same way.
+
+6.2 Slice
+---------
+
+A slice is 105 by 164 um. Its SRAMs stand upright in four columns, each a
+256x32 SRAM on top of a 256x128 SRAM, 126 um tall. The columns form two
+mirrored pairs whose pin edges face a shared channel of 14 um, and each
+bank's merge registers sit in that channel beside the pins. The 256x32 SRAM
+is placed against the channel side of its column, which leaves a pocket
+beside it. The regions are listed below, with x from the slice's west edge
+and y from its south edge.
+
+==================  ===============  ==========  ==========================================================
+Region              x (um)           y (um)      Content
+==================  ===============  ==========  ==========================================================
+South band          0 to 105         0 to 8      reader, ``ret_`` and ``rel_`` registers, south pins, clock
+                                                 pin in the middle
+Column 0, mirrored  2.00 to 18.72    8 to 134    bank 0, pins east
+West channel        18.72 to 32.72   8 to 134    merges of banks 0 and 1
+Column 1            32.72 to 49.44   8 to 134    bank 1, pins west
+Gap between pairs   49.44 to 55.56   8 to 92     scoreboard, part of the receive FIFO
+Column 2, mirrored  55.56 to 72.28   8 to 134    bank 2, pins east
+East channel        72.28 to 86.28   8 to 134    merges of banks 2 and 3
+Column 3            86.28 to 103.00  8 to 134    bank 3, pins west
+West pocket         2.00 to 10.36    92 to 134   spare placement area
+Middle pocket       41.08 to 63.92   92 to 134   seam receive FIFO
+East pocket         94.64 to 103.00  92 to 134   spare placement area
+North band          0 to 105         134 to 164  ingress, gather, seam forwarder, link registers, core,
+                                                 seam and status pins
+==================  ===============  ==========  ==========================================================
+
+The SRAMs block M1 to M4, so only M5 crosses them. All east-west wiring
+inside the slice runs in the north band, and words go down to the merges in
+the channels, which no SRAM blocks. The seam receive FIFO (16 x 103 bits)
+and the scoreboard fill about half of the middle pocket and the gap below
+it, 1,470 um2 in all.
+
+6.3 North band load
+-------------------
+
+The north band holds the logic where data enters, together with the
+east-west wiring. Its registers are counted below.
+
+==============================================  =====  ==========
+Content                                         Flops  Area (um2)
+==============================================  =====  ==========
+Ingress skid buffer, 2 x 177                    354    129
+Gather strips, 4 strips x 4 words x (160 + 16)  2,816  1,026
+Strip tags and ages                             80     29
+Seam forwarder block and beat state             180    66
+Link registers, seam 2 x 104 and status 2 x 5   218    79
+Total                                           3,648  1,329
+==============================================  =====  ==========
+
+In a band of 105 by 30 um (3,150 um2) the registers take 42%, and the logic
+and clock gates bring it to about 55%. With the receive FIFO and the
+scoreboard also there (1,750 flops more), the registers alone would take
+62%, so those two units are placed in the pockets. The busiest vertical cut
+of the band carries about 390 east-west wires against 625 M4 tracks: one
+seam link of 104, one status link, half of the core port's 177 on their way
+to the ingress and one merge request bus of 188. If the placed slice still
+shows congestion there, the band grows to 38 um (790 tracks) and the slice
+to 172 um. The band's utilization and overflow from the slice placement and
+global route run are (measured: see the run record).
+
+6.4 Slice registers
+-------------------
+
+The slice registers behind the estimate of section 6.1 are listed below.
+
+=======================================  =====
+Unit                                     Flops
+=======================================  =====
+North band (section 6.3)                 3,650
+Seam receive FIFO, 16 x 103              1,648
+Scoreboard                               100
+Merges, 4 banks                          1,900
+Reader, ``rel_`` and ``ret_`` registers  200
+Total                                    7,500
+=======================================  =====
+
+The cell counts of both levels, from synthesis, and the placed area of the
+slice, from its placement run, are (measured: see the run record).
+
+6.5 South band and spine
+------------------------
+
+The spine stations are 174 bits wide (word, tag and valid). The busiest
+horizontal cut of the south band carries one slice's ``ret_`` bus, one
+pair-to-half bus and about 120 ``sb_``, ``rel_`` and ``cfg_`` wires, about
+470 in all, against 580 tracks on M4 and M6 in 16 um. The long ``sb_``,
+``rel_`` and ``cfg_`` wires may also run on M6 over the slices, which use
+no layer above M5.
+
+6.6 Layers and pins
+-------------------
+
+The layers are assigned as below.
+
+========  ==========================================================================
+Layers    Use
+========  ==========================================================================
+M1 to M5  slice signals, M1 rails and M5 straps, SRAM supply pins on M4
+M4 to M6  top signals in the south band and the spine
+M6, M7    H-tree (M6 horizontal, M7 vertical), top signals over the slices, core 0's
+          configuration bits down to the decoder on M7
+M8, M9    top power mesh, with via stacks to the M5 straps of each slice
+========  ==========================================================================
+
+Each group of top pins lies on one edge. The core ports of core k lie on
+the north edge above slice k in core order, 178 pins in 105 um. ``out_``,
+``clk`` and ``rst_n`` lie in the middle of the south edge. Bits ``4k`` to
+``4k+3`` of ``scan_in`` and ``scan_out`` lie on the south edge below slice
+k, and ``scan_en`` and bits 32 and 33 in the middle. Each slice has its
+core pins on its north edge, its seam and status pins on its east and west
+edges within the north band, and all other pins on its south edge, with the
+clock pin in the middle.
+
+7. Clock
+========
+
+7.1 Structure
+-------------
+
+The clock is built in two levels. At the top, a scripted H-tree on M6 and
+M7 runs from a root buffer at the middle of the south edge to one tap under
+each slice's clock pin, in three binary levels with equal wire and equal
+buffers on every branch. Each slice builds its own tree from its clock pin.
+The top's own registers hang on the tap of the slice column above them,
+through a branch delayed to that slice's mean register latency. The branch
+lengths follow from the slice positions.
+
+=====  ===================================  ===========
+Level  Branch                               Length (um)
+=====  ===================================  ===========
+1      root (x 467) to half (x 233, 701)    234
+2      half to pair (x 116, 350, 584, 818)  117
+3      pair to tap (x 57.5 + 117k)          58.5
+Drop   tap to the slice clock pin, on M7    about 8
+=====  ===================================  ===========
+
+7.2 Budget
+----------
+
+The clock budget below holds at SS unless stated. The specification's
+limits are requirements, and the others are allocations within them.
+
+===========================================  =============================  ======================================
+Item                                         Budget                         Source
+===========================================  =============================  ======================================
+H-tree, ``clk`` pin to tap                   240 ps max                     allocation
+Slice tree, clock pin to register            260 ps max                     allocation
+Insertion, ``clk`` to any register           600 ps max, 500 ps target      the specification's limit, section 7.3
+Tap window, at SS and at FF                  20 ps                          the specification's limit
+Skew across both levels, SRAM clock pins in  100 ps max                     the specification's limit
+SRAM clock pins                              about 40 ps early              section 7.4
+Link registers                               within 5 ps of the slice mean  section 7.3
+===========================================  =============================  ======================================
+
+7.3 Slices 3 and 4
+------------------
+
+The worst pair of link registers lies between slices 3 and 4, whose clock
+paths share only the root, so OCV acts on the whole H-tree and on both
+slice trees. The clock offset between the two sides at SS is built up
+below, for the target insertion with the link registers placed as planned
+and for the full 600 ps with registers spread as usual.
+
+====================================  ======================  ====================
+Term                                  500 ps, link registers  600 ps, usual spread
+====================================  ======================  ====================
+OCV, 5% of both paths below the root  50 ps                   60 ps
+Tap window                            20 ps                   20 ps
+Register spread                       10 ps                   30 ps
+Total                                 80 ps                   110 ps
+====================================  ======================  ====================
+
+At 600 ps the pair would take 110 ps against the 100 ps limit. The
+insertion is therefore held near 500 ps (240 ps for the H-tree and 260 ps
+for the slice tree), and the link registers sit on leaf clusters within
+5 ps of the slice mean, which leaves 20 ps. At FF the insertion is about
+0.6 of that at SS and the pair takes about 60 ps. Other neighbours share
+more of the tree and see less. The arrivals reached by the H-tree run and
+the slice clock tree run are (measured: see the run record). The slice
+budgets of section 8 are derived for this pair, and the hold margin is put
+into the slice at its link input registers.
+
+7.4 SRAM clock branch
+---------------------
+
+The SRAM clock pins hang on a branch of the slice tree about 40 ps early at
+SS and count in the skew. The early edge gives the read path 40 ps, which
+the 218 ps SRAM clock-to-output needs, and takes 40 ps from the write path,
+which keeps 880 ps. At FF the offset shrinks to about 24 ps while the
+SRAM's 50 ps hold does not, so hold at the SRAM inputs is derived at FF as
+below.
+
+=========================================  ===
+Term at FF                                 ps
+=========================================  ===
+SRAM hold                                  50
+Hold uncertainty                           10
+Launching register up to 20 ps early, OCV  30
+SRAM clock about 24 ps early               -24
+Clock to Q of the launching register       -35
+Delay still needed                         31
+=========================================  ===
+
+Two or three ``HB1xp67`` cells (about 15 ps each at FF) are budgeted on each
+of the 720 SRAM inputs of a slice, about 3% of the slice cell area. The
+count placed by the slice clock tree run is (measured: see the run
+record). A branch
+60 to 100 ps early would need fewer at SS, but its offset alone would take
+most of the 100 ps skew limit.
+
+8. Slice port budgets
+=====================
+
+8.1 Method
+----------
+
+One set of budgets serves all eight placements. Budgets count from the mean
+clock arrival at the slice's registers, as the top's do, and every port
+gets a max and a min delay in each mode. They are derived from the period
+``T`` of 1.0 ns, the uncertainties ``Us`` of 30 ps and ``Uh`` of 10 ps, 5%
+OCV, the 20 ps tap window and the wires of section 6.
+
+A path that crosses between two partitions meets setup in the flat run when
+
+``Omax + Imax >= T - Us + w + d``
+
+where ``Omax`` is the launching side's output budget, ``Imax`` the capturing
+side's input budget, ``w`` the wire delay between the pins and ``d`` the
+clock offset between the two sides. Each level's run charges ``Us`` once
+and the flat run charges it once more, which is why one ``Us`` comes off.
+Between two slices, or a slice and a top register, ``d`` is 80 ps: the OCV
+and tap window of section 7.3 (70 ps) and 10 ps for the difference between
+the flat run and the level runs. Each register's own distance from its
+slice mean is seen by that slice's run. Between a slice and the top's port
+reference, ``d`` is 40 ps: half the tap window (10 ps), OCV on a 500 ps
+path (25 ps) and 5 ps for the flat run.
+
+For hold, the receiving side carries the margin. An input from another
+partition gets a min delay of ``-(d - Uh)``, because the launching side's
+own run already keeps its output ``Uh`` after its mean, and an output to
+another partition gets a min delay of 0. The top therefore repairs hold on
+the paths into its own registers, and each slice on the paths into its
+own. Ports that meet the top's pins
+take their min from the top's min of 0, the least delay of the pin buffer
+and wire (10 ps) and ``d``.
+
+8.2 Budgets in func mode
+------------------------
+
+The core port group faces the top's pin buffers in the north band. The
+top's budget is 0.45 ns, the pin buffer and 6 um of wire add 30 ps, and
+``d`` is 40 ps.
+
+===========================================  ===  ========  ========
+Ports                                        Dir  Max (ns)  Min (ns)
+===========================================  ===  ========  ========
+``core_valid``, ``core_data``, ``core_tag``  in   0.52      -0.03
+``core_ready``                               out  0.52      -0.03
+===========================================  ===  ========  ========
+
+This leaves the slice 0.45 ns from its core pins to the skid buffer and
+from its ready register to its pin.
+
+The links join neighbouring slices over about 22 um (the 12 um channel and
+5 um inside each slice), taken as 10 ps. Setup needs
+``Omax + Imax >= 1.0 - 0.03 + 0.01 + 0.08 = 1.06`` ns.
+
+==============================  ===  ========  ========
+Ports                           Dir  Max (ns)  Min (ns)
+==============================  ===  ========  ========
+``seam_out_*``, ``stat_out_*``  out  0.75      0
+``seam_in_*``, ``stat_in_*``    in   0.32      -0.07
+==============================  ===  ========  ========
+
+The sum is 1.07 ns, 10 ps above the need. The launching slice keeps 220 ps
+from its clock to its pin, of which a link register next to the pin uses
+about 100 ps. The capturing slice keeps 650 ps from its pin to its link
+register, room for the hold delay cells. With the min of -0.07 ns, each
+slice adds about 70 ps at FF on its 109 link inputs.
+
+The south group joins top units in the south band, with ``d`` of 80 ps. For
+each group, the table gives the top's share of the path, with repeated wire
+at about 45 ps for 100 um at SS (an estimate), and the time that the budget
+leaves the top, which is ``Omax - d`` or ``Imax - d``.
+
+==========================  ===  ========  ========  =================================  =========  =======
+Ports                       Dir  Max (ns)  Min (ns)  Top's share of the path            Top needs  Top has
+==========================  ===  ========  ========  =================================  =========  =======
+``sb_ready``, ``sb_lines``  out  0.75      0         up to 410 um to the sequencer,     0.47 ns    0.67 ns
+                                                     arbitration, setup
+``rel_*``                   in   0.50      -0.07     grant register, up to 410 um       0.28 ns    0.42 ns
+``ret_*``                   out  0.60      0         up to 65 um, OR, setup of the      0.08 ns    0.52 ns
+                                                     pair station
+``cfg_*``                   in   0.70      -0.07     decoder register under slice 0,    0.46 ns    0.62 ns
+                                                     up to 820 um
+``rst_n``                   in   0.35      -0.07     third reset stage under the slice  0.15 ns    0.27 ns
+==========================  ===  ========  ========  =================================  =========  =======
+
+The slice keeps ``T - Us`` less its budget for its own part of each path.
+That is 220 ps from ``sb_ready`` to its pin, 470 ps from the ``rel_`` pins
+to their registers, 370 ps from ``ret_`` to its pins, 270 ps from the
+``cfg_`` pins to the load registers and 620 ps for the reset fan-out to
+about 7,500 registers.
+
+The scan ports meet the top's pins directly below the slice, with the top's
+budget of 0.50 ns for other ports, 10 ps of buffer and wire, and ``d`` of
+40 ps. ``scan_en`` is held at 0 by case analysis in ``func`` and has no
+budget there.
+
+============  ===  ========  ========
+Ports         Dir  Max (ns)  Min (ns)
+============  ===  ========  ========
+``scan_in``   in   0.55      -0.03
+``scan_out``  out  0.55      -0.03
+============  ===  ========  ========
+
+8.3 Budgets in shift mode
+-------------------------
+
+In ``shift`` every functional port keeps its ``func`` budget. Every
+functional path is the same in both modes and is held to the 1.0 ns period
+by the ``func`` run, so the ``func`` budgets bound it at 10 ns as well. Only
+the scan ports carry paths of their own in ``shift``.
+
+========================  ===  ========  ========
+Ports                     Dir  Max (ns)  Min (ns)
+========================  ===  ========  ========
+``scan_en``, ``scan_in``  in   3.0       -0.03
+``scan_out``              out  3.0       -0.03
+========================  ===  ========  ========
+
+The top's shift budget is 2.0 ns, and its scan enable tree spans up to
+820 um (about 0.4 ns), which with ``d`` fits in 3.0 ns. The slice keeps
+6.97 ns for its own scan enable tree and chain ends.
+
+8.4 Top port budgets
+--------------------
+
+The top's budgets are the specification's and count from the mean clock
+arrival at the top's registers. Every port is driven by a
+``BUFx2_ASAP7_75t_R`` and loaded with 5 fF.
+
+=============  =====  ========================  =========================
+Ports          Mode   Input delay, min and max  Output delay, min and max
+=============  =====  ========================  =========================
+``core<k>_*``  func   0 and 0.45 ns             0 and 0.45 ns
+``out_*``      func   0 and 0.40 ns             0 and 0.40 ns
+all others     func   0 and 0.50 ns             0 and 0.50 ns
+all            shift  0 and 2.0 ns              0 and 2.0 ns
+=============  =====  ========================  =========================
+
+9. Power
+========
+
+The static IR-drop limit of 3% per rail is shared between the levels,
+because their drops add. A slice may drop 1% inside itself and the top grid
+2%. Each 256x128 SRAM is taken at 3.0 mW and each 256x32 SRAM at 1.0 mW.
+The first estimate of current below takes 0.5 uW a standard cell at 1.0 GHz
+for the workload's activity, and the typical supply of 0.70 V at which the
+static analysis is made.
+
+=========================  =======  =======  =======
+Item                       Slice    Top own  Die
+=========================  =======  =======  =======
+256x128 SRAMs              12.0 mW  0        96.0 mW
+256x32 SRAMs               4.0 mW   0        32.0 mW
+Standard cells (estimate)  11.0 mW  6.0 mW   94.0 mW
+Total                      27.0 mW  6.0 mW   222 mW
+Current per rail           38.6 mA  8.6 mA   317 mA
+Drop limit                 7 mV     14 mV    21 mV
+=========================  =======  =======  =======
+
+A slice's M1 rails, M5 straps and macro grid must therefore stay below about
+0.18 ohm from the top's via stacks to its farthest cell. The top mesh on M8
+and M9 carries the whole die's 317 mA, about 1.3 W/mm2. It is fed at bumps
+on a 50 um array for each rail, with VSS shifted 25 um from VDD, which
+gives each bump about 4.6 mA. The power of the workload and the drop at
+both levels, from the sign-off run of each level, are (measured: see the
+run record).
+
+10. Scan and clock gating
+=========================
+
+Full scan uses ``scan_en``. Each slice has four chains, stitched by location
+inside the slice, and declares ``scan_in`` and ``scan_out`` in its RTL with
+the outputs tied low until scan insertion. The top has two chains of its
+own. With about 7,500 registers a slice and 4,200 at the top, the chains
+hold about 1,900 and 2,100 registers, which take about 21 us to load at
+100 MHz. All registers share one clock edge, so no lockup latch is needed,
+and the top's chains that cross between taps are repaired for hold in
+``shift`` like any other path.
+
+Clock gates are instances of ``frw_clock_gate``, which wraps
+``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``. They gate each
+gather strip, each bank's merge write-back register and each output FIFO
+entry. In ``func`` the gates follow their enables. In ``shift`` ``scan_en``
+is free, so the gates pass the clock while ``scan_en`` is high and the
+timer still sees a clock edge through them. An ICG whose test enable is
+held at 1 passes no rising edge in the timer, which would leave the chains
+behind it untimed.
+
+11. Verification and sign-off
+=============================
+
+11.1 Testbench
+--------------
+
+The specification and a reference model come before the RTL. The
+self-checking top-level testbench drives all eight cores through a core
+model that obeys and checks every rule of the interface specification,
+section 4.5, and the seam deadline of section 5.3. It checks every output
+word against the reference model, and it tests each slice where it stands.
+Its runs are listed below.
+
+======================  =========================================================================
+Run                     Content
+======================  =========================================================================
+``+test=workload``      all eight cores at one block every 10 cycles, W = 1, ``out_ready`` high,
+                        every column's last superblock released, activity for power
+``+test=backpressure``  random ``out_ready``, gather evictions and seam merges against
+                        back-to-back bursts of several slices
+``+test=latency``       one superblock on an idle output, release latency measured
+``+test=reset``         reset in mid-traffic, configuration beats in the reset cycle and in the
+                        first cycle after it, a transfer in that first cycle
+``+test=directed``      W = 3, a short frame at W = 15, coding-unit block order with chroma in
+                        each coding unit, a half-height last row, tile width, height and column
+                        enable changes between frames with lagging columns, a core running ahead,
+                        seams at the pacing limit
+======================  =========================================================================
+
+The runs print the figures below.
+
+=================================  ==================  ===================================================
+Figure                             Run                 Target
+=================================  ==================  ===================================================
+``FIGURE out_words_per_cycle``     ``+test=workload``  at least 0.8, words from the first to the last over
+                                                       the cycles between them
+``FIGURE core_stall_cycles``       ``+test=workload``  0, cycles in which a core's valid is high and its
+                                                       ready low, reset aside
+``FIGURE release_latency_cycles``  ``+test=latency``   7 cycles, limit 8
+=================================  ==================  ===================================================
+
+The RTL carries assertions that at most one slice drives the spine in a
+cycle, that no grant cycle is idle while a column is ready with credit,
+that the first word of a release leaves 7 cycles after ``sb_ready`` on an
+idle output, and that the sequencer holds all 17 credits whenever the block
+is idle.
+
+11.2 Model checking
+-------------------
+
+The completion, seam and slot reuse protocol is model-checked in Murphi
+(rumur, run by ``make model`` outside CI) before its RTL is written. One
+model covers the messages between two neighbouring slices with two slots
+each, W of 1 and 2, credits and completions, at the smallest size at which
+requests collide. A second model follows the merge pipeline cycle by cycle,
+with the reader's priority, the waiting write-back and its bypass. Both
+check ownership of slots and words, data, order and deadlock. Their
+results, what each leaves out and the tests made from their
+counterexamples are (measured: see the run record).
+
+11.3 Sign-off
+-------------
+
+Sign-off is the ``signoff`` command at both levels, the slice run first.
+Each level's slow-corner timing is judged after placement with scan flops,
+clock gates, OCV and uncertainty in, and must come within about 5% of the
+period before routing starts. The project's own scripts cover what the
+command does not measure, as listed below.
+
+===================================  ==============================================================
+Check                                Run
+===================================  ==============================================================
+Flat timing, SS and FF, both modes   static timing of both netlists with each slice's parasitics
+Tap window, insertion, skew          H-tree per-tap arrival report and flat clock arrivals at both
+                                     corners, SRAM clock pins in
+Links one cycle, flop to flop        flat timing report of every seam and status path, with no
+                                     logic cell between the two registers
+Hold buffers under 10% of cell area  flat cell report after routing
+SLVT at most 32% of cells            flat cell report after routing
+Scan chains                          shift simulation through every chain
+Known state after reset              four-state simulation in Icarus, no control output unknown
+Floorplan and scan targets           placed design against utilization, keep-outs, pin sides, macro
+                                     orientation, chains and layers, in CI
+===================================  ==============================================================
+
+CI runs ``signoff run --only lock,design,bench`` on every landing, the
+early check of each level and the slice flow through global placement.
+``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
+the command and these scripts.

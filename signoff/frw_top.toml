@@ -1,0 +1,32 @@
+# ==========================================================================
+# frw_top.toml  Sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/frw_top.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/frw_top/base/1_synth.v"
+odb   = "build/flow/results/asap7/frw_top/base/6_final.odb"
+gds   = "build/flow/results/asap7/frw_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[[macro]]
+name = "frw_slice"
+lef  = "build/views/frw_slice.lef"
+gds  = "build/flow/results/asap7/frw_slice/base/6_final.gds"
+lib  = { slow = "build/views/frw_slice_slow.lib", fast = "build/views/frw_slice_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/frw_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/frw_top_shift.sdc"]
