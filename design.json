@@ -42,7 +42,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=directed_a",
+      "+test=directed_b",
+      "+test=directed_c",
+      "+test=directed_d",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

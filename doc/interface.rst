@@ -68,17 +68,21 @@ leaves reset on the same edge, three cycles after the pin.
 
 ``rst_n`` must be held low for at least two cycles, because the
 capturing registers of the seam and status links have no reset of their
-own and are cleared by the launching side. While the internal reset is
-asserted every ``core<k>_ready`` and
-``out_valid`` is low, every queue, strip, slot, credit and counter is
-emptied, and the configuration registers return to their reset values. The
-SRAM contents are not cleared; no word of them is returned before it has
-been written again. A core may hold ``valid`` high through reset. The first
-transfer can happen in the first cycle after the internal reset ends, which
-is the fourth cycle after ``rst_n`` rises at the pin. A block that a core
-offered but that was not accepted before reset is not taken, and a
-superblock that was partly received is lost: after reset each core starts
-a new frame with its first superblock.
+own and are cleared by the launching side.
+
+The internal reset takes effect on the fourth edge after ``rst_n`` falls at
+the pin and ends on the fourth edge after it rises. ``core<k>_ready`` and
+``out_valid`` come from registers, so they are low from the cycle after
+the internal reset takes effect until the cycle after it ends. A transfer
+completed on the edge where the internal reset takes effect is lost. While
+in reset every queue, strip, slot, credit and counter is emptied, and the
+configuration registers return to their reset values. The SRAM contents
+are not cleared, and no word of them is returned before it has been
+written again. A core may hold ``valid`` high through reset. The first
+transfer can happen in the fourth cycle after ``rst_n`` rises at the pin.
+A block that a core offered but that was not accepted before reset is not
+taken, and a superblock that was partly received is lost: after reset each
+core starts a new frame with its first superblock.
 
 4. Core ports
 =============
@@ -100,7 +104,9 @@ Bits     Field       Meaning
 2:0      row         superblock row tag, the superblock row in the frame modulo 8
 =======  ==========  ===========================================================
 
-A configuration beat uses only kind; its other tag bits are ignored.
+A configuration beat uses only kind; its other tag bits are ignored. A
+seam block ignores bits 5:4, and the low bits of ``line`` that its plane
+does not use (section 4.3).
 
 4.2 Pixel blocks
 ----------------
@@ -170,8 +176,9 @@ and checks each of them.
 6. Configuration window. Core 0 sends the configuration of frame ``N+1``
    only after every enabled core has had its first block of frame ``N``
    accepted, and before any core sends a block of frame ``N+1``.
-7. A disabled column's core sends nothing. A column is enabled or disabled
-   only between frames, under rule 6.
+7. A disabled column's core sends nothing, except that core 0 still sends
+   configuration beats when column 0 is disabled. A column is enabled or
+   disabled only between frames, under rule 6.
 8. Seam deadline. The last seam block of row ``r`` is accepted on the
    right core's port within 700 cycles after the later of the two last
    pixel blocks beside that seam. The specification derives this figure
@@ -320,9 +327,9 @@ bottom of the frame are not sent: a superblock of the last row sends
 is the number of its luma lines that lie inside the frame. Superblocks of
 one column leave in decode order. Line bursts of different columns
 interleave, one burst at a time, round-robin from the column after the
-last one served, among the columns whose next burst fits the free room of
-the output stage. Under back-pressure a chroma burst of one column can
-therefore overtake a luma burst of another.
+last one served. When that column's next burst does not fit the free room
+of the output stage, grants wait until it does. No column is skipped, so
+the order of bursts at the output does not depend on back-pressure.
 
 7. Configuration registers
 ==========================
@@ -385,6 +392,12 @@ one word a cycle from the oldest released slot into its ``ret_``
 register. After the last word of the burst with ``rel_last`` set, the slot
 is free from the cycle after that word's SRAM read is clocked.
 
+From the acceptance of a superblock's last pixel block to ``sb_ready``
+takes 8 cycles when that block completes its strip and no masked strip of
+the superblock remains to flush, so the first output word follows that
+acceptance by 15 cycles. Each masked strip still to flush adds up to three
+cycles.
+
 The release latency is counted from the cycle in which the slice's
 ``sb_ready`` register is high (cycle 0). The grant is registered at cycle
 1, the slice registers ``rel_req`` at cycle 2, the SRAM is clocked at cycle
@@ -418,7 +431,8 @@ Configuration beat in mid-frame        Written to the pending copy; each column 
                                        start of its own next frame.
 Configuration beat and pixel block     Core 0's beats are taken in order; a configuration beat
 of core 0                              takes effect for a frame whose first block follows it.
-Grants of two columns in one cycle     Round-robin from the column after the last one served.
+Grants of two columns in one cycle     Round-robin from the column after the last one served;
+                                       a column without room is waited for, never skipped.
 Release and ``out_ready`` low          Grants stop when the FIFO has no room for a burst;
                                        no word is lost or repeated.
 Reset in mid-traffic                   Section 3.

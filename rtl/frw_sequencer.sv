@@ -62,8 +62,9 @@ module frw_sequencer (
   logic        room_chroma;
   logic [7:0]  column_ready;
   logic [7:0]  column_room;
-  logic [7:0]  eligible;
   logic [15:0] rotated_pick;
+  logic [7:0]  pick;
+  logic        pick_room;
   logic [7:0]  grant_d;
 
   assign can_grant = !granted_q && gap_q == 2'd0;
@@ -77,11 +78,13 @@ module frw_sequencer (
     end
   end
 
-  assign eligible = column_ready & column_room;
-
-  // Round-robin from the column after the last one served
-  assign rotated_pick = lowest_set({eligible, eligible & after_last_q});
-  assign grant_d = can_grant ? rotated_pick[15:8] | rotated_pick[7:0] : 8'd0;
+  // Round-robin from the column after the last one served. A column whose
+  // burst does not fit the free room is waited for, never skipped, so the
+  // order at the output does not depend on back-pressure.
+  assign rotated_pick = lowest_set({column_ready, column_ready & after_last_q});
+  assign pick = rotated_pick[15:8] | rotated_pick[7:0];
+  assign pick_room = (pick & column_room) != 8'd0;
+  assign grant_d = can_grant && pick_room ? pick : 8'd0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -89,7 +92,7 @@ module frw_sequencer (
       granted_q <= 1'b0;
     end else begin
       grant_q <= grant_d;
-      granted_q <= can_grant && eligible != 8'd0;
+      granted_q <= can_grant && pick_room;
     end
   end
 
@@ -238,7 +241,7 @@ module frw_sequencer (
 
   no_idle_grant_cycle: assert property (
     @(posedge clk) disable iff (!rst_n)
-    (can_grant && (column_ready & column_room) != 8'd0) |=> rel_req != 8'd0
+    (can_grant && pick_room) |=> rel_req != 8'd0
   );
 
   no_queue_overflow: assert property (

@@ -11,10 +11,12 @@ odb   = "build/flow/results/asap7/frw_slice/base/6_final.odb"
 gds   = "build/flow/results/asap7/frw_slice/base/6_final.gds"
 
 [[macro]]
-name = "fakeram_256x128"
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
 
 [[macro]]
-name = "fakeram7_256x32"
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
 
 [[mode]]
 name = "func"

@@ -1,0 +1,72 @@
+#!/usr/bin/env bash
+# ==========================================================================
+# run_bench.sh  Build the top-level testbench and run it
+# ==========================================================================
+#
+# scripts/run_bench.sh              build, then every run
+# scripts/run_bench.sh reset random  build, then the runs whose plusargs match
+# scripts/run_bench.sh --build      build only
+#
+# Extra plusargs for every run go in BENCH_ARGS (for example +trace).
+
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+build=build/bench
+mkdir -p "$build/logs"
+
+# Runs, one plusargs entry each
+runs=(
+  "+test=workload"
+  "+test=latency"
+  "+test=backpressure"
+  "+test=reset"
+  "+test=directed_a"
+  "+test=directed_b"
+  "+test=directed_c"
+  "+test=directed_d"
+  "+test=random +seed=1"
+  "+test=random +seed=2"
+)
+
+# Build
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  --top-module frw_tb -Mdir "$build/obj" -o frw_tb \
+  tb/frw_tb.sv rtl/*.sv tb/models/*.sv > "$build/build.log" 2>&1 || {
+  tail -20 "$build/build.log"
+  echo "bench build failed"
+  exit 1
+}
+[ "${1:-}" = "--build" ] && exit 0
+
+# Runs
+failed=0
+total=0
+for run in "${runs[@]}"; do
+  if [ $# -gt 0 ]; then
+    wanted=0
+    for pattern in "$@"; do
+      [[ "$run" == *"$pattern"* ]] && wanted=1
+    done
+    [ $wanted -eq 1 ] || continue
+  fi
+  name=$(echo "$run" | tr -d '+' | tr ' ' ',')
+  log="$build/logs/$name.log"
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$build/obj/frw_tb" $run ${BENCH_ARGS:-} +period_ns=1 > "$log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -v '^- ' "$log" | grep -E '^BENCH (PASS|FAIL)$' | tail -1 || true)
+  if [ "$verdict" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' "$log"; then
+    result=PASS
+  else
+    result=FAIL
+    failed=$((failed + 1))
+  fi
+  total=$((total + 1))
+  printf '%-26s %-4s %6.2f s\n' "$name" "$result" "$seconds"
+  grep '^FIGURE ' "$log" | grep -v 'FIGURE cycles' | sed 's/^/    /' || true
+done
+
+echo "$((total - failed)) passed, $failed failed"
+[ $failed -eq 0 ]
