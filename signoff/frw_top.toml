@@ -32,3 +32,9 @@ sdc  = ["constraints/frw_top_func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/frw_top_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after placement; scan_en is 0 in functional use"

@@ -1,0 +1,302 @@
+# ==========================================================================
+# check_floorplan.py  Floorplan and scan targets of a placed level
+# ==========================================================================
+#
+# openroad -python -exit scripts/check_floorplan.py -- LEVEL DATABASE [SETTINGS]
+#
+# LEVEL is slice or top. SETTINGS is the flow's settings folder of that
+# level, whose .mk files give the routing layer limit. A target that fails is listed
+# as a miss unless signoff/pending holds a row floorplan_LEVEL_ITEM for it.
+
+import os
+import re
+import sys
+
+import odb
+
+# --------------------------------------------------------------------------
+# Targets of the specification
+# --------------------------------------------------------------------------
+
+TARGETS = {
+    "slice": {
+        "utilization_max": 0.75,
+        "macro_count": {"fakeram_256x128": 4, "fakeram7_256x32": 4},
+        "keepout_um": 1.0,
+        "pin_channel_um": 10.0,
+        "top_layer": "M5",
+        "scan_chains": 4,
+        "edges": [
+            (r"^core_", "N"),
+            (r"^seam_in_", "E"),
+            (r"^stat_out_", "E"),
+            (r"^seam_out_", "W"),
+            (r"^stat_in_", "W"),
+            (r"^(sb_|rel_|ret_|cfg_|scan_|clk$|rst_n$)", "S"),
+        ],
+    },
+    "top": {
+        "utilization_max": 0.60,
+        "macro_count": {"frw_slice": 8},
+        "keepout_um": 1.0,
+        "channel_max_um": 12.0,
+        "top_layer": "M7",
+        "scan_chains": 34,
+        "edges": [
+            (r"^core\d_", "N"),
+            (r"^(out_|clk$|rst_n$|scan_)", "S"),
+        ],
+    },
+}
+
+PIN_LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+
+
+def pending_rows(root):
+    rows = set()
+    path = os.path.join(root, "signoff", "pending")
+    if os.path.exists(path):
+        for line in open(path):
+            line = line.strip()
+            if line and not line.startswith("#"):
+                rows.add(line.split()[0])
+    return rows
+
+
+def main(argv):
+    if len(argv) < 2:
+        print("usage: check_floorplan.py LEVEL DATABASE [SETTINGS]")
+        return 2
+    level = argv[0]
+    database = argv[1]
+    settings = argv[2] if len(argv) > 2 else None
+    if level not in TARGETS:
+        print(f"unknown level {level}")
+        return 2
+    target = TARGETS[level]
+    root = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+    listed = pending_rows(root)
+    results = []
+
+    def judge(item, passed, figure):
+        results.append((item, passed, figure))
+
+    if not os.path.exists(database):
+        print(f"FAIL  database     {database} does not exist")
+        print("0 passed, 1 failed")
+        return 1
+    db = odb.dbDatabase.create()
+    odb.read_db(db, database)
+    block = db.getChip().getBlock()
+    units = block.getDbUnitsPerMicron()
+
+    def um(value):
+        return value / units
+
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    core_area = um(core.dx()) * um(core.dy())
+
+    # Utilization
+    cell_area = 0.0
+    macros = []
+    cells = []
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = um(master.getWidth()) * um(master.getHeight())
+        if master.isBlock():
+            macros.append(inst)
+            cell_area += area
+        elif master.isCore() and not master.isFiller():
+            cells.append(inst)
+            cell_area += area
+    utilization = cell_area / core_area
+    judge("utilization", utilization <= target["utilization_max"],
+          f"{100 * utilization:.1f}% of the core, limit {100 * target['utilization_max']:.0f}%")
+
+    # Macro count and legality
+    counts = {}
+    for inst in macros:
+        name = inst.getMaster().getName()
+        counts[name] = counts.get(name, 0) + 1
+    judge("macro_count", counts == target["macro_count"],
+          ", ".join(f"{k} {v}" for k, v in sorted(counts.items())) or "none")
+    outside = [i.getName() for i in macros
+               if not (i.getBBox().xMin() >= core.xMin() and i.getBBox().xMax() <= core.xMax()
+                       and i.getBBox().yMin() >= core.yMin() and i.getBBox().yMax() <= core.yMax())]
+    unplaced = [i.getName() for i in macros if i.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER")]
+    overlaps = []
+    for a in range(len(macros)):
+        for b in range(a + 1, len(macros)):
+            box_a = macros[a].getBBox()
+            box_b = macros[b].getBBox()
+            if (box_a.xMin() < box_b.xMax() and box_b.xMin() < box_a.xMax()
+                    and box_a.yMin() < box_b.yMax() and box_b.yMin() < box_a.yMax()):
+                overlaps.append(f"{macros[a].getName()}/{macros[b].getName()}")
+    judge("macro_legal", not outside and not unplaced and not overlaps,
+          f"outside core {len(outside)}, not fixed {len(unplaced)}, overlapping pairs {len(overlaps)}")
+
+    # Keep-outs: no standard cell within the keep-out of a macro
+    keepout = int(target["keepout_um"] * units)
+    intruders = 0
+    for inst in cells:
+        box = inst.getBBox()
+        for macro in macros:
+            mbox = macro.getBBox()
+            if (box.xMin() < mbox.xMax() + keepout and mbox.xMin() - keepout < box.xMax()
+                    and box.yMin() < mbox.yMax() + keepout and mbox.yMin() - keepout < box.yMax()):
+                intruders += 1
+                break
+    judge("keepouts", intruders == 0,
+          f"{intruders} cells within {target['keepout_um']} um of a macro")
+
+    # SRAM orientation: the pin edge faces a channel at least pin_channel_um wide
+    if level == "slice":
+        facing_wall = []
+        for inst in macros:
+            master = inst.getMaster()
+            pin_x = []
+            for mterm in master.getMTerms():
+                if mterm.getSigType() in ("POWER", "GROUND"):
+                    continue
+                for mpin in mterm.getMPins():
+                    for box in mpin.getGeometry():
+                        pin_x.append((box.xMin() + box.xMax()) / 2)
+            box = inst.getBBox()
+            # Pins of the kit's SRAMs lie on one vertical edge; find which one
+            centre = sum(pin_x) / len(pin_x)
+            west_side = centre < master.getWidth() / 2
+            if inst.getOrient() in ("MY", "R180"):
+                west_side = not west_side
+            gap_edge = box.xMin() if west_side else box.xMax()
+            gap = None
+            for other in macros + [None]:
+                if other is None:
+                    limit = core.xMin() if west_side else core.xMax()
+                    distance = abs(gap_edge - limit)
+                else:
+                    if other is inst:
+                        continue
+                    obox = other.getBBox()
+                    if obox.yMax() <= box.yMin() or obox.yMin() >= box.yMax():
+                        continue
+                    if west_side and obox.xMax() <= gap_edge:
+                        distance = gap_edge - obox.xMax()
+                    elif not west_side and obox.xMin() >= gap_edge:
+                        distance = obox.xMin() - gap_edge
+                    else:
+                        continue
+                gap = distance if gap is None else min(gap, distance)
+            if gap is None or um(gap) < target["pin_channel_um"]:
+                facing_wall.append(inst.getName())
+        judge("macro_orientation", not facing_wall,
+              f"{len(facing_wall)} SRAMs whose pin edge faces less than {target['pin_channel_um']} um")
+
+    # Channels between slices
+    if level == "top":
+        xs = sorted((m.getBBox().xMin(), m.getBBox().xMax()) for m in macros)
+        widths = [um(xs[i + 1][0] - xs[i][1]) for i in range(len(xs) - 1)]
+        worst = max(widths) if widths else 0.0
+        judge("channels", bool(widths) and worst <= target["channel_max_um"],
+              f"widest channel {worst:.2f} um, limit {target['channel_max_um']} um")
+
+    # Pin sides
+    def edge_of(bterm):
+        boxes = []
+        for bpin in bterm.getBPins():
+            boxes.extend(bpin.getBoxes())
+        if not boxes:
+            return None, None
+        box = boxes[0]
+        cx = (box.xMin() + box.xMax()) / 2
+        cy = (box.yMin() + box.yMax()) / 2
+        distance = {
+            "W": cx - die.xMin(),
+            "E": die.xMax() - cx,
+            "S": cy - die.yMin(),
+            "N": die.yMax() - cy,
+        }
+        side = min(distance, key=distance.get)
+        return side, box.getTechLayer().getName()
+
+    wrong_side = []
+    unplaced_pins = []
+    high_pins = []
+    limit_index = PIN_LAYER_ORDER.index(target["top_layer"])
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        side, layer = edge_of(bterm)
+        if side is None:
+            unplaced_pins.append(name)
+            continue
+        if layer in PIN_LAYER_ORDER and PIN_LAYER_ORDER.index(layer) > limit_index:
+            high_pins.append(name)
+        for pattern, wanted in target["edges"]:
+            if re.search(pattern, name):
+                if side != wanted:
+                    wrong_side.append(f"{name} on {side}, wanted {wanted}")
+                break
+    judge("pin_sides", not wrong_side and not unplaced_pins,
+          f"{len(wrong_side)} on a wrong edge, {len(unplaced_pins)} unplaced"
+          + (f" (first: {wrong_side[0]})" if wrong_side else ""))
+    judge("pin_layers", not high_pins, f"{len(high_pins)} pins above {target['top_layer']}")
+
+    # Routing layer setting of the flow
+    if settings:
+        text = ""
+        for name in sorted(os.listdir(settings)):
+            if name.endswith(".mk"):
+                text += open(os.path.join(settings, name)).read()
+        found = re.search(r"MAX_ROUTING_LAYER\s*[:?]?=\s*(\S+)", text)
+        layer = found.group(1) if found else None
+        judge("routing_layers", layer == target["top_layer"],
+              f"MAX_ROUTING_LAYER {layer}, wanted {target['top_layer']}")
+    else:
+        judge("routing_layers", False, "no settings file given")
+
+    # Scan chains
+    scan_in = [b for b in block.getBTerms() if b.getName().startswith("scan_in")]
+    scan_out = [b for b in block.getBTerms() if b.getName().startswith("scan_out")]
+    scan_en = [b for b in block.getBTerms() if b.getName() == "scan_en"]
+    judge("scan_ports", len(scan_in) == target["scan_chains"] and len(scan_out) == target["scan_chains"]
+          and len(scan_en) == 1,
+          f"{len(scan_in)} scan_in, {len(scan_out)} scan_out, {len(scan_en)} scan_en")
+    stitched = 0
+    for bterm in scan_out:
+        net = bterm.getNet()
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal() and iterm.getMTerm().getMaster().isSequential():
+                stitched += 1
+    scan_flops = sum(1 for i in cells if i.getMaster().getName().startswith("SDF"))
+    flops = sum(1 for i in cells if i.getMaster().isSequential())
+    judge("scan_chains", stitched == target["scan_chains"] and scan_flops > 0,
+          f"{stitched} of {target['scan_chains']} chains end on a flop, {scan_flops} of {flops} flops are scan flops")
+
+    # Verdict
+    failed = 0
+    passed = 0
+    for item, ok, figure in results:
+        key = f"floorplan_{level}_{item}"
+        if ok:
+            verdict = "PASS"
+            passed += 1
+        elif key in listed:
+            verdict = "OPEN"
+            passed += 1
+        else:
+            verdict = "FAIL"
+            failed += 1
+        print(f"{verdict:5} {item:18} {figure}")
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    arguments = sys.argv[1:]
+    if arguments and arguments[0] == "--":
+        arguments = arguments[1:]
+    sys.exit(main(arguments))
