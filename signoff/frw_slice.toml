@@ -6,9 +6,9 @@ include = "signoff/frw_slice.limits.toml"
 design  = "designs/frw_slice.json"
 
 [files]
-synth = "build/flow/results/asap7/frw_slice/base/1_synth.v"
-odb   = "build/flow/results/asap7/frw_slice/base/6_final.odb"
-gds   = "build/flow/results/asap7/frw_slice/base/6_final.gds"
+synth = "build/slice/results/asap7/frw_slice/base/1_synth.v"
+odb   = "build/slice/results/asap7/frw_slice/base/6_final.odb"
+gds   = "build/slice/results/asap7/frw_slice/base/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -17,6 +17,68 @@ model = ["tb/models/fakeram_256x128.sv"]
 [[macro]]
 name  = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+
+# ==========================================================================
+# Slice port budgets, one set for all eight placements
+# ==========================================================================
+
+# Core port, north edge
+[[timing.port]]
+name      = ["core_valid", "core_data*", "core_tag*", "core_ready"]
+modes     = ["func"]
+input_ns  = [-0.02, 0.55]
+output_ns = [0.0, 0.55]
+
+# Seam and status links, flop to flop between neighbours
+[[timing.port]]
+name      = ["seam_in_*", "stat_in_*", "seam_out_*", "stat_out_*"]
+modes     = ["func"]
+input_ns  = [-0.07, 0.60]
+output_ns = [0.0, 0.60]
+
+# Release request in, superblock ready and return words out, south edge
+[[timing.port]]
+name      = ["rel_*", "sb_*", "ret_*"]
+modes     = ["func"]
+input_ns  = [-0.02, 0.60]
+output_ns = [0.0, 0.70]
+
+# Configuration copy from the top
+[[timing.port]]
+name      = ["cfg_*"]
+modes     = ["func"]
+input_ns  = [-0.02, 0.70]
+
+# Reset from the top's third stage
+[[timing.port]]
+name      = ["rst_n"]
+modes     = ["func"]
+input_ns  = [-0.02, 0.40]
+
+# Scan ports at speed
+[[timing.port]]
+name      = ["scan_in*", "scan_out*"]
+modes     = ["func"]
+input_ns  = [-0.02, 0.50]
+output_ns = [0.0, 0.50]
+
+[[timing.port]]
+name      = ["scan_en"]
+modes     = ["func"]
+input_ns  = [0.0, 2.0]
+
+# Every port in scan shift
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Drivers and loads of every port
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
 
 [[mode]]
 name = "func"

@@ -7,9 +7,9 @@ design  = "design.json"
 patience = 4
 
 [files]
-synth = "build/flow/results/asap7/frw_top/base/1_synth.v"
-odb   = "build/flow/results/asap7/frw_top/base/6_final.odb"
-gds   = "build/flow/results/asap7/frw_top/base/6_final.gds"
+synth = "build/top/results/asap7/frw_top/base/1_synth.v"
+odb   = "build/top/results/asap7/frw_top/base/6_final.odb"
+gds   = "build/top/results/asap7/frw_top/base/6_final.gds"
 
 [[macro]]
 name  = "fakeram_256x128"
@@ -21,9 +21,9 @@ model = ["tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "frw_slice"
-lef  = "build/views/frw_slice.lef"
-gds  = "build/flow/results/asap7/frw_slice/base/6_final.gds"
-lib  = { slow = "build/views/frw_slice_slow.lib", fast = "build/views/frw_slice_fast.lib" }
+lef  = "build/slice/abstract/frw_slice.lef"
+gds  = "build/slice/results/asap7/frw_slice/base/6_final.gds"
+lib  = { slow = "build/slice/abstract/frw_slice_ss.lib", fast = "build/slice/abstract/frw_slice_ff.lib" }
 
 [[mode]]
 name = "func"
