@@ -25,6 +25,7 @@ runs=(
   "+test=directed_b"
   "+test=directed_c"
   "+test=directed_d"
+  "+test=seams"
   "+test=random +seed=1"
   "+test=random +seed=2"
 )

@@ -6,7 +6,7 @@ include = "signoff/frw_slice.limits.toml"
 design  = "designs/frw_slice.json"
 
 [files]
-synth = "build/slice/results/asap7/frw_slice/base/1_synth.v"
+synth = "build/slice/results/asap7/frw_slice/base/1_2_yosys.v"
 odb   = "build/slice/results/asap7/frw_slice/base/6_final.odb"
 gds   = "build/slice/results/asap7/frw_slice/base/6_final.gds"
 

@@ -16,6 +16,13 @@ module frw_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int HANG_LIMIT  = 40000;
 
+  // Seam deadline, and the age at which a core puts its seam ahead of pixels.
+  // Only phases that keep the schedule with the output ready set deadline_kept:
+  // elsewhere a core can wait with a pixel block for a slot while the output
+  // or a lagging neighbour holds that slot, and its seam waits behind it.
+  localparam int SEAM_DEADLINE = 700;
+  localparam int SEAM_URGENT   = 300;
+
   localparam int OFFER_NONE   = 0;
   localparam int OFFER_PIXEL  = 1;
   localparam int OFFER_SEAM   = 2;
@@ -123,12 +130,16 @@ module frw_tb;
   int  period      [CORES];
   longint start_at [CORES];
   bit  seam_first  [CORES];
+  bit  chroma_first [CORES];
+  int  seam_delay  [CORES];
+  int  core_order  [CORES];
   int  order_mode;
   bit  seam_shuffle;
   bit  noise;
   int  junk_rate;
   int  ready_mode;
   int  ready_percent;
+  bit  deadline_kept;
 
   // Superblocks of each core, in decode order
   int sb_total     [CORES];
@@ -276,7 +287,10 @@ module frw_tb;
     for (int k = 0; k < core_count; k++) begin
       period[k]     = 10;
       start_at[k]   = 0;
-      seam_first[k] = 1'b0;
+      seam_first[k]   = 1'b0;
+      chroma_first[k] = 1'b0;
+      seam_delay[k]   = 0;
+      core_order[k]   = -1;
     end
     order_mode    = ORDER_RASTER;
     seam_shuffle  = 1'b0;
@@ -284,6 +298,7 @@ module frw_tb;
     junk_rate     = 0;
     ready_mode    = READY_ALWAYS;
     ready_percent = 100;
+    deadline_kept = 1'b0;
   endfunction
 
   function automatic void add_frame(logic [7:0] enable, int height, int width);
@@ -442,9 +457,11 @@ module frw_tb;
   function automatic void make_block_order(int k);
     int i;
     int swap;
+    int mode;
     logic [9:0] hold;
     i = 0;
-    if (order_mode == ORDER_UNITS) begin
+    mode = core_order[k] >= 0 ? core_order[k] : order_mode;
+    if (mode == ORDER_UNITS) begin
       // 16x16 coding units in Z order, each followed by its Cb and Cr blocks
       for (int unit = 0; unit < 16; unit++) begin
         int ux;
@@ -470,7 +487,7 @@ module frw_tb;
             block_order[k][i] = {2'(plane), 4'(by), 4'(bx)};
             i++;
           end
-      if (order_mode == ORDER_RANDOM)
+      if (mode == ORDER_RANDOM)
         for (i = BLOCKS - 1; i > 0; i--) begin
           swap = random_below(i + 1);
           hold = block_order[k][i];
@@ -484,7 +501,7 @@ module frw_tb;
     int swap;
     int hold;
     for (int b = 0; b < SEAM_BLOCKS; b++)
-      seam_order[k][b] = b;
+      seam_order[k][b] = chroma_first[k] ? (b + 32) % SEAM_BLOCKS : b;
     if (seam_shuffle)
       for (int b = SEAM_BLOCKS - 1; b > 0; b--) begin
         swap = random_below(b + 1);
@@ -613,7 +630,20 @@ module frw_tb;
     j = gen_job[k];
     if (k == 0 || j >= job_total[k] || at_edge < start_at[k] || at_edge < last_seam[k] + 4)
       return 1'b0;
-    return sent_sb[k] > job_own_sb[k][j] && sent_sb[k - 1] > job_target_sb[k][j];
+    if (sent_sb[k] <= job_own_sb[k][j] || sent_sb[k - 1] <= job_target_sb[k][j])
+      return 1'b0;
+    return at_edge >= seam_due(k) + seam_delay[k];
+  endfunction
+
+  // Cycle from which the current seam job may be sent: both superblocks beside it are in
+  function automatic longint seam_due(int k);
+    int j;
+    longint own;
+    longint left;
+    j    = gen_job[k];
+    own  = last_block_cycle[k][job_own_sb[k][j]];
+    left = last_block_cycle[k - 1][job_target_sb[k][j]];
+    return own > left ? own : left;
   endfunction
 
   task automatic choose_offer(int k);
@@ -636,7 +666,7 @@ module frw_tb;
     end else begin
       pixel_ok = pixel_allowed(k, at_edge);
       seam_ok  = seam_allowed(k, at_edge);
-      if (seam_ok && (seam_first[k] || !pixel_ok))
+      if (seam_ok && (seam_first[k] || !pixel_ok || (deadline_kept && at_edge - seam_due(k) > SEAM_URGENT)))
         offer_seam(k);
       else if (pixel_ok)
         offer_pixel(k);
@@ -742,7 +772,7 @@ module frw_tb;
         gen_block[k]   = 0;
         gen_sb[k]++;
         sent_sb[k]++;
-        if (order_mode == ORDER_RANDOM)
+        if ((core_order[k] >= 0 ? core_order[k] : order_mode) == ORDER_RANDOM)
           make_block_order(k);
       end
     end else begin
@@ -755,8 +785,13 @@ module frw_tb;
       // Rule 4: both superblocks beside the seam are sent
       if (sent_sb[k] <= job_own_sb[k][j] || sent_sb[k - 1] <= job_target_sb[k][j])
         fail($sformatf("rule 4: core %0d seam of row %0d too early", k, job_row[k][j]));
+      // Rules 4 and 9: seams in decode order, last block flagged
       if (tag[2:0] != 3'(job_row[k][j]) || tag[3] != (seam_count[k] == SEAM_BLOCKS - 1))
-        fail($sformatf("core %0d: seam tag %04x out of order", k, tag));
+        fail($sformatf("rule 9: core %0d seam tag %04x out of order", k, tag));
+      // Rule 8: the last seam block within the deadline
+      if (deadline_kept && seam_count[k] == SEAM_BLOCKS - 1 && cycle - seam_due(k) > SEAM_DEADLINE)
+        fail($sformatf("rule 8: core %0d seam of row %0d done %0d cycles after its superblocks", k,
+                       job_row[k][j], cycle - seam_due(k)));
       seam_accepted[k] = cycle;
       last_seam[k]     = cycle;
       seam_count[k]++;
@@ -1079,7 +1114,8 @@ module frw_tb;
 
     // Sustained workload: eight cores, W of 1, one block every 10 cycles
     if (name == "workload") begin
-      order_mode = ORDER_UNITS;
+      order_mode    = ORDER_UNITS;
+      deadline_kept = 1'b1;
       for (int f = 0; f < 3; f++)
         add_frame(8'hFF, 127, 0);
 
@@ -1225,6 +1261,36 @@ module frw_tb;
       add_frame(8'b0111_1111, 63, 0);
       add_frame(8'hFF, 63, 0);
 
+    // R10: one-row frames with W of 1, so both slots of slice 3 carry one row
+    // tag. Core 4 starts a little late and sends its seam near the deadline,
+    // so slice 3's newer slot gets its left-seam completion while the older
+    // slot, its left seam long done, still waits for the right seam.
+    end else if (name == "one_row_lagging") begin
+      deadline_kept = 1'b1;
+      for (int k = 0; k < core_count; k++) begin
+        period[k]     = 1;
+        seam_first[k] = 1'b1;
+      end
+      start_at[4]   = 300;
+      seam_delay[4] = 480;
+      add_frame(8'b0001_1100, 63, 0);
+      add_frame(8'b0001_1100, 63, 0);
+
+    // Seam credits run out: core 2 sends its superblocks in random order,
+    // which leaves masked strips to flush, and core 3, already done, sends
+    // each seam at once, chroma first at the pacing limit, so slice 2's
+    // receive FIFO fills before the superblock there is complete
+    end else if (name == "seam_burst") begin
+      deadline_kept = 1'b1;
+      for (int k = 0; k < core_count; k++) begin
+        period[k]       = 1;
+        seam_first[k]   = 1'b1;
+        chroma_first[k] = 1'b1;
+        core_order[k]   = k % 2 ? ORDER_RASTER : ORDER_RANDOM;
+        start_at[k]     = k % 2 ? 0 : 400;
+      end
+      add_frame(8'b0000_1100, 127, 0);
+
     end else if (name == "random") begin
       order_mode    = random_below(3);
       seam_shuffle  = random_below(2);
@@ -1362,6 +1428,9 @@ module frw_tb;
     end else if (test_name == "directed_d") begin
       plan("early_cores", 4, 1'b0, 0, 0);
       plan("enable_changes", 4, 1'b0, 0, 0);
+    end else if (test_name == "seams") begin
+      plan("one_row_lagging", 4, 1'b0, 0, 0);
+      plan("seam_burst", 4, 1'b0, 0, 0);
     end else if (test_name == "random") begin
       for (int round = 0; round < 3; round++)
         plan("random", 2 + round, 1'b0, 0, 0);
