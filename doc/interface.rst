@@ -182,7 +182,10 @@ and checks each of them.
 8. Seam deadline. The last seam block of row ``r`` is accepted on the
    right core's port within 700 cycles after the later of the two last
    pixel blocks beside that seam. The specification derives this figure
-   from the slot reuse time.
+   from the slot reuse time. The deadline binds while every core keeps
+   rule 2 and the output is not back-pressured. Otherwise a core can wait
+   with a pixel block for a slot while its seam blocks queue behind it,
+   and the seam is late by as much as the stall lasts.
 
 9. Seam order. A core sends its seams in decode order: every seam block of
    row ``r`` before any seam block of row ``r+1``. Rules 4 and 5 alone would
