@@ -213,9 +213,9 @@ Port                Dir    Width  Edge  Function
 ``core_data``       in     160    N
 ``core_tag``        in     16     N
 ``seam_in_valid``   in     1      E     seam beat from slice k+1
-``seam_in_data``    in     103    E     section 5.1
+``seam_in_data``    in     92     E     section 5.1
 ``seam_out_valid``  out    1      W     seam beat to slice k-1
-``seam_out_data``   out    103    W
+``seam_out_data``   out    92     W
 ``stat_in_valid``   in     1      W     completion from slice k-1
 ``stat_in_data``    in     4      W     section 5.2
 ``stat_out_valid``  out    1      E     completion to slice k+1
@@ -241,25 +241,26 @@ Port                Dir    Width  Edge  Function
 5.1 Seam beat
 -------------
 
-A seam beat carries one line's part of a seam block. The link is budgeted
-at 112 wires in the plan; the beat needs the 103 bits below, so nine of
-those wires are not used.
+A seam beat carries one line's part of a seam block. The plan budgets the
+link at 112 wires; the beat needs the 92 bits below, so 20 of those wires
+are not used. The window of a beat follows from its plane alone, so the
+beat carries no window position or sample mask.
 
 =======  =======  =============================================================
 Bits     Field    Meaning
 =======  =======  =============================================================
-102      last     last beat of the superblock's seam
-101:99   row      superblock row tag
-98:97    plane    0 Y, 1 Cb, 2 Cr
-96:91    line     line in the plane
-90:88    column   8-sample window of the line, samples ``8*column`` to ``8*column+7``
-87:80    mask     one bit per sample of the window, set where the sample is written
-79:0     samples  eight samples of the window
+91       last     last beat of the superblock's seam
+90:88    row      superblock row tag
+87:86    plane    0 Y, 1 Cb, 2 Cr
+85:80    line     line in the plane
+79:0     samples  eight samples, leftmost first
 =======  =======  =============================================================
 
-A luma seam block gives two beats, one a line, with column 7 and a full
-mask. A chroma seam block gives four beats, one a line, with column 3, the
-four samples in bits 79:40 and mask ``8'hF0``; bits 39:0 are zero.
+A luma seam block gives two beats, one a line, that write samples 56 to 63
+of their line (word 3, samples 8 to 15). A chroma seam block gives four
+beats, one a line, with the four samples in bits 79:40 and zero in bits
+39:0, that write samples 28 to 31 of their line (word 1, samples 12 to
+15).
 
 5.2 Completion
 --------------

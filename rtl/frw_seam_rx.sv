@@ -11,7 +11,7 @@ module frw_seam_rx #(
   input  logic                 scan_en,
 
   input  logic                 seam_in_valid,
-  input  logic [102:0]         seam_in_data,
+  input  logic [91:0]          seam_in_data,
   output logic                 stat_out_valid,
   output logic [3:0]           stat_out_data,
 
@@ -40,7 +40,7 @@ module frw_seam_rx #(
   // sending slice clears its link register in the first reset cycle, and
   // this register takes that zero in the second.
   logic         beat_valid;
-  logic [102:0] beat_data;
+  logic [91:0]  beat_data;
 
   always_ff @(posedge clk) begin
     beat_valid <= seam_in_valid;
@@ -48,12 +48,12 @@ module frw_seam_rx #(
   end
 
   // Receive FIFO
-  logic [ENTRIES-1:0][102:0] entry;
+  logic [ENTRIES-1:0][91:0]  entry;
   logic [ENTRIES-1:0]        entry_clk;
   logic [4:0]                write_pointer;
   logic [4:0]                read_pointer;
   logic                      head_valid;
-  logic [102:0]              head;
+  logic [91:0]               head;
   logic                      pop;
 
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
@@ -64,7 +64,7 @@ module frw_seam_rx #(
       .gated_clk (entry_clk[k])
     );
 
-    logic [102:0] stored;
+    logic [91:0]  stored;
 
     always_ff @(posedge entry_clk[k]) begin
       stored <= beat_data;
@@ -92,21 +92,22 @@ module frw_seam_rx #(
   logic       head_last;
   logic [1:0] head_plane;
   logic [5:0] head_line;
-  logic [2:0] head_column;
+  logic       head_luma;
 
-  assign head_last   = head[102];
-  assign head_row    = head[101:99];
-  assign head_plane  = head[98:97];
-  assign head_line   = head[96:91];
-  assign head_column = head[90:88];
+  // A luma beat writes samples 8 to 15 of word 3, a chroma beat samples
+  // 12 to 15 of word 1 (interface specification, section 5.1).
+  assign head_last  = head[91];
+  assign head_row   = head[90:88];
+  assign head_plane = head[87:86];
+  assign head_line  = head[85:80];
+  assign head_luma  = head_plane == 2'd0;
 
   // Issue register
   logic                 issue_valid;
   logic [BANK_BITS-1:0] issue_bank;
   logic [7:0]           issue_address;
   logic [79:0]          issue_samples;
-  logic [7:0]           issue_mask;
-  logic                 issue_high;
+  logic                 issue_luma;
   logic                 issue_slot;
   logic                 issue_accept;
   logic                 issue_clk;
@@ -136,7 +137,7 @@ module frw_seam_rx #(
     .slot    (target),
     .plane   (head_plane),
     .line    (head_line),
-    .column  (head_column[2:1]),
+    .column  ({head_luma, 1'b1}),
     .bank    (head_bank),
     .address (head_address)
   );
@@ -163,8 +164,7 @@ module frw_seam_rx #(
     issue_bank    <= head_bank;
     issue_address <= head_address;
     issue_samples <= head[79:0];
-    issue_mask    <= head[87:80];
-    issue_high    <= head_column[0];
+    issue_luma    <= head_luma;
     issue_slot    <= target;
   end
 
@@ -175,7 +175,7 @@ module frw_seam_rx #(
 
   assign write_address = issue_address;
   assign write_data    = {issue_samples, issue_samples};
-  assign write_mask    = issue_high ? {issue_mask, 8'h00} : {8'h00, issue_mask};
+  assign write_mask    = {issue_luma ? 8'hFF : 8'hF0, 8'h00};
   assign write_slot    = issue_slot;
 
   // Completion counts

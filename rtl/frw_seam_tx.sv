@@ -15,7 +15,7 @@ module frw_seam_tx (
   /* verilator lint_on UNUSEDSIGNAL */
 
   output logic         seam_out_valid,
-  output logic [102:0] seam_out_data,
+  output logic [91:0]  seam_out_data,
 
   input  logic         stat_in_valid,
   input  logic [3:0]   stat_in_data,
@@ -39,7 +39,7 @@ module frw_seam_tx (
 
   logic [5:0]   beat_line;
   logic [79:0]  beat_samples;
-  logic [102:0] beat_data;
+  logic [91:0]  beat_data;
 
   // Status link capture, without reset like the seam link capture
   always_ff @(posedge clk) begin
@@ -87,13 +87,11 @@ module frw_seam_tx (
     end
   end
 
-  assign beat_data[102]    = held_last & final_beat;
-  assign beat_data[101:99] = held_row;
-  assign beat_data[98:97]  = held_plane;
-  assign beat_data[96:91]  = beat_line;
-  assign beat_data[90:88]  = held_luma ? 3'd7 : 3'd3;
-  assign beat_data[87:80]  = held_luma ? 8'hFF : 8'hF0;
-  assign beat_data[79:0]   = beat_samples;
+  assign beat_data[91]    = held_last & final_beat;
+  assign beat_data[90:88] = held_row;
+  assign beat_data[87:86] = held_plane;
+  assign beat_data[85:80] = beat_line;
+  assign beat_data[79:0]  = beat_samples;
 
   // Link register
   always_ff @(posedge clk) begin

@@ -14,9 +14,9 @@ module frw_slice #(
   input  logic [15:0]  core_tag,
 
   input  logic         seam_in_valid,
-  input  logic [102:0] seam_in_data,
+  input  logic [91:0]  seam_in_data,
   output logic         seam_out_valid,
-  output logic [102:0] seam_out_data,
+  output logic [91:0]  seam_out_data,
 
   input  logic         stat_in_valid,
   input  logic [3:0]   stat_in_data,

@@ -94,7 +94,7 @@ module frw_top (
 
   // seam_valid[k] and seam_data[k] leave slice k for slice k-1
   logic [7:1]        seam_valid;
-  logic [7:1][102:0] seam_data;
+  logic [7:1][91:0]  seam_data;
 
   // stat_valid[k] and stat_data[k] leave slice k for slice k+1
   logic [6:0]        stat_valid;
@@ -362,7 +362,7 @@ module frw_top (
     .core_data      (core7_data),
     .core_tag       (core7_tag),
     .seam_in_valid  (1'b0),
-    .seam_in_data   (103'd0),
+    .seam_in_data   (92'd0),
     .seam_out_valid (seam_valid[7]),
     .seam_out_data  (seam_data[7]),
     .stat_in_valid  (stat_valid[6]),

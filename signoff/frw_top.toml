@@ -23,7 +23,7 @@ model = ["tb/models/fakeram7_256x32.sv"]
 name = "frw_slice"
 lef  = "build/slice/abstract/frw_slice.lef"
 gds  = "build/slice/results/asap7/frw_slice/base/6_final.gds"
-lib  = { slow = "build/slice/abstract/frw_slice_ss.lib", fast = "build/slice/abstract/frw_slice_ff.lib" }
+lib  = { slow = "build/slice/abstract/frw_slice_ss.lib", typical = "build/slice/abstract/frw_slice_tt.lib", fast = "build/slice/abstract/frw_slice_ff.lib" }
 
 [[mode]]
 name = "func"

@@ -1,0 +1,171 @@
+# ==========================================================================
+# Makefile  Nyasa-FRW implementation flow
+# ==========================================================================
+
+FLOW_HOME      ?= /opt/orfs/flow
+NUM_CORES      ?= 8
+PYTHON         ?= python3
+PROJECT_ROOT   := $(CURDIR)
+STAMP           = $(PYTHON) $(PROJECT_ROOT)/scripts/flow_stamp.py
+
+# The platform overwrites DONT_USE_CELLS in its own makefile, so the list
+# goes on the flow's command line. DFFHQx4 has no scan equivalent.
+DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+.PHONY: all synth floorplan place
+all: place
+
+# ------------------------------------------------------------------
+# Slice partition
+# ------------------------------------------------------------------
+SLICE_CONFIG    = $(PROJECT_ROOT)/flow/slice/config.mk
+SLICE_WORK      = build/slice
+SLICE_RESULTS   = $(SLICE_WORK)/results/asap7/frw_slice/base
+SLICE_LOGS      = $(SLICE_WORK)/logs/asap7/frw_slice/base
+SLICE_STAMPS    = $(SLICE_WORK)/stamps
+SLICE_ORFS      = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(SLICE_CONFIG) NUM_CORES=$(NUM_CORES) \
+                  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+include flow/slice/rtl.mk
+
+# Inputs of each stage, by content
+SLICE_COMMON    = flow/common/asap7.mk flow/slice/config.mk scripts/flow_stamp.py
+SLICE_SYNTH_IN  = $(SLICE_COMMON) flow/slice/rtl.mk flow/slice/synth.mk $(SLICE_RTL) \
+                  flow/slice/frw_slice.sdc constraints/frw_slice_common.sdc
+SLICE_FLOOR_IN  = $(SLICE_STAMPS)/synth flow/slice/floorplan.mk scripts/floorplan_slice.py \
+                  flow/slice/macro_place.tcl flow/slice/tapcell.tcl flow/slice/pdn.tcl
+SLICE_PLACE_IN  = $(SLICE_STAMPS)/floorplan flow/slice/place.mk flow/slice/connect_supplies.tcl
+SLICE_SETTINGS  = "dont_use=$(DONT_USE_CELLS)" "flow=$(FLOW_HOME)" \
+                  "openroad=$(shell openroad -version 2>/dev/null)" \
+                  "yosys=$(shell yosys -V 2>/dev/null)"
+
+.PHONY: slice-synth slice-floorplan slice-place slice-gpl slice-abstract slice-report
+.PHONY: ci-slice-gpl slice-clean
+
+slice-synth:
+	@$(STAMP) $(SLICE_STAMPS)/synth --inputs $(SLICE_SYNTH_IN) --settings $(SLICE_SETTINGS) \
+	  --outputs $(SLICE_RESULTS)/1_synth.odb $(SLICE_RESULTS)/1_synth.sdc \
+	  -- $(SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+slice-floorplan: slice-synth
+	@$(STAMP) $(SLICE_STAMPS)/floorplan --inputs $(SLICE_FLOOR_IN) \
+	  --outputs $(SLICE_RESULTS)/2_floorplan.odb $(SLICE_RESULTS)/2_floorplan.sdc \
+	  -- $(SLICE_ORFS) do-floorplan
+
+# The floorplan script fixes every pin, so pin placement finds none to move.
+slice-gpl: slice-floorplan
+	@$(STAMP) $(SLICE_STAMPS)/gpl --inputs $(SLICE_PLACE_IN) \
+	  --outputs $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  -- $(SLICE_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+slice-place: slice-gpl
+	@$(STAMP) $(SLICE_STAMPS)/place --inputs $(SLICE_STAMPS)/gpl \
+	  --outputs $(SLICE_RESULTS)/3_place.odb $(SLICE_RESULTS)/3_place.sdc \
+	  -- sh -c "$(SLICE_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
+	            $(MAKE) --no-print-directory slice-report"
+
+# Worst paths at both corners, congestion and a picture of the placed slice
+slice-report:
+	$(SLICE_ORFS) command OR_ARGS="-exit $(PROJECT_ROOT)/flow/slice/report_place.tcl" \
+	  2>&1 | tee $(SLICE_LOGS)/report_place.log | grep -v "STA-11[14][01]"
+
+# Views of the placed slice for the top, one session for each corner
+slice-abstract: slice-place
+	@$(STAMP) $(SLICE_STAMPS)/abstract --inputs $(SLICE_STAMPS)/place flow/slice/abstract.tcl \
+	  --outputs $(SLICE_WORK)/abstract/frw_slice.lef $(SLICE_WORK)/abstract/frw_slice_ss.lib \
+	            $(SLICE_WORK)/abstract/frw_slice_ff.lib $(SLICE_WORK)/abstract/frw_slice_tt.lib \
+	  -- sh -c "$(SLICE_ORFS) command SLICE_VIEW_CORNER=ss \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/abstract.tcl' && \
+	            $(SLICE_ORFS) command SLICE_VIEW_CORNER=ff \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/abstract.tcl' && \
+	            $(SLICE_ORFS) command SLICE_VIEW_CORNER=tt \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/abstract.tcl'"
+
+# Continuous integration: through global placement, then the checks that
+# must hold there
+ci-slice-gpl: slice-gpl
+	$(SLICE_ORFS) command OR_ARGS="-exit $(PROJECT_ROOT)/flow/slice/ci_check.tcl" \
+	  2>&1 | tee $(SLICE_LOGS)/ci_check.log | grep -v "STA-11[14][01]"
+	@! grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found|^Warning: There (is|are) " $(SLICE_LOGS)/ci_check.log
+	@grep -q "^CI PASS" $(SLICE_LOGS)/ci_check.log
+
+slice-clean:
+	rm -rf $(SLICE_WORK)
+
+# ------------------------------------------------------------------
+# Top level
+# ------------------------------------------------------------------
+-include flow/top/top.mk
+
+ifneq ($(wildcard flow/top/top.mk),)
+synth: slice-synth top-synth
+floorplan: slice-floorplan top-floorplan
+place: slice-place top-place
+else
+synth: slice-synth
+floorplan: slice-floorplan
+place: slice-place
+endif
+
+# ------------------------------------------------------------------
+# Models, simulation and tests
+# ------------------------------------------------------------------
+.PHONY: model sim test check check-function check-flow
+
+# Murphi models of the protocol and the merge pipeline (outside CI)
+model:
+	scripts/run_models.sh
+
+# Every testbench run on the RTL
+sim:
+	scripts/run_bench.sh
+
+# Own tests: reference model against the bench, floorplan check
+test:
+	$(PYTHON) -m pytest -q tests
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+SIGNOFF_JOBS   ?= 4
+CHECK_LOG       = build/check
+
+# Testbench, coverage and mutants at both levels
+check-function:
+	@mkdir -p $(CHECK_LOG)
+	signoff run signoff/frw_slice.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out build/signoff-ci-slice > $(CHECK_LOG)/function_slice.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/function_slice.rc & \
+	signoff run signoff/frw_top.toml --only lock,design,bench,coverage,mutants \
+	  -j $(SIGNOFF_JOBS) --out build/signoff-ci-top > $(CHECK_LOG)/function_top.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/function_top.rc; \
+	wait
+
+# Slice through global placement with its checks, early sign-off of both
+# levels, and the floorplan targets
+check-flow:
+	@mkdir -p $(CHECK_LOG)
+	$(MAKE) --no-print-directory ci-slice-gpl > $(CHECK_LOG)/slice_gpl.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/slice_gpl.rc
+	signoff run signoff/frw_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  -j $(SIGNOFF_JOBS) --out build/signoff-ci-early-slice > $(CHECK_LOG)/early_slice.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/early_slice.rc
+	openroad -python -exit scripts/check_floorplan.py -- slice $(SLICE_RESULTS)/3_3_place_gp.odb \
+	  flow/slice > $(CHECK_LOG)/floorplan_slice.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/floorplan_slice.rc
+	$(MAKE) --no-print-directory top-synth > $(CHECK_LOG)/top_synth.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/top_synth.rc
+	signoff run signoff/frw_top.toml --early $(TOP_RESULTS)/1_2_yosys.v \
+	  -j $(SIGNOFF_JOBS) --out build/signoff-ci-early-top > $(CHECK_LOG)/early_top.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/early_top.rc
+
+# The test command of the README: everything above, the function checks
+# beside the flow, then the own tests, and one verdict line
+check:
+	@rm -rf $(CHECK_LOG); mkdir -p $(CHECK_LOG)
+	@$(MAKE) --no-print-directory check-function & \
+	 $(MAKE) --no-print-directory check-flow; \
+	 wait
+	$(PYTHON) -m pytest -q tests > $(CHECK_LOG)/pytest.log 2>&1; echo $$? > $(CHECK_LOG)/pytest.rc
+	@$(PYTHON) scripts/check_summary.py $(CHECK_LOG)

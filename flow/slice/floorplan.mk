@@ -1,0 +1,19 @@
+# ==========================================================================
+# floorplan.mk  Slice floorplan settings
+# ==========================================================================
+
+# Die of 105.408 x 168.48 um, a whole number of M5 tracks and site widths
+# across and of rows and M4 tracks up. The core is inset so that rows and
+# M4 tracks share their origin.
+export DIE_AREA         = 0 0 105.408 168.48
+export CORE_AREA        = 1.296 2.16 104.112 166.32
+
+# SRAMs and pins by script, then taps and the grid
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/slice/macro_place.tcl
+
+# Keep-out around every SRAM: rows stop 1 um short of each edge, so no cell
+# sits against the M4 pins and each pin has room to escape into its channel.
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export TAPCELL_TCL      = $(PROJECT_ROOT)/flow/slice/tapcell.tcl
+export PDN_TCL          = $(PROJECT_ROOT)/flow/slice/pdn.tcl
