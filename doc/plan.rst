@@ -51,7 +51,8 @@ The slice instances are written out one by one in ``frw_top``, west to
 east, so that no netlist or SDC name carries an escaped generate index.
 The slice has one parameter, ``BANKS``, whose default is the chosen value
 of 4, because the top instantiates the slice without an override. Values
-from 3 to 6 are accepted (section 3.1).
+from 3 to 6 are accepted (section 3.1), and section 6.4 gives the reason
+for the choice.
 
 There is one clock, ``clk``, and one synchronous active-low reset,
 ``rst_n``. Two timing modes are defined.
@@ -87,10 +88,11 @@ Ingress         ``frw_ingress``     registered ``core_ready``, two-entry skid bu
 Gather buffer   ``frw_gather``      four open 16x4 strips of four line words with a sample mask each,
                                     plain writes for full strips, masked writes for evicted ones,
                                     flush on the last block of a superblock
-Seam forwarder  ``frw_seam_tx``     cuts a seam block into two or four beats, holds 16 credits for
-                                    the neighbour's receive FIFO
-Seam receiver   ``frw_seam_rx``     16-entry receive FIFO, passes a beat to the merge only once its
-                                    superblock's core writes are all merged
+Seam forwarder  ``frw_seam_tx``     cuts a seam block into two or four 92-bit beats, holds 16
+                                    credits for the neighbour's receive FIFO
+Seam receiver   ``frw_seam_rx``     16-entry receive FIFO of 92-bit beats, passes a beat to the merge
+                                    only once its superblock's core writes are all merged, issues
+                                    the last beat of a seam alone, returns completions
 Merge           ``frw_merge``       one for each bank, read, merge by mask and write back for gather
                                     and seam writes in the cycles that the reader leaves free
 Bank            ``frw_bank``        one ``frw_sram_256x128`` and one ``frw_sram_256x32``
@@ -251,7 +253,14 @@ to the reader, and at the head of the FIFO while the core writes of its
 superblock, flush included, are not all merged. The second wait is short,
 because rule 4 of the interface specification, section 4.5, holds the
 first seam block until both last pixel blocks have been sent. The longest
-head wait in the workload run is (measured: see the run record).
+head wait in the workload run has not yet been measured.
+
+The last beat of a seam is issued alone, once every other beat of the seam
+has been written and its completion sent. Its completion is then the last
+of the seam on the status link, as section 5.2 of the interface
+specification requires, and every completion in flight carries one row
+tag. This costs one pass of the loop above once a seam, well inside the
+seam deadline of section 5.3.
 
 4. Top
 ======
@@ -263,9 +272,9 @@ Unit                   Module             Function
 =====================  =================  =================================================================
 Release sequencer      ``frw_sequencer``  for each column, a count of ready superblocks, the visible line
                                           count and the next plane and line, skips lines below the frame,
-                                          grants bursts in decode order within a column and round-robin
-                                          across the columns whose next burst fits the output stage's free
-                                          room
+                                          grants bursts in decode order within a column and in strict
+                                          round-robin across the columns, waiting for room rather than
+                                          skipping a column
 Return spine           ``frw_spine``      registered stations that gate each word with its valid and OR
                                           them, one for each pair of slices and one for each half, so every
                                           slice has the same latency
@@ -309,13 +318,15 @@ the specification's limit of 8. The grant is registered straight from
 ``sb_ready`` and the SRAM word goes straight into ``ret_``, because either
 extra register would use up the spare cycle. Another station on the spine
 or on the grant wire is added only for a reason shown by timing, and the
-count is held by an assertion and by the latency run (section 11). The other
-words of a burst follow one a cycle. The count measured by the latency run
-is (measured: see the run record).
+count is held by an assertion in ``frw_top`` and by the latency run
+(section 11). The other words of a burst follow one a cycle. The latency
+run (``+test=latency``) measures 15 cycles from the acceptance of a
+superblock's last pixel block to its first output word, of which 8 are
+taken to reach ``sb_ready`` and 7 follow it, as the interface
+specification gives in section 8.2.
 
 The longest single-cycle paths of the pipeline are estimated below at SS,
-with repeated wire at about 45 ps for 100 um. The wire figure is an
-estimate until the first placed run (measured: see the run record).
+with repeated wire at about 45 ps for 100 um.
 
 ======  ====================================================================  ======
 Path    Terms (ps)                                                            Total
@@ -327,6 +338,11 @@ Path    Terms (ps)                                                            To
 6 to 7  clock to Q 90, wire 110, OR and bypass 60, setup 30, uncertainty 30,  400 ps
         clock offset 80
 ======  ====================================================================  ======
+
+The top placement run, with ideal clocks, does not bear out the estimate
+for the path from 0 to 1. Its worst setup path at SS runs from
+``sb_ready`` of ``u_slice_0``, over about 400 um of buffered wire, to the
+grant register and fails by 29.1 ps. This path is the next work on the top.
 
 4.2 Output stage and credits
 ----------------------------
@@ -340,6 +356,14 @@ is registered back in cycle 8 for the grant registered in cycle 9. One word
 a cycle therefore needs 8 credits. A 4-word burst needs its whole credit at
 the grant, so back-to-back luma bursts need 11, and 6 are spare.
 
+The round-robin is strict. When the next column in turn has a burst ready
+that does not fit the free room, the sequencer waits for that room and
+does not pass the grant to a column with a shorter burst. The order of
+bursts at the output is then fixed by the data alone, whatever
+``out_ready`` does, and the testbench's reference model predicts it
+exactly. Skipping would gain nothing in the drain of section 5.4, where the
+room never runs short.
+
 The 16 FIFO entries also keep the port busy when ``out_ready`` returns
 after a stall. The FIFO and the port register then hold 17 words, and the
 first newly granted word arrives about 11 cycles later, once four credits
@@ -349,17 +373,26 @@ have come back and the grant has passed the pipeline.
 ---------------------------
 
 The decoder writes each register into a pending copy. Each column loads the
-pending copy when the first slot of its own next frame opens, and each slot
-latches its visible line count and seam-needed flags when it opens. This is
-needed because the columns run up to 7(W-1) superblocks apart, which is 98
-superblocks at W = 15 (section 5.2). The configuration window is rule 6 of
-the interface specification, section 4.5.
+pending copy two cycles after its ingress accepts the first pixel block of
+its own next frame, and each slot latches its visible line count and
+seam-needed flags when it opens. A per-column copy is needed because the
+columns run up to 7(W-1) superblocks apart, which is 98 superblocks at
+W = 15 (section 5.2). The load is made at acceptance and not when the slot
+opens, because that first block can wait in the ingress for a busy slot
+while core 0 already sends the following frame's configuration within the
+window of rule 6 (the interface specification, sections 4.5 and 7).
 
 ``rst_n`` is registered next to its pin in the middle of the south edge and
 passes two more register stages to every slice and every top unit. The
 third stage is one register for each slice, placed under it, and one for
 each top unit, so every register of both levels leaves reset on the same
-edge (the interface specification, section 3).
+edge (the interface specification, section 3). The capturing registers of
+the seam and status links have no reset, because a reset on them would put
+logic between the two link registers. They are cleared by the launching
+register, which is reset, so the internal reset must last at least two
+cycles: one to clear the launching register and one for the capturing
+register to take its value. This sets the minimum of two cycles at the
+``rst_n`` pin.
 
 5. Throughput, schedule and seams
 =================================
@@ -469,138 +502,178 @@ same way.
 6.1 Die
 -------
 
-The die is a strip of about 934 by 186 um (5.0 to 1) between the core array
-on its north side and the compressor on its south side. It is fixed at RTL
-freeze from 52% flat utilization, counting every standard cell of both
-levels and every SRAM over the core area. The regions are listed below,
-with x from the west edge and y from the south edge.
+The die is a strip of 927.504 by 191.16 um (4.9 to 1) between the core
+array on its north side and the compressor on its south side. It is fixed
+at RTL freeze from 52% flat utilization, counting every standard cell of
+both levels and every SRAM over the core area. The slices stand in a row on
+a pitch of 117.072 um, which is the slice width plus the widest channel of
+at most 12 um that keeps the slices on the site and M5 track grid. The
+regions are listed below, with x from the west edge and y from the south
+edge.
 
-==========  ====================  ==========  ===========================================================
-Region      x (um)                y (um)      Content
-==========  ====================  ==========  ===========================================================
-South band  0 to 934              0 to 16     top units, spine, H-tree, scan pins, output and clock pins
-                                              in the middle
-Slice k     5+117k to 110+117k    16 to 180   ``u_slice_k``, 105 by 164 um
-Channel k   110+117k to 122+117k  16 to 180   12 um plain channel between slices k and k+1, k from 0 to 6
-North band  0 to 934              180 to 186  four rows of pin buffers for the core ports, core pins
-==========  ====================  ==========  ===========================================================
+==========  ==========================  ================  ===========================================================
+Region      x (um)                      y (um)            Content
+==========  ==========================  ================  ===========================================================
+South band  1.296 to 926.208            1.08 to 17.28     top units, spine, H-tree, scan pins, output and clock pins
+                                                          in the middle
+Slice k     1.296+117.072k to           17.28 to 185.76   ``u_slice_k``, 105.408 by 168.48 um
+            106.704+117.072k
+Channel k   106.704+117.072k to         17.28 to 185.76   11.664 um plain channel between slices k and k+1, k from
+            118.368+117.072k                              0 to 6
+North band  1.296 to 926.208            185.76 to 190.08  pin buffers for the core ports, core pins on the edge
+==========  ==========================  ================  ===========================================================
 
 The top units are placed in the south band as listed below.
 
-=======================  ==================  =============================================================
-Unit                     x (um)              Reason
-=======================  ==================  =============================================================
-Clock root               467                 middle of the south edge, next to the ``clk`` pin
-Output stage, sequencer  about 420 to 514    equal spine depth from both halves, next to the ``out_`` pins
-Pair stations            116, 350, 584, 818  under the channel between the two slices of a pair
-Half stations            233, 701            middle of each half
-Configuration decoder    under slice 0       next to core 0's data, which reaches it on M7
-Third reset stage        under each slice    short reset path into each slice
-=======================  ==================  =============================================================
+=======================  ===========================  ====================================================
+Unit                     x (um)                       Reason
+=======================  ===========================  ====================================================
+Clock root               463.8                        middle of the south edge, next to the ``clk`` pin
+Output stage, sequencer  about 417 to 511             equal spine depth from both halves, next to the
+                                                      ``out_`` pins
+Pair stations            112.5, 346.7, 580.8, 815.0   under the channel between the two slices of a pair
+Half stations            229.6, 697.9                 middle of each half
+Configuration decoder    under slice 0                next to core 0's data, which reaches it on M7
+Third reset stage        under each slice             short reset path into each slice
+=======================  ===========================  ====================================================
 
-The flat utilization is estimated below. A slice has about 7,500 registers
-(section 6.4) at 0.36 um2 for a scan flop and about 14,500 other cells at
-about 0.1 um2. The top has about 4,200 registers, mostly in the output FIFO
-and the stations, and 7,800 other cells.
+The flat utilization from the placed cell area of both levels is given
+below. The slice figure is from the slice placement run and the top figure
+from the top placement run (section 12).
 
-=======================================  ==========
-Item                                     Area (um2)
-=======================================  ==========
-Core area, about 934 x 186               173,724
-32 ``fakeram_256x128``, 16.72 x 84.0 um  44,943
-32 ``fakeram7_256x32``, 8.36 x 42.0 um   11,236
-Slice cells, 8 x 4,200 (estimate)        33,600
-Top cells (estimate)                     2,300
-Utilization                              53%
-=======================================  ==========
+=============================================  ==========
+Item                                           Area (um2)
+=============================================  ==========
+Core area, 924.912 x 189.0                     174,808
+32 ``fakeram_256x128``, 16.72 x 84.0 um        44,943
+32 ``fakeram7_256x32``, 8.36 x 42.0 um         11,236
+Slice standard cells, 8 x 4,291                34,328
+Top standard cells, taps included              2,451
+Utilization                                    53.2%
+=============================================  ==========
 
-The outline is settled at RTL freeze from the area of the first full-size
-synthesis of both levels at 52% (measured: see the run record). At
-``BANKS`` other than 4 the slice width follows its column count, and the
-die is derived again in the same way.
+The top floorplan script derives the die from the slice row and the two
+bands, not from a utilization target. With the placed cells the flat
+utilization comes to 53.2%, 1.2 points above the 52% from which the
+outline is to be fixed at RTL freeze. At ``BANKS`` other than 4 the slice
+width follows its column count, and the die is derived again in the same
+way.
 
 6.2 Slice
 ---------
 
-A slice is 105 by 164 um. Its SRAMs stand upright in four columns, each a
-256x32 SRAM on top of a 256x128 SRAM, 126 um tall. The columns form two
-mirrored pairs whose pin edges face a shared channel of 14 um, and each
-bank's merge registers sit in that channel beside the pins. The 256x32 SRAM
-is placed against the channel side of its column, which leaves a pocket
-beside it. The regions are listed below, with x from the slice's west edge
-and y from its south edge.
+The slice die is 105.408 by 168.48 um, a whole number of M5 tracks and
+sites across and of rows and M4 tracks up. Its core runs from 1.296 to
+104.112 um in x and from 2.16 to 166.32 um in y, inset so that the rows and
+the M4 tracks share their origin. Its SRAMs stand upright in four columns,
+each a 256x32 SRAM on top of a 256x128 SRAM, 126 um tall. Columns 0 and 2
+are mirrored (``MY``) with their pins east, and columns 1 and 3 are not
+(``R0``) with their pins west, so each pair faces a shared channel. The two
+pairs stand back to back, and every SRAM has a keep-out of 1 um in which no
+row is cut. The 256x32 SRAM is placed against the channel side of its
+column, which leaves a pocket beside it. The regions are listed below, with
+x from the slice's west edge and y from its south edge.
 
-==================  ===============  ==========  ==========================================================
-Region              x (um)           y (um)      Content
-==================  ===============  ==========  ==========================================================
-South band          0 to 105         0 to 8      reader, ``ret_`` and ``rel_`` registers, south pins, clock
-                                                 pin in the middle
-Column 0, mirrored  2.00 to 18.72    8 to 134    bank 0, pins east
-West channel        18.72 to 32.72   8 to 134    merges of banks 0 and 1
-Column 1            32.72 to 49.44   8 to 134    bank 1, pins west
-Gap between pairs   49.44 to 55.56   8 to 92     scoreboard, part of the receive FIFO
-Column 2, mirrored  55.56 to 72.28   8 to 134    bank 2, pins east
-East channel        72.28 to 86.28   8 to 134    merges of banks 2 and 3
-Column 3            86.28 to 103.00  8 to 134    bank 3, pins west
-West pocket         2.00 to 10.36    92 to 134   spare placement area
-Middle pocket       41.08 to 63.92   92 to 134   seam receive FIFO
-East pocket         94.64 to 103.00  92 to 134   spare placement area
-North band          0 to 105         134 to 164  ingress, gather, seam forwarder, link registers, core,
-                                                 seam and status pins
-==================  ===============  ==========  ==========================================================
+==================  ==================  ===============  ===========================================================
+Region              x (um)              y (um)           Content
+==================  ==================  ===============  ===========================================================
+South band          1.296 to 104.112    2.16 to 10.80    reader, ``ret_`` and ``rel_`` registers, south pins, clock
+                                                         pin at x 52.668
+Column 0, ``MY``    1.296 to 18.016     10.80 to 136.80  bank 0, pins east
+West channel        18.016 to 35.964    10.80 to 136.80  merges of banks 0 and 1
+Column 1, ``R0``    35.964 to 52.684    10.80 to 136.80  bank 1, pins west
+Column 2, ``MY``    52.704 to 69.424    10.80 to 136.80  bank 2, pins east
+East channel        69.424 to 87.372    10.80 to 136.80  merges of banks 2 and 3
+Column 3, ``R0``    87.372 to 104.092   10.80 to 136.80  bank 3, pins west
+West pocket         1.296 to 9.656      94.80 to 136.80  spare placement area
+Middle pocket       44.324 to 61.064    94.80 to 136.80  seam receive FIFO, scoreboard
+East pocket         95.732 to 104.092   94.80 to 136.80  spare placement area
+North band          1.296 to 104.112    136.80 to        ingress, gather, seam forwarder, link registers, core,
+                                        168.48           seam and status pins
+==================  ==================  ===============  ===========================================================
+
+The channels are 17.93 um wide as the script computes them (17.95 um once
+the SRAMs are snapped to the site grid), and the north band is 31.68 um
+from the top of the columns to the die edge. The floorplan differs from
+the first plan in two points, each for a reason found in placement.
+
+====================  =====================  ============================  ==============================================
+Item                  First plan             As built                      Reason
+====================  =====================  ============================  ==============================================
+South band            about 4.3 um, slice    8.64 um, slice 168.48 um      The reader, ``ret_`` and ``rel_`` registers
+                      164 um tall            tall                          overflowed a band of 4.3 um.
+Space between pairs   gap of about 6 um,     pairs back to back,           The gap is closed on M1 to M4 by SRAMs on both
+                      channels of 14 um      channels of 17.93 um          sides, and merge logic placed in it sat on the
+                                                                           side of its SRAM away from the pins. All the
+                                                                           spare width now goes into the channels.
+====================  =====================  ============================  ==============================================
 
 The SRAMs block M1 to M4, so only M5 crosses them. All east-west wiring
 inside the slice runs in the north band, and words go down to the merges in
-the channels, which no SRAM blocks. The seam receive FIFO (16 x 103 bits)
-and the scoreboard fill about half of the middle pocket and the gap below
-it, 1,470 um2 in all.
+the channels, which no SRAM blocks. The seam receive FIFO (16 x 92 bits)
+and the scoreboard sit in the middle pocket, between the 256x32 SRAMs of
+columns 1 and 2, so the north band keeps its area for the units where data
+enters.
 
 6.3 North band load
 -------------------
 
 The north band holds the logic where data enters, together with the
-east-west wiring. Its registers are counted below.
+east-west wiring. Its registers, from the slice synthesis run, are counted
+below at about 0.36 um2 for a scan flop.
 
 ==============================================  =====  ==========
 Content                                         Flops  Area (um2)
 ==============================================  =====  ==========
-Ingress skid buffer, 2 x 177                    354    129
-Gather strips, 4 strips x 4 words x (160 + 16)  2,816  1,026
-Strip tags and ages                             80     29
-Seam forwarder block and beat state             180    66
-Link registers, seam 2 x 104 and status 2 x 5   218    79
-Total                                           3,648  1,329
+Ingress skid buffer and ready                   359    129
+Gather strips, 4 strips x 4 words x 160         2,560  922
+Gather masks, strip tags, ages and flush        732    264
+Seam forwarder, link registers included         279    100
+Total                                           3,930  1,415
 ==============================================  =====  ==========
 
-In a band of 105 by 30 um (3,150 um2) the registers take 42%, and the logic
-and clock gates bring it to about 55%. With the receive FIFO and the
-scoreboard also there (1,750 flops more), the registers alone would take
-62%, so those two units are placed in the pockets. The busiest vertical cut
-of the band carries about 390 east-west wires against 625 M4 tracks: one
-seam link of 104, one status link, half of the core port's 177 on their way
-to the ingress and one merge request bus of 188. If the placed slice still
-shows congestion there, the band grows to 38 um (790 tracks) and the slice
-to 172 um. The band's utilization and overflow from the slice placement and
-global route run are (measured: see the run record).
+The band's rows cover about 102.8 by 29.5 um (3,035 um2), so the registers
+take 47% of them before any logic. With the receive FIFO and the scoreboard
+also there they would take about 70%, which is why those two units are
+placed in the middle pocket. The busiest vertical cut of the band carries
+about 375 east-west wires against 615 M4 tracks: one seam link of 93, one status link
+of 5, half of the core port's 177 on their way to the ingress and one merge
+request bus of 188. The slice placement run gives 47.7% utilization over
+all rows of the slice. The band's own utilization and its overflow wait
+for the slice's global route, which has not yet been run.
 
-6.4 Slice registers
--------------------
+6.4 Slice size and ``BANKS``
+----------------------------
 
-The slice registers behind the estimate of section 6.1 are listed below.
+The slice registers from the slice synthesis run are listed below. That run
+was made with a beat of 103 bits, before the beat lost its window and mask
+fields, so its receive FIFO had 1,648 registers where the 92-bit beat needs
+1,472.
 
-=======================================  =====
-Unit                                     Flops
-=======================================  =====
-North band (section 6.3)                 3,650
-Seam receive FIFO, 16 x 103              1,648
-Scoreboard                               100
-Merges, 4 banks                          1,900
-Reader, ``rel_`` and ``ret_`` registers  200
-Total                                    7,500
-=======================================  =====
+============================================  ================
+Unit                                          Flops
+============================================  ================
+Gather strips                                 2,560
+Gather masks, tags, ages and flush            732
+Merges, 4 banks                               2,180
+Seam receive FIFO, 16 x 103 (16 x 92)         1,648 (1,472)
+Seam receiver link capture and completions    237
+Ingress                                       359
+Seam forwarder                                279
+Reader                                        219
+Scoreboard                                    90
+Total                                         8,304
+============================================  ================
 
-The cell counts of both levels, from synthesis, and the placed area of the
-slice, from its placement run, are (measured: see the run record).
+The slice has 27,152 cells after synthesis (8 SRAMs, 8,304 flops and 46
+clock gates), against the statement of work's estimate of 22,000. The
+estimate rested on about 4,000 registers a slice. The build holds twice as
+many, because the gather strips, the merges and the receive FIFO each hold
+whole line words. ``BANKS`` of 4 is chosen. It gives the 64 SRAMs of the
+statement of work (two in each bank, four banks in each of eight slices).
+A smaller ``BANKS`` would remove one merge of about 545 registers and give
+48 SRAMs, and a larger one would add both merges and SRAMs, so no other
+value gives 64.
 
 6.5 South band and spine
 ------------------------
@@ -620,7 +693,7 @@ The layers are assigned as below.
 ========  ==========================================================================
 Layers    Use
 ========  ==========================================================================
-M1 to M5  slice signals, M1 rails and M5 straps, SRAM supply pins on M4
+M1 to M5  slice signals, M1 and M2 rails, M5 straps, SRAM supply pins on M4
 M4 to M6  top signals in the south band and the spine
 M6, M7    H-tree (M6 horizontal, M7 vertical), top signals over the slices, core 0's
           configuration bits down to the decoder on M7
@@ -631,10 +704,27 @@ Each group of top pins lies on one edge. The core ports of core k lie on
 the north edge above slice k in core order, 178 pins in 105 um. ``out_``,
 ``clk`` and ``rst_n`` lie in the middle of the south edge. Bits ``4k`` to
 ``4k+3`` of ``scan_in`` and ``scan_out`` lie on the south edge below slice
-k, and ``scan_en`` and bits 32 and 33 in the middle. Each slice has its
-core pins on its north edge, its seam and status pins on its east and west
-edges within the north band, and all other pins on its south edge, with the
-clock pin in the middle.
+k, and ``scan_en`` and bits 32 and 33 in the middle.
+
+The slice pins are placed by the floorplan script on the track grid, as
+listed below.
+
+=====  =====  ====================================  ==========================================================
+Edge   Layer  Ports                                 Placement
+=====  =====  ====================================  ==========================================================
+North  M5     ``core_``, 178 pins                   spread over the width, 1 um in from each end of the core
+East   M4     ``seam_in_``, ``stat_out_``, 98 pins  from y 138.8 um up at 0.192 um (four M4 tracks), to
+                                                    157.5 um
+West   M4     ``seam_out_``, ``stat_in_``, 98 pins  at the same heights as the east pins
+South  M5     ``clk`` and 220 others                ``clk`` at x 52.668 um with 2 um clear on each side,
+                                                    control pins beside it, ``ret_data`` split over the two
+                                                    halves
+=====  =====  ====================================  ==========================================================
+
+The east and west pins share their heights, so each link crosses the
+channel between two slices in a straight line. The placed run of section
+12 still had the 103-bit beat and 109 pins on each side, which reached
+159.6 um.
 
 7. Clock
 ========
@@ -650,14 +740,14 @@ The top's own registers hang on the tap of the slice column above them,
 through a branch delayed to that slice's mean register latency. The branch
 lengths follow from the slice positions.
 
-=====  ===================================  ===========
-Level  Branch                               Length (um)
-=====  ===================================  ===========
-1      root (x 467) to half (x 233, 701)    234
-2      half to pair (x 116, 350, 584, 818)  117
-3      pair to tap (x 57.5 + 117k)          58.5
-Drop   tap to the slice clock pin, on M7    about 8
-=====  ===================================  ===========
+=====  ==============================================  ===========
+Level  Branch                                          Length (um)
+=====  ==============================================  ===========
+1      root (x 463.8) to half (x 229.6, 697.9)         234.1
+2      half to pair (x 112.5, 346.7, 580.8, 815.0)     117.1
+3      pair to tap (x 54.0 + 117.072k)                 58.5
+Drop   tap to the slice clock pin, on M7               about 8
+=====  ==============================================  ===========
 
 7.2 Budget
 ----------
@@ -700,8 +790,8 @@ insertion is therefore held near 500 ps (240 ps for the H-tree and 260 ps
 for the slice tree), and the link registers sit on leaf clusters within
 5 ps of the slice mean, which leaves 20 ps. At FF the insertion is about
 0.6 of that at SS and the pair takes about 60 ps. Other neighbours share
-more of the tree and see less. The arrivals reached by the H-tree run and
-the slice clock tree run are (measured: see the run record). The slice
+more of the tree and see less. Neither the H-tree nor the slice clock tree
+has been built yet, so the arrivals are not yet measured. The slice
 budgets of section 8 are derived for this pair, and the hold margin is put
 into the slice at its link input registers.
 
@@ -728,8 +818,7 @@ Delay still needed                         31
 
 Two or three ``HB1xp67`` cells (about 15 ps each at FF) are budgeted on each
 of the 720 SRAM inputs of a slice, about 3% of the slice cell area. The
-count placed by the slice clock tree run is (measured: see the run
-record). A branch
+count that the slice clock tree run places is not yet measured. A branch
 60 to 100 ps early would need fewer at SS, but its offset alone would take
 most of the 100 ps skew limit.
 
@@ -743,7 +832,8 @@ One set of budgets serves all eight placements. Budgets count from the mean
 clock arrival at the slice's registers, as the top's do, and every port
 gets a max and a min delay in each mode. They are derived from the period
 ``T`` of 1.0 ns, the uncertainties ``Us`` of 30 ps and ``Uh`` of 10 ps, 5%
-OCV, the 20 ps tap window and the wires of section 6.
+OCV, the 20 ps tap window and the wires of section 6. The slice's SDC and
+its sign-off configuration carry the same figures.
 
 A path that crosses between two partitions meets setup in the flat run when
 
@@ -753,55 +843,66 @@ where ``Omax`` is the launching side's output budget, ``Imax`` the capturing
 side's input budget, ``w`` the wire delay between the pins and ``d`` the
 clock offset between the two sides. Each level's run charges ``Us`` once
 and the flat run charges it once more, which is why one ``Us`` comes off.
-Between two slices, or a slice and a top register, ``d`` is 80 ps: the OCV
-and tap window of section 7.3 (70 ps) and 10 ps for the difference between
-the flat run and the level runs. Each register's own distance from its
-slice mean is seen by that slice's run. Between a slice and the top's port
-reference, ``d`` is 40 ps: half the tap window (10 ps), OCV on a 500 ps
-path (25 ps) and 5 ps for the flat run.
+Where ``w`` is below ``Us``, as on the links, the need is bounded by
+``T + d``.
+
+The worst offset is between the link registers of slices 3 and 4 (section
+7.3). It is built up below for the target insertion of 500 ps at SS.
+
+=============================================  =====
+Term                                           ps
+=============================================  =====
+OCV, 5% on each of two 500 ps clock paths      50
+Tap window                                     20
+Spread of the link registers about the mean    10
+``d`` for the pair 3 and 4                     80
+=============================================  =====
 
 For hold, the receiving side carries the margin. An input from another
-partition gets a min delay of ``-(d - Uh)``, because the launching side's
-own run already keeps its output ``Uh`` after its mean, and an output to
-another partition gets a min delay of 0. The top therefore repairs hold on
-the paths into its own registers, and each slice on the paths into its
-own. Ports that meet the top's pins
-take their min from the top's min of 0, the least delay of the pin buffer
-and wire (10 ps) and ``d``.
+slice gets a min delay of ``-(d - Uh)``, which is -0.07 ns, because the
+launching slice's own run already keeps its output ``Uh`` after its mean,
+and an output gets a min delay of 0. An input from the top gets a min of
+-0.02 ns, the tap window between the slice's tap and the top's reference.
+The top sees the slice's hold checks at these pins in its own run and
+repairs any further margin on its side of the pin.
 
 8.2 Budgets in func mode
 ------------------------
 
-The core port group faces the top's pin buffers in the north band. The
-top's budget is 0.45 ns, the pin buffer and 6 um of wire add 30 ps, and
-``d`` is 40 ps.
+The core port group faces the top's pin buffers in the north band. Its
+budget is built up from the top's own budget below, and is the same for
+the inputs and for ``core_ready``.
 
-===========================================  ===  ========  ========
-Ports                                        Dir  Max (ns)  Min (ns)
-===========================================  ===  ========  ========
-``core_valid``, ``core_data``, ``core_tag``  in   0.52      -0.03
-``core_ready``                               out  0.52      -0.03
-===========================================  ===  ========  ========
+======================================  ========
+Term                                    ns
+======================================  ========
+Top's core port budget                  0.45
+Top's pin buffer and wire to the slice  0.05
+Tap window                              0.02
+Margin                                  0.03
+Slice budget                            0.55
+======================================  ========
 
-This leaves the slice 0.45 ns from its core pins to the skid buffer and
+This leaves the slice 0.42 ns from its core pins to the skid buffer and
 from its ready register to its pin.
 
-The links join neighbouring slices over about 22 um (the 12 um channel and
-5 um inside each slice), taken as 10 ps. Setup needs
-``Omax + Imax >= 1.0 - 0.03 + 0.01 + 0.08 = 1.06`` ns.
+The links join neighbouring slices across the 11.664 um channel. Both
+sides take 0.60 ns, 1.20 ns in all, against the 1.08 ns that ``T + d``
+asks for, so 120 ps are spare for the wire and for the link registers'
+distance from the pins.
 
 ==============================  ===  ========  ========
 Ports                           Dir  Max (ns)  Min (ns)
 ==============================  ===  ========  ========
-``seam_out_*``, ``stat_out_*``  out  0.75      0
-``seam_in_*``, ``stat_in_*``    in   0.32      -0.07
+``seam_out_*``, ``stat_out_*``  out  0.60      0
+``seam_in_*``, ``stat_in_*``    in   0.60      -0.07
 ==============================  ===  ========  ========
 
-The sum is 1.07 ns, 10 ps above the need. The launching slice keeps 220 ps
-from its clock to its pin, of which a link register next to the pin uses
-about 100 ps. The capturing slice keeps 650 ps from its pin to its link
-register, room for the hold delay cells. With the min of -0.07 ns, each
-slice adds about 70 ps at FF on its 109 link inputs.
+The launching slice keeps 370 ps from its clock to its pin, of which a
+link register next to the pin uses about 100 ps. The capturing slice keeps
+370 ps from its pin to its link register, room for the hold delay cells.
+With the min of -0.07 ns, each slice adds about 70 ps at FF on its 98 link
+inputs.
 
 The south group joins top units in the south band, with ``d`` of 80 ps. For
 each group, the table gives the top's share of the path, with repeated wire
@@ -811,52 +912,40 @@ leaves the top, which is ``Omax - d`` or ``Imax - d``.
 ==========================  ===  ========  ========  =================================  =========  =======
 Ports                       Dir  Max (ns)  Min (ns)  Top's share of the path            Top needs  Top has
 ==========================  ===  ========  ========  =================================  =========  =======
-``sb_ready``, ``sb_lines``  out  0.75      0         up to 410 um to the sequencer,     0.47 ns    0.67 ns
+``sb_ready``, ``sb_lines``  out  0.70      0         up to 410 um to the sequencer,     0.47 ns    0.62 ns
                                                      arbitration, setup
-``rel_*``                   in   0.50      -0.07     grant register, up to 410 um       0.28 ns    0.42 ns
-``ret_*``                   out  0.60      0         up to 65 um, OR, setup of the      0.08 ns    0.52 ns
+``rel_*``                   in   0.60      -0.02     grant register, up to 410 um       0.28 ns    0.52 ns
+``ret_*``                   out  0.70      0         up to 65 um, OR, setup of the      0.08 ns    0.62 ns
                                                      pair station
-``cfg_*``                   in   0.70      -0.07     decoder register under slice 0,    0.46 ns    0.62 ns
+``cfg_*``                   in   0.70      -0.02     decoder register under slice 0,    0.46 ns    0.62 ns
                                                      up to 820 um
-``rst_n``                   in   0.35      -0.07     third reset stage under the slice  0.15 ns    0.27 ns
+``rst_n``                   in   0.40      -0.02     third reset stage under the slice  0.15 ns    0.32 ns
 ==========================  ===  ========  ========  =================================  =========  =======
 
 The slice keeps ``T - Us`` less its budget for its own part of each path.
-That is 220 ps from ``sb_ready`` to its pin, 470 ps from the ``rel_`` pins
-to their registers, 370 ps from ``ret_`` to its pins, 270 ps from the
-``cfg_`` pins to the load registers and 620 ps for the reset fan-out to
-about 7,500 registers.
+That is 270 ps from ``sb_ready`` and ``ret_`` to their pins, 370 ps from
+the ``rel_`` pins to their registers, 270 ps from the ``cfg_`` pins to the
+load registers and 570 ps for the reset fan-out to about 8,300 registers.
+The top placement run shows that the ``sb_ready`` path needs more than the
+0.47 ns estimated here (section 4.1).
 
-The scan ports meet the top's pins directly below the slice, with the top's
-budget of 0.50 ns for other ports, 10 ps of buffer and wire, and ``d`` of
-40 ps. ``scan_en`` is held at 0 by case analysis in ``func`` and has no
-budget there.
-
-============  ===  ========  ========
-Ports         Dir  Max (ns)  Min (ns)
-============  ===  ========  ========
-``scan_in``   in   0.55      -0.03
-``scan_out``  out  0.55      -0.03
-============  ===  ========  ========
+The scan ports take 0.50 ns each way, with mins of -0.02 ns in and 0 out,
+which leaves the slice 0.47 ns between each pin and the end register of its
+chain. ``scan_en`` is held at 0 by case analysis in ``func``. The flow runs
+one SDC at the functional clock with ``scan_en`` free, and there gives
+``scan_en`` 2.0 ns and a multicycle path of 10 cycles (9 for hold), because
+scan enable settles within one shift cycle.
 
 8.3 Budgets in shift mode
 -------------------------
 
-In ``shift`` every functional port keeps its ``func`` budget. Every
-functional path is the same in both modes and is held to the 1.0 ns period
-by the ``func`` run, so the ``func`` budgets bound it at 10 ns as well. Only
-the scan ports carry paths of their own in ``shift``.
-
-========================  ===  ========  ========
-Ports                     Dir  Max (ns)  Min (ns)
-========================  ===  ========  ========
-``scan_en``, ``scan_in``  in   3.0       -0.03
-``scan_out``              out  3.0       -0.03
-========================  ===  ========  ========
-
-The top's shift budget is 2.0 ns, and its scan enable tree spans up to
-820 um (about 0.4 ns), which with ``d`` fits in 3.0 ns. The slice keeps
-6.97 ns for its own scan enable tree and chain ends.
+In ``shift`` every slice port gets a max of 2.0 ns and a min of 0, the
+top's own shift budget. At the 10 ns period this leaves the slice 7.97 ns
+for its scan enable tree and chain ends, and the top 1.92 ns after ``d``
+for its part of each path, against about 0.4 ns for a scan enable tree of
+up to 820 um. Every functional path is the same in both modes and is held
+to the 1.0 ns period by the ``func`` run, so the ``shift`` budgets need not
+bound it.
 
 8.4 Top port budgets
 --------------------
@@ -900,8 +989,12 @@ A slice's M1 rails, M5 straps and macro grid must therefore stay below about
 and M9 carries the whole die's 317 mA, about 1.3 W/mm2. It is fed at bumps
 on a 50 um array for each rail, with VSS shifted 25 um from VDD, which
 gives each bump about 4.6 mA. The power of the workload and the drop at
-both levels, from the sign-off run of each level, are (measured: see the
-run record).
+both levels are not yet measured.
+
+The slice grid as built has M1 and M2 rails along every row and M5 straps
+0.12 um wide at a pitch of 5.4 um. The straps are the slice's supply pins
+for the top grid, and they are joined by vias to the M4 supply bars of
+every SRAM that they cross.
 
 10. Scan and clock gating
 =========================
@@ -909,9 +1002,9 @@ run record).
 Full scan uses ``scan_en``. Each slice has four chains, stitched by location
 inside the slice, and declares ``scan_in`` and ``scan_out`` in its RTL with
 the outputs tied low until scan insertion. The top has two chains of its
-own. With about 7,500 registers a slice and 4,200 at the top, the chains
-hold about 1,900 and 2,100 registers, which take about 21 us to load at
-100 MHz. All registers share one clock edge, so no lockup latch is needed,
+own. With 8,304 registers a slice and 4,475 at the top after synthesis,
+the chains hold about 2,080 and 2,240 registers, which take about 22 us to
+load at 100 MHz. All registers share one clock edge, so no lockup latch is needed,
 and the top's chains that cross between taps are repaired for hold in
 ``shift`` like any other path.
 
@@ -935,41 +1028,57 @@ self-checking top-level testbench drives all eight cores through a core
 model that obeys and checks every rule of the interface specification,
 section 4.5, and the seam deadline of section 5.3. It checks every output
 word against the reference model, and it tests each slice where it stands.
-Its runs are listed below.
+Its runs are listed below. ``scripts/run_bench.sh`` builds the testbench
+with Verilator and runs each of them.
 
-======================  =========================================================================
-Run                     Content
-======================  =========================================================================
-``+test=workload``      all eight cores at one block every 10 cycles, W = 1, ``out_ready`` high,
-                        every column's last superblock released, activity for power
-``+test=backpressure``  random ``out_ready``, gather evictions and seam merges against
-                        back-to-back bursts of several slices
-``+test=latency``       one superblock on an idle output, release latency measured
-``+test=reset``         reset in mid-traffic, configuration beats in the reset cycle and in the
-                        first cycle after it, a transfer in that first cycle
-``+test=directed``      W = 3, a short frame at W = 15, coding-unit block order with chroma in
-                        each coding unit, a half-height last row, tile width, height and column
-                        enable changes between frames with lagging columns, a core running ahead,
-                        seams at the pacing limit
-======================  =========================================================================
+===========================  ======================================================================
+Run                          Content
+===========================  ======================================================================
+``+test=workload``           all eight cores at one block every 10 cycles, W = 1, ``out_ready``
+                             high, every column's last superblock released, activity for power
+``+test=latency``            single superblocks on an idle output, release latency measured
+``+test=backpressure``       random ``out_ready`` and bursts of stalls against back-to-back bursts
+``+test=reset``              resets of 3 to 6 cycles in mid-traffic, configuration beats lost with
+                             the reset edge, a transfer in the first cycle after reset
+``+test=directed_a``         gather evictions and seam merges colliding with bursts (R1),
+                             coding-unit order and end of stream (R2), a disabled inner column (R8)
+``+test=directed_b``         tile widths changed while the columns lag (R6), W = 3 and W = 4 with
+                             interior superblocks (R10)
+``+test=directed_c``         half-height last row (R11), heights that are not multiples of 64, a
+                             height change while the old frame is read
+``+test=directed_d``         cores several superblocks early, a column disabled and enabled again
+``+test=seams``              one-row frames with lagging completions, seam credits exhausted
+``+test=random``             random order, widths, enables, noise and back-pressure, run with
+                             ``+seed=1`` and ``+seed=2``
+===========================  ======================================================================
 
 The runs print the figures below.
 
-=================================  ==================  ===================================================
-Figure                             Run                 Target
-=================================  ==================  ===================================================
-``FIGURE out_words_per_cycle``     ``+test=workload``  at least 0.8, words from the first to the last over
-                                                       the cycles between them
-``FIGURE core_stall_cycles``       ``+test=workload``  0, cycles in which a core's valid is high and its
-                                                       ready low, reset aside
-``FIGURE release_latency_cycles``  ``+test=latency``   7 cycles, limit 8
-=================================  ==================  ===================================================
+=================================  ==================  ==============================================  ========
+Figure                             Run                 Target                                          Measured
+=================================  ==================  ==============================================  ========
+``FIGURE out_words_per_cycle``     ``+test=workload``  at least 0.8, words from the first to the last  0.828
+                                                       over the cycles between them
+``FIGURE core_stall_cycles``       ``+test=workload``  0, cycles in which a core's valid is high and   0
+                                                       its ready low, reset aside
+``FIGURE release_latency_cycles``  ``+test=latency``   15, from the acceptance of the last pixel       15
+                                                       block to the first output word
+=================================  ==================  ==============================================  ========
 
-The RTL carries assertions that at most one slice drives the spine in a
-cycle, that no grant cycle is idle while a column is ready with credit,
-that the first word of a release leaves 7 cycles after ``sb_ready`` on an
-idle output, and that the sequencer holds all 17 credits whenever the block
-is idle.
+The RTL carries the assertions below, which every run checks.
+
+==================  ====================================================================
+Module              Assertion
+==================  ====================================================================
+``frw_spine``       at most one input of each pair and half station is valid in a cycle
+``frw_sequencer``   no grant cycle is idle while a column is ready and room remains,
+                    credits never exceed 17
+``frw_top``         the first word of a lone release leaves 7 cycles after ``sb_ready``
+``frw_reader``      ``rel_req`` arrives only when no burst is running or in its last word
+``frw_seam_rx``     the receive FIFO never overflows, a beat is issued only with the row
+                    tag of its target slot
+``frw_scoreboard``  a left-seam completion finds an open slot with its row tag
+==================  ====================================================================
 
 11.2 Model checking
 -------------------
@@ -982,7 +1091,7 @@ requests collide. A second model follows the merge pipeline cycle by cycle,
 with the reader's priority, the waiting write-back and its bypass. Both
 check ownership of slots and words, data, order and deadlock. Their
 results, what each leaves out and the tests made from their
-counterexamples are (measured: see the run record).
+counterexamples are given in the Nyasa-FRW protocol model document.
 
 11.3 Sign-off
 -------------
@@ -1013,3 +1122,36 @@ CI runs ``signoff run --only lock,design,bench`` on every landing, the
 early check of each level and the slice flow through global placement.
 ``make signoff`` rebuilds both levels from a clean checkout to GDS and runs
 the command and these scripts.
+
+12. Measured results
+====================
+
+The figures measured so far are listed below with the run that made each.
+The synthesis and placement runs were made with the 103-bit beat, before it
+was cut to 92 bits, and the placed timing uses ideal clocks. Every figure
+that rests on the SRAM models is an estimate, because they have a typical
+view only. The clock tree, IR drop and power are not yet measured.
+
+=========================================  ===============================  =================================
+Figure                                     Value                            Run
+=========================================  ===============================  =================================
+Output words a cycle                       0.828                            testbench ``+test=workload``
+Core stall cycles                          0                                testbench ``+test=workload``
+Last pixel block to first output word      15 cycles (8 to ``sb_ready``,    testbench ``+test=latency``
+                                           7 from it)
+Slice cells after synthesis                27,152 (8 SRAMs, 8,304 flops,    slice synthesis
+                                           46 clock gates)
+Slice SLVT share after synthesis           12.6%                            slice synthesis
+Top cells after synthesis                  14,684 with the 8 slice          top synthesis
+                                           instances, 4,475 sequential
+Slice cells after placement                27,043                           slice placement
+Slice utilization after placement          47.7% of the rows, 68% of the    slice placement
+                                           core with the SRAMs
+Slice SLVT share after placement           8.6%                             slice placement
+Slice setup WNS at SS, ideal clocks        +38.4 ps                         slice placement
+Top setup WNS at SS, ideal clocks          -29.1 ps, ``sb_ready`` to the    top placement
+                                           grant register
+=========================================  ===============================  =================================
+
+Synthesis uses the Yosys of OpenROAD-flow-scripts with the RVT, LVT and
+SLVT libraries and ``SYNTH_ARGS`` of ``-noabc``.

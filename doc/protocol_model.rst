@@ -40,7 +40,8 @@ Ingress              in-order skid buffer; a pixel block opening superblock
 Gather buffer        one strip per pixel block; any open strip may leave at any
                      time (full strip, eviction or flush)
 Merge                gather and seam writes land in any order
-Seam forwarder       splits a seam block into beats, one credit per beat
+Seam forwarder       splits a seam block into beats of a row tag and a last
+                     flag, one credit per beat
 Seam receiver        in-order FIFO; issue and retirement as in section 4
 Scoreboard           core done, seam flags, age, ``sb_ready`` in decode order
 Sequencer, reader    line bursts of any ready superblock of either column; the
@@ -188,23 +189,35 @@ The models fix the decisions below, which the RTL follows.
    ``n+2`` may open it then.
 5. Seam issue. The receive FIFO gives its beats to the merge in arrival
    order. The oldest beat not yet issued goes to the oldest slot that needs
-   its right seam and has not yet had the last beat of that seam issued,
-   once that slot's core writes are done. Otherwise it waits. The slot is
-   marked when its last beat is issued, so that the next seam's beats go to
-   the next slot even while earlier beats are still in the merge.
+   its right seam, has not yet had the last beat of that seam issued and
+   carries the beat's row tag, once that slot's core writes are done.
+   Otherwise it waits. The slot is marked when its last beat is issued, so
+   that the next seam's beats go to the next slot. The model's beat carries
+   only a row tag and a last flag. The 92-bit beat of the interface
+   specification, section 5.1, adds its plane, line and samples, which
+   choose the word and not the slot.
 6. Retirement and completion. A beat's credit and completion return only
    once the beat is written into the bank and every older beat's
    completion has been sent. The right seam of the slot is done when the
    completion of its last beat is sent. Completions therefore leave in beat
    order, and the one with ``last`` set follows every beat of its seam into
-   the banks.
+   the banks. The RTL reaches the same order on the link by another route:
+   ``frw_seam_rx`` returns one completion for each beat written, in any
+   order within a seam, and issues the seam's last beat alone, after every
+   other beat of the seam has completed. The completions of a seam other
+   than the last are alike (same row tag, ``last`` clear), so the link
+   carries the same sequence as with in-order retirement. This exact scheme
+   was not itself model-checked. The model checks in-order retirement.
 7. Left seam. A completion with ``last`` set marks the oldest slot that
-   needs its left seam and does not have it. Such a slot must exist.
+   needs its left seam, does not have it and carries the completion's row
+   tag. Such a slot must exist.
 8. Row tags. The model chooses the slot of a beat or a completion by age
    alone and checks it against the superblock the message belongs to. In
    every state reached the oldest qualifying slot carried the message's own
-   row tag, so the interface specification's added condition, section 5.2,
-   that the row tags be equal never changes the choice. Row tags alone
+   row tag, so the condition of the interface specification, section 5.2,
+   that the row tags be equal never changes the choice. The RTL applies
+   that condition and asserts it in ``frw_seam_rx`` and
+   ``frw_scoreboard``. Row tags alone
    cannot choose, because with a frame of one superblock row and W of 1
    both slots carry the same tag.
 9. Credits. The forwarder holds 16 credits, one for each receive entry, and
@@ -231,7 +244,9 @@ imply it.
 A completion sent as soon as its beat is written can overtake an older
 beat of the same seam whose bank is busy. The slot is then reported while
 that beat is still in the merge, and the beat lands in a complete slot,
-which may already be read out. Decision 6 removes this.
+which may already be read out. Decision 6 removes this. The RTL's form of
+it, the last beat issued alone, is checked by the testbench and not by the
+model (section 7).
 
 The read-back bypass is needed even without a reader cycle. Two masked
 writes to one word in consecutive cycles lose the first write's samples
@@ -273,7 +288,9 @@ pacing and schedule (rules 2 and 3, so every schedule is covered), the
 output FIFO credit and the round-robin order between columns, which it
 replaces by any order. Row tags are not limited to three bits, so two
 slots never share a tag in the model, and the case of repeated tags rests
-on the age order of decision 8. The pipeline model covers one bank
+on the age order of decision 8. The model retires beats in order and
+does not contain the RTL's scheme of decision 6, in which the last beat of
+a seam is issued alone. The pipeline model covers one bank
 and leaves out the bank map, the gather buffer's strip logic and the
 ``ret_`` register timing. Neither model covers the timing of the one-cycle
 links beyond their order.
