@@ -1,0 +1,20 @@
+# ==========================================================================
+# place_repair.tcl  Electrical and setup repair of the placed top
+# ==========================================================================
+
+# The top's long wires are known only once its cells are placed. Global
+# placement buffers and sizes them on estimates, so slew and setup are
+# repaired once more here and the cells are legalized again. Hold waits for
+# the clock tree, because the clocks are still ideal.
+estimate_parasitics -placement
+
+# A 20% slew margin splits the long vertical wires from the core ports to
+# the south band into shorter stages, which also shortens their delay.
+repair_design -slew_margin 20 -cap_margin 20
+
+# Buffer removal would undo those stages, so setup repair keeps them.
+repair_timing -setup -repair_tns 100 -setup_margin 10 -skip_buffer_removal
+
+detailed_placement
+check_placement
+estimate_parasitics -placement

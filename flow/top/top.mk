@@ -1,0 +1,68 @@
+# ==========================================================================
+# top.mk  Top level flow targets
+# ==========================================================================
+
+TOP_CONFIG      = $(PROJECT_ROOT)/flow/top/config.mk
+TOP_WORK        = build/top
+TOP_RESULTS     = $(TOP_WORK)/results/asap7/frw_top/base
+TOP_LOGS        = $(TOP_WORK)/logs/asap7/frw_top/base
+TOP_STAMPS      = $(TOP_WORK)/stamps
+TOP_PLAN        = $(TOP_WORK)/plan
+TOP_CORES      ?= 4
+TOP_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                  DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES) \
+                  DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+include flow/top/rtl.mk
+
+# Inputs of each stage, by content
+TOP_RTL         = $(addprefix rtl/,$(TOP_RTL_FILES))
+TOP_SLICE_VIEWS = $(SLICE_WORK)/abstract/frw_slice.lef $(SLICE_WORK)/abstract/frw_slice_ss.lib \
+                  $(SLICE_WORK)/abstract/frw_slice_ff.lib
+TOP_COMMON      = flow/common/asap7.mk flow/top/config.mk scripts/flow_stamp.py
+TOP_SYNTH_IN    = $(TOP_COMMON) flow/top/rtl.mk $(TOP_RTL) flow/top/frw_top.sdc \
+                  constraints/frw_top_func.sdc flow/top/ideal_slice_view.py flow/top/synth_keep.tcl \
+                  $(TOP_SLICE_VIEWS)
+TOP_FLOOR_IN    = $(TOP_STAMPS)/synth scripts/floorplan_top.py flow/top/floorplan.tcl \
+                  flow/top/pdn.tcl
+TOP_PLACE_IN    = $(TOP_STAMPS)/floorplan flow/top/place_repair.tcl
+TOP_SETTINGS    = "dont_use=$(DONT_USE_CELLS)" "flow=$(FLOW_HOME)" \
+                  "openroad=$(shell openroad -version 2>/dev/null)" \
+                  "yosys=$(shell yosys -V 2>/dev/null)"
+
+.PHONY: top-synth top-floorplan top-place top-report top-clean
+
+top-synth: slice-abstract
+	@$(STAMP) $(TOP_STAMPS)/synth --inputs $(TOP_SYNTH_IN) --settings $(TOP_SETTINGS) \
+	  --outputs $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc \
+	  -- sh -c "mkdir -p $(TOP_WORK)/views && \
+	            $(PYTHON) flow/top/ideal_slice_view.py $(SLICE_WORK)/abstract/frw_slice_ss.lib \
+	              $(TOP_WORK)/views/frw_slice_ss.lib && \
+	            $(PYTHON) flow/top/ideal_slice_view.py $(SLICE_WORK)/abstract/frw_slice_ff.lib \
+	              $(TOP_WORK)/views/frw_slice_ff.lib && \
+	            $(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth"
+
+# The die is sized from the slice abstract before the flow's floorplan
+# step reads it.
+top-floorplan: top-synth
+	@$(STAMP) $(TOP_STAMPS)/floorplan --inputs $(TOP_FLOOR_IN) \
+	  --outputs $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc \
+	  -- sh -c "openroad -python -exit scripts/floorplan_top.py \
+	              --odb $(TOP_RESULTS)/1_synth.odb --plan-dir $(TOP_PLAN) && \
+	            $(TOP_ORFS) do-floorplan"
+
+top-place: top-floorplan
+	@$(STAMP) $(TOP_STAMPS)/place --inputs $(TOP_PLACE_IN) \
+	  --outputs $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc \
+	  -- $(TOP_ORFS) do-place
+	@$(MAKE) --no-print-directory top-report
+
+# Worst paths in both modes, congestion and pictures of the placed top
+top-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_top_report_func TOP_MODE=func | grep -v "STA-11[14][01]"
+	$(TOP_ORFS) run RUN_SCRIPT=$(PROJECT_ROOT)/flow/top/report_place.tcl \
+	  RUN_LOG_NAME_STEM=3_top_report_shift TOP_MODE=shift | grep -v "STA-11[14][01]"
+
+top-clean:
+	rm -rf $(TOP_WORK)
