@@ -1,0 +1,45 @@
+.. ==========================================================================
+.. index.rst  Table of implementation runs
+.. ==========================================================================
+
+=============================
+Nyasa-FRW implementation runs
+=============================
+
+1. Table of runs
+================
+
+Each run below was made with the committed scripts of its day at 8 threads
+(slice) or 4 threads (top). Slack is in ps at the slow corner (SS, 0.63 V,
+100 C) with 5% OCV and 30 ps setup uncertainty, and hold at the fast corner
+(FF); clocks are ideal before the clock tree. Overflow is the global
+router's total after placement. Area is the standard-cell area without
+SRAMs, taps and fill.
+
+=====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
+Run    Level  Change                    Stage      WNS       TNS        Hold (FF)    Overflow  DRC  Area (um2)
+=====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
+S1     slice  first floorplan, pairs    floorplan  --        --         --           11,066    --   --
+              8 um apart
+S2     slice  pairs back to back,       placement  +38.4     0          -68.1        3,863     --   4,291
+              south band 8.6 um
+S3     slice  92-bit seam beat          placement  +19.4     0          -68.1        3,167     --   4,258
+T1     top    setup repair only         placement  -29.1     -159.7     +5.4         --        --   --
+T2     top    slew repair, then setup   placement  +5.9      0          --           --        --   --
+T3     top    new slice views           placement  -32.4     -174.4     --           --        --   --
+T4     top    second slew repair        placement  -62.1     -470.9     +5.4         --        --   --
+              after setup
+T5     top    20% slew margin, no       placement  -30.9     -117.5     +4.7         0         --   2,455
+              buffer removal
+=====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
+
+Hold at the slice before the clock tree is the link inputs' budget of
+-70 ps, which the clock tree stage repairs inside the slice. A dash means
+that the run did not report the figure. No run has reached routing, so no
+DRC count exists yet.
+
+2. Records
+==========
+
+The record of the trial netlist, which covers runs S1 to S3 and T1 to T5,
+is in ``trial_netlist.rst``.
