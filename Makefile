@@ -41,7 +41,7 @@ SLICE_SETTINGS  = "dont_use=$(DONT_USE_CELLS)" "flow=$(FLOW_HOME)" \
                   "yosys=$(shell yosys -V 2>/dev/null)"
 
 .PHONY: slice-synth slice-floorplan slice-place slice-gpl slice-abstract slice-report
-.PHONY: ci-slice-gpl slice-clean
+.PHONY: ci-slice-gpl slice-ci-check slice-clean
 
 slice-synth:
 	@$(STAMP) $(SLICE_STAMPS)/synth --inputs $(SLICE_SYNTH_IN) --settings $(SLICE_SETTINGS) \
@@ -85,10 +85,18 @@ slice-abstract: slice-place
 # Continuous integration: through global placement, then the checks that
 # must hold there
 ci-slice-gpl: slice-gpl
+	@$(MAKE) --no-print-directory slice-ci-check
+
+# The checks alone, on the placed slice or on the folder that CI_CHECK_DIR
+# names
+CI_CHECK_LOG   ?= $(SLICE_LOGS)/ci_check.log
+
+slice-ci-check:
+	@mkdir -p $(dir $(CI_CHECK_LOG))
 	$(SLICE_ORFS) command OR_ARGS="-exit $(PROJECT_ROOT)/flow/slice/ci_check.tcl" \
-	  2>&1 | tee $(SLICE_LOGS)/ci_check.log | grep -v "STA-11[14][01]"
-	@! grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found|^Warning: There (is|are) " $(SLICE_LOGS)/ci_check.log
-	@grep -q "^CI PASS" $(SLICE_LOGS)/ci_check.log
+	  2>&1 | tee $(CI_CHECK_LOG) | grep -v "STA-11[14][01]"
+	@! grep -E "STA-[0-9]+\] [a-z ]+ '[^']*' not found|^Warning: There (is|are) " $(CI_CHECK_LOG)
+	@grep -q "^CI PASS" $(CI_CHECK_LOG)
 
 slice-clean:
 	rm -rf $(SLICE_WORK)
@@ -134,12 +142,12 @@ CHECK_LOG       = build/check
 # Testbench, coverage and mutants at both levels
 check-function:
 	@mkdir -p $(CHECK_LOG)
-	signoff run signoff/frw_slice.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_JOBS) --out build/signoff-ci-slice > $(CHECK_LOG)/function_slice.log 2>&1; \
-	  echo $$? > $(CHECK_LOG)/function_slice.rc & \
-	signoff run signoff/frw_top.toml --only lock,design,bench,coverage,mutants \
-	  -j $(SIGNOFF_JOBS) --out build/signoff-ci-top > $(CHECK_LOG)/function_top.log 2>&1; \
-	  echo $$? > $(CHECK_LOG)/function_top.rc; \
+	( signoff run signoff/frw_slice.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out build/signoff-ci-slice > $(CHECK_LOG)/function_slice.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/function_slice.rc ) & \
+	( signoff run signoff/frw_top.toml --only lock,design,bench,coverage,mutants \
+	    -j $(SIGNOFF_JOBS) --out build/signoff-ci-top > $(CHECK_LOG)/function_top.log 2>&1; \
+	  echo $$? > $(CHECK_LOG)/function_top.rc ) & \
 	wait
 
 # Slice through global placement with its checks, early sign-off of both

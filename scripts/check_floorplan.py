@@ -136,11 +136,13 @@ def main(argv):
     judge("macro_legal", not outside and not unplaced and not overlaps,
           f"outside core {len(outside)}, not fixed {len(unplaced)}, overlapping pairs {len(overlaps)}")
 
-    # Keep-outs: no standard cell within the keep-out of a macro
+    # Keep-outs: no row, and so no legal cell site, within the keep-out of a
+    # macro. Rows are judged rather than cells, because cells after global
+    # placement are not yet legal.
     keepout = int(target["keepout_um"] * units)
     intruders = 0
-    for inst in cells:
-        box = inst.getBBox()
+    for row in block.getRows():
+        box = row.getBBox()
         for macro in macros:
             mbox = macro.getBBox()
             if (box.xMin() < mbox.xMax() + keepout and mbox.xMin() - keepout < box.xMax()
@@ -148,7 +150,7 @@ def main(argv):
                 intruders += 1
                 break
     judge("keepouts", intruders == 0,
-          f"{intruders} cells within {target['keepout_um']} um of a macro")
+          f"{intruders} rows within {target['keepout_um']} um of a macro")
 
     # SRAM orientation: the pin edge faces a channel at least pin_channel_um wide
     if level == "slice":

@@ -2,6 +2,12 @@
 # ci_check.tcl  Slice checks after global placement
 # ==========================================================================
 
+# CI_CHECK_DIR names another folder holding the two results below, and
+# CI_CHECK_EXTRA_SDC one more constraint file; the tests of the check use
+# them to show that it fails on a damaged database or constraint.
+if {[info exists ::env(CI_CHECK_DIR)]} {
+  set ::env(RESULTS_DIR) $::env(CI_CHECK_DIR)
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_3_place_gp.odb 2_floorplan.sdc
 set block [ord::get_db_block]
@@ -9,9 +15,16 @@ set failures {}
 
 # Constraints, read from the source so that a name that matches nothing
 # shows. The flow's own SDC goes last, so that check_setup judges it.
+set sdc_files {}
 foreach sdc {constraints/frw_slice_func.sdc constraints/frw_slice_shift.sdc flow/slice/frw_slice.sdc} {
+  lappend sdc_files $::env(PROJECT_ROOT)/$sdc
+}
+if {[info exists ::env(CI_CHECK_EXTRA_SDC)]} {
+  set sdc_files [linsert $sdc_files 0 $::env(CI_CHECK_EXTRA_SDC)]
+}
+foreach sdc $sdc_files {
   puts "CI: reading $sdc"
-  read_sdc $::env(PROJECT_ROOT)/$sdc
+  read_sdc $sdc
 }
 puts "CI: check_setup"
 check_setup -verbose
