@@ -42,4 +42,5 @@ DRC count exists yet.
 ==========
 
 The record of the trial netlist, which covers runs S1 to S3 and T1 to T5,
-is in ``trial_netlist.rst``.
+is in ``trial_netlist.rst``. The testbench, coverage and mutant runs are
+recorded in ``function_checks.rst``.

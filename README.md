@@ -31,7 +31,7 @@ The figures below name the run that gave each; run records are in `runs/`.
 | Slice setup at SS after placement | within 50 ps of the period | +19.4 ps | run S3, `runs/trial_netlist.rst` |
 | Top setup at SS after placement | within 50 ps of the period | -30.9 ps | run T5, `runs/trial_netlist.rst` |
 | SLVT share of cells | at most 32% | 8.6% (placed slice) | run S2 |
-| Testbench, coverage, mutants | signoff | pass at both levels | `signoff run --only lock,design,bench,coverage,mutants` |
+| Testbench, coverage, mutants | signoff | pass at both levels: 99.6% of lines, mutants 86.7% (slice) and 96.7% (top) | `make check` on 9bd9439, `runs/function_checks.rst` |
 | Setup and hold at SS and FF with parasitics, both modes | signoff | not run | open |
 | Clock tree: tap window 20 ps, insertion 600 ps, skew 100 ps | own script | not built | open |
 | Hold buffers under 10% of cell area | own script | not built | open |
