@@ -31,6 +31,14 @@ T4     top    second slew repair        placement  -62.1     -470.9     +5.4    
               after setup
 T5     top    20% slew margin, no       placement  -30.9     -117.5     +4.7         0         --   2,455
               buffer removal
+R1     slice  merge fences, middle      placement  --        --         --           --        --   --
+              pocket blocked            failed
+R2     slice  rows under the blockage   placement  --        --         --           15,221    --   --
+              removed                   failed
+R3     slice  one buffer per channel    CTS        +32.3     0          --           13,597    --   4,351
+              for crossing nets
+R5     slice  split after repair        placement  -50.8     -50.8      --           --        --   4,357
+R6     slice  R3 settings again         placement  +32.3     0          --           13,597    --   4,351
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -43,4 +51,5 @@ DRC count exists yet.
 
 The record of the trial netlist, which covers runs S1 to S3 and T1 to T5,
 is in ``trial_netlist.rst``. The testbench, coverage and mutant runs are
-recorded in ``function_checks.rst``.
+recorded in ``function_checks.rst``, and the routing attempts R1 to R6,
+none of which is in the committed flow, in ``slice_route.rst``.
