@@ -24,6 +24,10 @@ handoff-readback:
 # Whole sign-off from a clean checkout
 # ------------------------------------------------------------------
 SIGNOFF_OUT     = build/release
+# The slice's sign-off runs beside the top's build, and the flat run beside
+# the top's sign-off; the own targets read the top's sign-off, so they come
+# last. With NUM_CORES and TOP_CORES at 8, at most 12 threads run at once.
+SIGNOFF_SIDE_JOBS ?= 4
 
 # Called through a variable, so that make -n prints the steps and runs
 # none of them.
@@ -47,15 +51,18 @@ endef
 signoff:
 	@rm -rf $(SIGNOFF_OUT); mkdir -p $(SIGNOFF_OUT)
 	@git rev-parse HEAD > $(SIGNOFF_OUT)/commit; git status --porcelain > $(SIGNOFF_OUT)/changes
+	@date +%s > $(SIGNOFF_OUT)/start
 
 	@$(call signoff_step,slice_build,,$(SIGNOFF_MAKE) slice-final)
 	@$(call signoff_step,slice_views,slice_build,$(SIGNOFF_MAKE) slice-abstract)
-	@$(call signoff_step,top_build,slice_views,$(SIGNOFF_MAKE) top-final)
+	@( $(call signoff_step,top_build,slice_views,$(SIGNOFF_MAKE) top-final) ) & \
+	 ( $(call signoff_step,slice_signoff,slice_build,signoff run signoff/frw_slice.toml --record -j $(SIGNOFF_SIDE_JOBS)) ) & \
+	 wait
 
-	@$(call signoff_step,slice_signoff,slice_build,signoff run signoff/frw_slice.toml --record -j $(NUM_CORES))
-	@$(call signoff_step,top_signoff,top_build,signoff run signoff/frw_top.toml --record -j $(TOP_CORES))
-
-	@$(call signoff_step,flat,top_build,$(SIGNOFF_MAKE) flat)
+	@( $(call signoff_step,top_signoff,top_build,signoff run signoff/frw_top.toml --record -j $(TOP_CORES)) ) & \
+	 ( $(call signoff_step,flat,top_build,$(SIGNOFF_MAKE) flat) ) & \
+	 wait
 	@$(call signoff_step,targets,top_build,$(SIGNOFF_MAKE) targets)
 
+	@date +%s > $(SIGNOFF_OUT)/end
 	@$(PYTHON) scripts/signoff_verdicts.py $(SIGNOFF_OUT)

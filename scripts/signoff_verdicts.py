@@ -75,7 +75,15 @@ def main():
         print("%s  %-14s %s  %-46s %s" % ("PASS" if good else "FAIL", step, took, command, text))
         passed += good
         failed += not good
-    print("whole run %d min" % round(total / 60.0))
+    # Steps run side by side, so the wall time is read from the run's own
+    # start and end stamps; the steps' sum stays for comparison.
+    start = read(os.path.join(folder, "start")).strip()
+    end = read(os.path.join(folder, "end")).strip()
+    if start and end:
+        print("whole run %d min wall time (%d min of steps)" % (round((int(end) - int(start)) / 60.0),
+                                                            round(total / 60.0)))
+    else:
+        print("whole run %d min of steps (no wall time stamps)" % round(total / 60.0))
     print("%d passed, %d failed" % (passed, failed))
     return 1 if failed else 0
 
