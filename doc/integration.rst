@@ -18,13 +18,13 @@ edge, and the frame-store compressor connects to the middle of the south
 edge. The block has one clock, ``clk``, and one synchronous reset,
 ``rst_n``.
 
-The block is not signed off. The views of this hand-off are those of the
-first full pass, runs S7 (slice) and T8 (top), and both levels still miss
-timing, clock, IR and routing targets, as listed in section 12. Every
-figure below names the run that made it. Figures that the closure runs
-will change carry the run of the first full pass, or the word *derived*
-where they follow from a rule of the floorplan scripts and no run has
-built them yet, and are to be replaced by the closure runs' figures.
+The block is not signed off. The views of this hand-off are those of
+release 1.0, built by the release run V1 (``make signoff`` on a fresh
+clone of commit 3bdf8f6), whose slice and top are runs S8 and T12 bit for
+bit. Both levels still miss timing, clock, IR and routing targets, as
+listed in section 12. Every figure below names the run that made it; a
+figure of the first full pass (runs S7 and T8) is kept only beside the
+release figure, for comparison.
 
 Ports, formats, registers and ordering rules are given in the Nyasa-FRW
 interface specification. The floorplan, clock and budget derivations are
@@ -36,8 +36,9 @@ given in the Nyasa-FRW specification.
 ``make handoff`` collects the views below from the routed databases into
 ``build/handoff`` and reads each one back. It rebuilds nothing, so the
 databases and slice views must exist (``make top-final`` and
-``make slice-abstract``). On the databases of runs S7 and T8 it took 164
-to 182 s with two tool sessions side by side.
+``make slice-abstract``). On the databases of the release run V1 it took
+252 s with two tool sessions side by side, and all 29 read-back checks
+passed.
 
 ==========================================  ===========================================================
 File                                        Content
@@ -90,10 +91,10 @@ accepts them.
   manifest). The flow's own extraction is taken; where it is missing, the
   views are extracted from the final database with the kit's rules, which
   gave the same parasitics on the databases of runs S7 and T8.
-- Driver pins without a net (the clock tree's dummy loads, ``clkload*``,
-  443 in the slice and 178 in the top) and nets without a load (the
-  unused outer links, ``u_slice_0/seam_out_data`` and
-  ``u_slice_7/stat_out_data``, 96 nets) have no wire and no parasitics.
+- Driver pins without a net (174 in the top of run V1, none in its slice)
+  and nets without a load (the unused outer links,
+  ``u_slice_0/seam_out_data`` and ``u_slice_7/stat_out_data``, 96 nets)
+  have no wire and no parasitics.
 - The SDC of each mode is the project's constraint file read on the routed
   database and written out again. Each port budget then names its
   reference register (``-reference_pin``), the register whose clock
@@ -110,11 +111,11 @@ compressor on its south side. The slices stand in a row, all in orientation
 ``y = 17.28`` um for slice ``k`` from 0 (west) to 7 (east). The outline is
 fixed from 52% flat utilization, and the closure runs widen the slice to
 113.184 um. The table below gives the outline of the first full pass and
-the one that ``scripts/floorplan_top.py`` derived for the wider slice in
-run T12.
+the one that ``scripts/floorplan_top.py`` derived for the wider slice,
+which release run V1 built.
 
 ===============================  =====================  =========================================
-Item                             Run T8                 Run T12                                  
+Item                             Run T8                 Run V1 (T12)                             
 ===============================  =====================  =========================================
 Die                              927.504 x 204.12 um    989.712 x 204.12 um
 Die area, aspect                 189,322 um2, 4.54      202,020 um2, 4.85
@@ -129,7 +130,7 @@ North band, y                    198.72 to 203.04 um    198.72 to 203.04 um
 
 The top's sign-off goals hold the die area between 200,000 and 203,000 um2
 and the aspect between 4.5 and 5.5, so the outline of run T8 is too small
-and that of run T12 lies within them. The channels between slices are
+and that of run V1 lies within them. The channels between slices are
 plain, with no rows, and must stay at 12 um or less.
 
 4. Pins
@@ -140,41 +141,41 @@ plain, with no rows, and must stay at 12 um or less.
 
 Every top pin is on M5, 0.024 um wide and 0.096 um deep, on the M5 track
 grid of the north or south die edge. The groups are listed below with
-their x extents on the die of run T8. On the closure die the groups move
-with their slices, and the middle group with the die's middle.
+their x extents on the die of run V1. The supply pins are the M9 straps,
+154 of each net.
 
 ===================================  =====  ====  ====================================  ========================
-Ports                                Edge   Pins  Placement                             x in run T8 (um)
+Ports                                Edge   Pins  Placement                             x in run V1 (um)
 ===================================  =====  ====  ====================================  ========================
-``core<k>_valid``, ``core<k>_tag``,  north  178   above slice ``k``, in core order,     3.612 to 97.068 for core
-``core<k>_data``, ``core<k>_ready``               over the slice's own core pins        0, then +117.072 a core
-``clk``, ``rst_n``                   south  2     middle of the edge                    463.74, 464.22
-``out_data``, ``out_tag``,           south  178   both sides of ``clk``, 0.48 um apart  421.02 to 506.94
+``core<k>_valid``, ``core<k>_tag``,  north  178   above slice ``k``, in core order,     3.612 to 105.564 for core
+``core<k>_data``, ``core<k>_ready``               over the slice's own core pins        0, then +124.848 a core
+``clk``, ``rst_n``                   south  2     middle of the edge                    494.844, 495.324
+``out_data``, ``out_tag``,           south  178   both sides of ``clk``, 0.48 um apart  452.124 to 538.044
 ``out_valid``, ``out_ready``
-``scan_en``, ``scan_in[33:32]``,     south  5     east of the ``out_`` group            508.38 to 510.30
+``scan_en``, ``scan_in[33:32]``,     south  5     east of the ``out_`` group            539.484 to 541.404
 ``scan_out[33:32]``
-``scan_in[4k+3:4k]``,                south  8     below slice ``k``, beside its own     59.436 to 881.964
-``scan_out[4k+3:4k]``                             scan pins
+``scan_in[4k+3:4k]``,                south  8     below slice ``k``, beside its own     63.708 to 941.004
+``scan_out[4k+3:4k]``                             scan pins                             (63.708 to 67.068 for
+                                                                                        slice 0, +124.848 a slice)
 ===================================  =====  ====  ====================================  ========================
 
 4.2 Slice pins
 --------------
 
 The slice abstract's pins are listed below by edge and layer, from the
-views of run S7. The link pins on the east and west edges share their
-heights, so each link crosses the channel between two slices in a straight
-line on M4. The closure slice keeps the edges and layers, and its x
-positions follow its width.
+views of run V1 (113.184 by 181.44 um). The link pins on the east and west
+edges share their heights, so each link crosses the channel between two
+slices in a straight line on M4.
 
 =====  =====  =============================================  ====  ======================================
-Edge   Layer  Ports                                          Pins  Placement in run S7 (um)
+Edge   Layer  Ports                                          Pins  Placement in run V1 (um)
 =====  =====  =============================================  ====  ======================================
-North  M5     ``core_valid``, ``core_ready``, ``core_tag``,  178   x 2.316 to 95.772
+North  M5     ``core_valid``, ``core_ready``, ``core_tag``,  178   x 2.316 to 104.268
               ``core_data``
 East   M4     ``seam_in_*`` (93), ``stat_out_*`` (5)         98    y 151.788 to 170.412
 West   M4     ``seam_out_*`` (93), ``stat_in_*`` (5)         98    y 151.788 to 170.412
-South  M5     ``clk``                                        1     x 52.668, 2 um clear on each side
-South  M5     ``rst_n``, ``cfg_*``, ``rel_*``, ``sb_*``,     220   x 2.316 to 101.772, ``ret_data`` split
+South  M5     ``clk``                                        1     x 56.556, 2 um clear on each side
+South  M5     ``rst_n``, ``cfg_*``, ``rel_*``, ``sb_*``,     220   x 2.316 to 110.892, ``ret_data`` split
               ``ret_*``, ``scan_*``                                over both halves
 =====  =====  =============================================  ====  ======================================
 
@@ -190,7 +191,7 @@ Its supply pins are the M5 straps of section 5.
 
 Each slice has M1 and M2 rails on every row and M5 straps 0.12 um wide at a
 pitch of 5.4 um over its full height. The straps are the slice's VDD and
-VSS pins (20 straps of each net in run S7) and join the M4 supply bars of
+VSS pins (21 straps of each net in run V1) and join the M4 supply bars of
 every SRAM that they cross. The top has M1 and M2 rails and M5 straps for
 its own rows, and a mesh of 1.6 um straps with 1.0 um spacing on M8 (pitch
 10.8 um) and M9 (pitch 6.4 um) over the whole core. The mesh reaches each
@@ -202,34 +203,39 @@ is the top's supply pin layer.
 
 The supply bumps stand on a 50 um array for each rail: VDD at
 ``x = 25 + 50i`` and ``y = 25 + 50j`` um from the die's south-west corner,
-and VSS 25 um further east and north. On the die of run T8 these are 76 VDD
-and 72 VSS bumps. Each feeds the M9 strap of its own net nearest to it, at
-the point of that strap closest to the bump (``scripts/bump_sources.py``),
-and these feed points are the sources of the top's sign-off IR analysis.
-On the closure die the array is extended over the wider outline and the
-feed points are printed again from the top database.
+and VSS 25 um further east and north. Each feeds the M9 straps of its own
+net under it, at five heights (``scripts/bump_sources.py``), and these
+feed points, 1,120 for VDD and 1,040 for VSS on the die of run V1, are the
+sources of the top's sign-off IR analysis (``signoff/frw_top.toml``).
 
 5.3 Power and IR drop
 ---------------------
 
 The static IR-drop limit of 3% per rail is shared as 1% inside a slice and
 2% on the top grid, at the typical supply of 0.70 V. The figures below are
-those of the first full pass.
+those of the release run V1, with the first full pass beside them.
 
-=======================================  ===========================  ===========  ================
-Figure                                   Value                        Limit        Run
-=======================================  ===========================  ===========  ================
-Slice power, workload                    44.44 mW, of which 38.65 mW  none         S7, sign-off
-                                         in the SRAMs
-Top power, workload, slices included     362.4 mW                     none         T8, sign-off
-Slice static drop                        0.69% (4.84 mV)              1%           S7, sign-off
-Slice static drop, flow's own analysis   1.12% VDD, 1.21% VSS         1%           S7, final stage
-Top static drop                          6.98% VDD, 7.51% VSS         2%           T8, sign-off
-=======================================  ===========================  ===========  ================
+=======================================  ===========================  ===========================  ======
+Figure                                   Run V1 (S8, T12), sign-off   First full pass (S7, T8)     Limit
+=======================================  ===========================  ===========================  ======
+Slice power, workload                    45.49 mW, of which 38.66 mW  44.44 mW, of which 38.65 mW  none
+                                         in the SRAMs                 in the SRAMs
+Top power, workload, slices included     371.9 mW                     362.4 mW                     none
+Slice static drop                        0.76% VDD, 0.67% VSS         0.69%                        1%
+Top static drop                          3.06% VDD, 4.26% VSS         6.98% VDD, 7.51% VSS         2%
+=======================================  ===========================  ===========================  ======
 
-The top's drop lies inside ``u_slice_0``, because the mesh reaches the
-slice straps only at the M8 crossings. The closure runs add connections
-from the mesh to the slice straps, so the top's figures are to be replaced.
+The top's worst drop in run V1 lies at the middle of each slice (21.4 mV
+on VDD and 29.8 mV on VSS in ``u_slice_0``, alike in all eight). The
+sign-off analysis draws each slice's power at the middle of each of its
+M5 supply straps (the nodes of every slice lie at y = 108.0 um, the slice's
+mid-height), so the via stacks beside that point carry each strap's whole
+share (1.7 to 1.8 mA on the M5 segments beside it), where the slice's
+cells draw it along the strap's 177 um. The figure is therefore an upper
+bound on the drop of the real current pattern. The top's own cells drop
+at most 15.6 mV (2.2%) with the slices' power left out, all of it in the
+first row of the north band above slice 0, whose VSS rail reaches the
+grid only in the channels, an open item of release 1.0.
 Both levels take each SRAM at its model power plus the specification's
 3.0 mW (256x128) or 1.0 mW (256x32), so the SRAM power in these figures
 exceeds the specification's assumption of 16 mW a slice, and the drops are
@@ -252,14 +258,14 @@ delayed to the slice's latency at SS and FF. The branch lengths follow from
 the slice pitch as below.
 
 =============================  ================  =========  =========
-Branch                         Length            Run T7     Run T12
+Branch                         Length            Run T7     Run V1
 =============================  ================  =========  =========
 Root to half                   2 x pitch         234.1 um   249.7 um
 Half to pair                   pitch             117.1 um   124.8 um
 Pair to tap                    pitch / 2         58.5 um    62.4 um
 =============================  ================  =========  =========
 
-The per-tap arrival report of run T12 (``reports/.../htree_arrivals.rpt``),
+The per-tap arrival report of run V1 (``reports/.../htree_arrivals.rpt``),
 from ``clk`` to each tap without derates on the extracted drawn wires, is
 given below.
 
@@ -286,10 +292,10 @@ figures count from the slice's clock pin, the top's from ``clk``.
 =================================================  ================  ================  ======  ==================
 Figure                                             SS (ps)           FF (ps)           Limit   Run
 =================================================  ================  ================  ======  ==================
-H-tree, ``clk`` to tap                             193.6             134.4             240     T12, tree stage
-Tap window                                         1.1               0.8               20      T12, tree stage
-Slice registers, mean and latest, derated          312.9, 401.2      not run           260     S8, extracted
-Slice port registers in the views, span            215.6 to 309.3    157.4 to 242.0    none    views of run S8
+H-tree, ``clk`` to tap                             193.6             134.4             240     V1, tree stage
+Tap window                                         1.1               0.8               20      V1, tree stage
+Slice registers, mean and latest, derated          312.9, 401.2      not run           260     S8 (V1), extracted
+Slice port registers in the views, span            215.6 to 309.3    157.4 to 242.0    none    views of run V1
 =================================================  ================  ================  ======  ==================
 
 The specification allows at most 600 ps from ``clk`` to any register and
@@ -348,18 +354,47 @@ every port                            both   2.0       0         shift
 
 The flat run (``make flat``) times both final netlists with the
 parasitics of every slice copy. Its worst slack for each group of paths
-between the levels, over the eight copies, was as below on runs S7 and T8
-(figures in ps, positive where met).
+between the levels, over the eight copies, was as below in the release run
+V1 (figures in ps, positive where met), with the first full pass beside it.
 
-=======================================  ==========  =========
-Paths                                    Setup, SS   Hold, FF
-=======================================  ==========  =========
-Seam links, slice to slice               +358.5      +88.3
-Status links, slice to slice             +443.5      +53.4
-Spine, ``ret_`` to the pair stations     +35.8       -32.9
-Release, ``sb_`` and ``rel_``            -140.7      -112.5
-Configuration, decoder to ``cfg_``       -176.8      -61.2
-=======================================  ==========  =========
+=======================================  ==========  =========  ==================
+Paths                                    Setup, SS   Hold, FF   First full pass
+                                                                (S7, T8)
+=======================================  ==========  =========  ==================
+Seam links, slice to slice               +411.4      +100.5     +358.5, +88.3
+Status links, slice to slice             +469.6      +79.6      +443.5, +53.4
+Spine, ``ret_`` to the pair stations     +157.4      -20.1      +35.8, -32.9
+Release, ``sb_`` and ``rel_``            -38.4       +50.0      -140.7, -112.5
+Configuration, decoder to ``cfg_``       -34.1       +28.9      -176.8, -61.2
+=======================================  ==========  =========  ==================
+
+The slice's boundary arrivals in each copy against the budgets above, the
+worst over the eight copies for each group (ps, with the copy), from the
+same flat run (``scripts/budget_table.py``):
+
+================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
+Ports             Side        Dir  Max (ns)   Min (ns)   SS max, copy     SS min, copy     FF max, copy     FF min, copy
+================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
+``cfg_*``         south, M5   in   0.70       -0.02      -6.7, 6          +130.5, 1        +306.2, 6        +54.3, 1
+``core_data*``    north, M5   in   0.55       -0.02      -2.3, 0          +53.0, 0         +56.9, 0         +32.6, 0
+``core_ready``    north, M5   out  0.55       0.00       +285.4, 0        +126.8, 1        +362.6, 0        +69.5, 1
+``core_tag*``     north, M5   in   0.55       -0.02      +6.9, 0          +62.3, 4         +61.8, 0         +36.3, 1
+``core_valid``    north, M5   in   0.55       -0.02      +13.4, 0         +68.4, 4         +59.0, 7         +39.0, 1
+``rel_*``         south, M5   in   0.60       -0.02      -7.0, 7          +152.9, 7        +210.7, 7        +69.2, 5
+``ret_*``         south, M5   out  0.70       0.00       -9.4, 4          +101.5, 6        +131.8, 4        +41.9, 6
+``rst_n``         south, M5   in   0.40       -0.02      +31.0, 7         +174.7, 6        +216.9, 7        +76.3, 6
+``sb_*``          south, M5   out  0.70       0.00       +91.4, 5         +141.0, 0        +179.7, 5        +85.1, 0
+``scan_in*``      south, M5   in   0.50       -0.02      -85.3, 3         +70.4, 0         -39.2, 7         +38.9, 1
+``scan_out*``     south, M5   out  0.50       0.00       +191.3, 3        +160.7, 0        +344.4, 3        +68.8, 0
+``seam_in_*``     east, M4    in   0.45       -0.07      +268.5, 3        +176.6, 5        +352.1, 3        +121.7, 5
+``seam_out_*``    west, M4    out  0.75       0.00       +82.7, 1         +118.3, 1        +162.6, 1        +62.4, 1
+``stat_in_*``     west, M4    in   0.45       -0.07      +280.0, 6        +175.9, 4        +363.4, 6        +118.1, 4
+``stat_out_*``    east, M4    out  0.75       0.00       +92.8, 0         +118.8, 0        +175.3, 0        +57.7, 0
+================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
+
+Every group meets its budgets at FF but ``scan_in``, and at SS ``scan_in``
+misses in all copies and ``core_data``, ``ret_``, ``cfg_`` and ``rel_``
+miss by under 10 ps in one copy each (section 8.5 of the specification).
 
 8. Scan
 =======
@@ -393,8 +428,9 @@ each scan port. The order changes with every placement, so a pattern set
 must be made from the final netlist, and the flow reports the order of
 every chain in each level's ``scan_chains.rpt``. A slice chain takes about
 20 us to load at 100 MHz and a top chain about 22 us. The shift simulation
-passed all 34 chains on the placed netlists and has not yet been run on the
-final ones.
+(``scripts/scan_shift_sim.sh``) passed all 34 chains (68,555 flops) on the
+final netlists of runs S8 and T12, which are the release run V1's
+netlists byte for byte.
 
 9. Reset
 ========
@@ -471,21 +507,34 @@ DRC and LVS inside the SRAMs                        The SRAMs have no layout and
 12. State at hand-off
 =====================
 
-The misses of the first full pass that affect integration are listed
-below. Each stands in ``signoff/pending`` with its figure and cause.
+The misses of release 1.0 that affect integration are listed below, with
+the first full pass beside them. Each stands in ``signoff/pending`` with
+its figure and cause.
 
-=============================================  ================================================  ======
-Item                                           First full pass                                   Run
-=============================================  ================================================  ======
-Slice setup at SS, hold at FF                  -409.6 ps, -371.6 ps                              S7
-Top setup at SS, hold at FF                    -147.9 ps, -71.5 ps                               T8
-H-tree insertion at SS                         290.8 ps against 240 ps                           T7
-Top IR drop                                    6.98% VDD, 7.51% VSS against 2%                   T8
-Slice routing and LVS                          17 router markers, 2 shorts at bank 1's 256x32    S7
-                                               SRAM
-Top routing, LVS and DRC                       47 M6 shorts and 5 LVS shorts on the H-tree's     T8
-                                               drawn wires, 1,385 DRC markers at its root and
-                                               stairs
-Hold buffers at the top                        11.00% of the top's cell area against 10%         T8
-Outline                                        927.504 x 204.12 um, below the fixed area         T8
-=============================================  ================================================  ======
+=======================================  ==========================================  ==============================
+Item                                     Release run V1 (S8, T12)                    First full pass (S7, T8)
+=======================================  ==========================================  ==============================
+Slice setup at SS, hold at FF            -55.0 ps (7 endpoints), -43.1 ps (477)      -409.6 ps, -371.6 ps
+Slice slew at SS, clock slew at TT       120 pins, worst 0.599 ns; 217.2 ps on 201   886 pins; 273 ps
+                                         register clock pins against 60 ps
+Slice routing and LVS                    1 router marker at bank 2's 256x128 SRAM    17 markers, 2 shorts
+                                         pin edge; LVS clean
+Top setup at SS, hold at FF              -40.0 ps (47 endpoints), -35.1 ps (411)     -147.9 ps, -71.5 ps
+Top slew at SS                           14 pins, worst 0.76 ns                      16 pins
+Top routing, LVS and DRC                 1 M4 short, VSS to net7824, near the        47 M6 shorts, 5 LVS shorts,
+                                         clock root; 2,908 M6.AUX.3 markers at the   1,385 DRC markers
+                                         mesh's via stacks over the slices
+Top IR drop                              3.06% VDD, 4.26% VSS against 2% (upper      6.98% VDD, 7.51% VSS
+                                         bound, section 5.3)
+Slice tree at SS                         401.2 ps latest, 312.9 ps mean, against     554 ps routed mean
+                                         260 ps
+H-tree insertion at SS                   193.6 ps at the tree stage; about 332 ps    290.8 ps (T7)
+                                         with derates on the routed top
+Clock insertion and skew, both levels    685.6 ps and 164.2 ps at SS against 600     not measured
+                                         and 100 ps
+Flat paths between the levels            release -38.4 ps and configuration          -140.7 and -176.8 ps
+                                         -34.1 ps setup at SS; spine -20.1 ps
+                                         hold at FF
+Hold buffers at the top                  4.87% of the top's cell area                11.00%
+Outline                                  989.712 x 204.12 um, within the goals       927.504 x 204.12 um
+=======================================  ==========================================  ==============================

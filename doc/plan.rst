@@ -1042,6 +1042,51 @@ all others     func   0 and 0.50 ns             0 and 0.50 ns
 all            shift  0 and 2.0 ns              0 and 2.0 ns
 =============  =====  ========================  =========================
 
+8.5 Budgets as built, in all eight placements
+---------------------------------------------
+
+One set of slice budgets serves all eight placements. The table gives, for
+each port group of the ``func`` mode, its side and layer in the abstract,
+its budgets (inputs: latest and earliest arrival at the pin; outputs: the
+time left outside the slice, max, and the earliest hold requirement, min)
+and the worst slack of the flat run over the eight slice copies, in ps,
+with the copy that gave it, at SS and FF. The budgets count from the mean
+clock arrival at the slice's registers, which the slice views take as
+their clock latency: the span of the port registers' arrivals after the
+``clk`` pin, 215.6 to 309.3 ps at SS and 157.4 to 242.0 ps at FF (views
+of run S8, the release run V1). The table was printed by
+``scripts/budget_table.py`` from the flat run (``make flat``) of the
+release run V1; it is generated, and is printed again from any later flat
+run.
+
+================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
+Ports             Side        Dir  Max (ns)   Min (ns)   SS max, copy     SS min, copy     FF max, copy     FF min, copy
+================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
+``cfg_*``         south, M5   in   0.70       -0.02      -6.7, 6          +130.5, 1        +306.2, 6        +54.3, 1
+``core_data*``    north, M5   in   0.55       -0.02      -2.3, 0          +53.0, 0         +56.9, 0         +32.6, 0
+``core_ready``    north, M5   out  0.55       0.00       +285.4, 0        +126.8, 1        +362.6, 0        +69.5, 1
+``core_tag*``     north, M5   in   0.55       -0.02      +6.9, 0          +62.3, 4         +61.8, 0         +36.3, 1
+``core_valid``    north, M5   in   0.55       -0.02      +13.4, 0         +68.4, 4         +59.0, 7         +39.0, 1
+``rel_*``         south, M5   in   0.60       -0.02      -7.0, 7          +152.9, 7        +210.7, 7        +69.2, 5
+``ret_*``         south, M5   out  0.70       0.00       -9.4, 4          +101.5, 6        +131.8, 4        +41.9, 6
+``rst_n``         south, M5   in   0.40       -0.02      +31.0, 7         +174.7, 6        +216.9, 7        +76.3, 6
+``sb_*``          south, M5   out  0.70       0.00       +91.4, 5         +141.0, 0        +179.7, 5        +85.1, 0
+``scan_in*``      south, M5   in   0.50       -0.02      -85.3, 3         +70.4, 0         -39.2, 7         +38.9, 1
+``scan_out*``     south, M5   out  0.50       0.00       +191.3, 3        +160.7, 0        +344.4, 3        +68.8, 0
+``seam_in_*``     east, M4    in   0.45       -0.07      +268.5, 3        +176.6, 5        +352.1, 3        +121.7, 5
+``seam_out_*``    west, M4    out  0.75       0.00       +82.7, 1         +118.3, 1        +162.6, 1        +62.4, 1
+``stat_in_*``     west, M4    in   0.45       -0.07      +280.0, 6        +175.9, 4        +363.4, 6        +118.1, 4
+``stat_out_*``    east, M4    out  0.75       0.00       +92.8, 0         +118.8, 0        +175.3, 0        +57.7, 0
+================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
+
+At SS, ``scan_in`` misses its 0.50 ns in all eight copies: each slice's
+``scan_in`` comes straight from a top pin whose own input budget in
+``func`` is also 0.50 ns, so the pin buffer and wire between them (63 to
+85 ps) exceed the slice's budget; only ``shift`` uses the path. Four groups miss
+by under 10 ps in one copy each: ``core_data`` in copy 0, ``ret_`` in copy
+4, ``cfg_`` in copy 6 and ``rel_`` in copy 7. At FF only ``scan_in``
+misses. These stand in ``signoff/pending`` (``slice_budgets``).
+
 9. Power
 ========
 
@@ -1317,28 +1362,35 @@ Scan chains       4 whole chains                             34 whole chains
 ====================
 
 The figures measured so far are listed below with the run that made each.
-Every figure that rests on the SRAM models is an estimate, because they
-have a typical view only. Timing figures of the routed levels are
-sign-off's, on the extracted layout with 5% OCV.
+The release run V1 (``make signoff`` on a fresh clone of commit 3bdf8f6)
+rebuilt runs S8 (slice) and T12 (top) bit for bit, so their figures are
+the release figures. Every figure that rests on the SRAM models is an
+estimate, because they have a typical view only. Timing figures of the
+routed levels are sign-off's, on the extracted layout with 5% OCV.
 
 =========================================  ===============================  =================================
 Figure                                     Value                            Run
 =========================================  ===============================  =================================
-Output words a cycle                       0.828                            testbench ``+test=workload``
+Output words a cycle                       0.828                            testbench ``+test=workload``,
+                                                                            V1 sign-off
 Core stall cycles                          0                                testbench ``+test=workload``
 Last pixel block to first output word      15 cycles (8 to ``sb_ready``,    testbench ``+test=latency``
                                            7 from it)
-Slice cells after synthesis                26,815 (8 SRAMs, 8,012 flops,    slice synthesis of the full pass
+Slice cells after synthesis                26,807 (8 SRAMs, 8,012 flops,    V1 (S8), sign-off
                                            46 clock gates)
-Slice standard cell area after routing     5,571.2 um2                      run S7
-Top standard cell area after routing       3,402.8 um2                      run T8
-Slice tree insertion at SS, skew           367.8 ps, 65.8 ps (placement     run S5
-                                           parasitics)
-H-tree tap window, insertion at SS         4.1 ps, 290.8 ps                 run T7
-Slice setup and hold, routed               -409.6 ps at SS, -371.6 ps at    run S7, sign-off
-                                           FF
-Top setup and hold, routed                 -147.9 ps at SS, -71.5 ps at FF  run T8, sign-off
+Slice standard cell area after routing     5,385.1 um2                      V1 (S8), sign-off
+Top standard cell area after routing       3,176.4 um2                      V1 (T12), sign-off
+Slice tree, registers at SS, derated       312.9 ps mean, 401.2 ps latest   S8, extracted
+H-tree tap window, insertion at SS         1.1 ps, 193.6 ps (tree stage)    V1 (T12)
+Slice setup and hold, routed               -55.0 ps at SS, -43.1 ps at FF   V1 (S8), sign-off
+Top setup and hold, routed                 -40.0 ps at SS, -35.1 ps at FF   V1 (T12), sign-off
+Static IR drop, slice and top              0.76% / 0.67%; 3.06% / 4.26%     V1, sign-off
+Clock insertion and skew, both levels, SS  685.6 ps, 164.2 ps               V1, ``make flat``
 =========================================  ===============================  =================================
+
+The first full pass (runs S5, S7, T7 and T8) had 5,571.2 and 3,402.8 um2
+of routed cells, -409.6 and -371.6 ps at the slice and -147.9 and -71.5 ps
+at the top.
 
 Synthesis uses the Yosys of OpenROAD-flow-scripts with the RVT, LVT and
 SLVT libraries and ``SYNTH_ARGS`` of ``-noabc``.

@@ -70,6 +70,10 @@ T11    top    strobe region beside      CTS        -80.4     -285.8     --      
               core 0's port             failed
 T12    top    fixed outline on the      GDS        -40.0     -1,033     -35.1        0         0    3,176
               routed slice, T9's tree
+V1     both   release run: make         GDS        -55.0     -137.1     -43.1        4         1    5,385
+              signoff on a fresh clone  (slice)
+              of 3bdf8f6; S8 and T12    GDS        -40.0     -1,033     -35.1        0         0    3,176
+              again, bit for bit        (top)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -94,3 +98,6 @@ branch rework on the rebuilt slice's tree-stage views, is recorded in
 routing, not sign-off's. The slice's closure runs S8 to S10 are recorded
 in ``closure_slice.rst``, and the top's closure runs T10 to T12 on the
 routed slice in ``closure_top.rst``. Run S8's figures are sign-off's.
+The release run V1 (``make signoff`` on a fresh clone of commit 3bdf8f6,
+8 threads a level), whose slice and top equal runs S8 and T12, is
+recorded in ``release_1_0.rst``.

@@ -10,16 +10,22 @@ the right arrive over a one-cycle link. The top's release sequencer lets each
 finished superblock out as line bursts over an OR spine to one output port
 for the frame-store compressor. The design has 64 SRAMs.
 
-![Routed top of run T12: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t12_routed.png)
+![Routed top of the release run V1 (run T12): eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t12_routed.png)
 
-The design is **not signed off**. The RTL is frozen at commit 5ebf023.
-Both levels have been taken through scan, clock trees, routing and GDS at
-the fixed outline of 989.712 by 204.12 um, and `signoff` has been run whole
-with `--record` on the slice (run S8) and on the top (run T12); their
-figures are in `runs/signoff.csv`. Every miss stands in
-`signoff/pending` with its figure and cause. The closure records are
-`runs/closure_slice.rst` and `runs/closure_top.rst`; the first full pass is
-in `runs/full_pass_slice.rst` and `runs/full_pass_top.rst`.
+The design is **not signed off**. Release 1.0 is the commit tagged
+`v1.0`: a hand-off of the design as built, with its views, scripts,
+records and open items, not a signed-off block. The RTL is frozen at
+commit 5ebf023. Both levels have been taken through scan, clock trees,
+routing and GDS at the fixed outline of 989.712 by 204.12 um. The release
+run V1 (`make signoff` on a fresh clone of commit 3bdf8f6) rebuilt both
+levels from the committed files and ran `signoff` whole with `--record` on
+each; its slice and top are runs S8 and T12 bit for bit (equal netlists
+and databases), so the figures below are the release run's and carry
+those run names too. Their figures are in `runs/signoff.csv`. Every miss
+stands in `signoff/pending` with its figure and cause. The release record
+is `runs/release_1_0.rst`; the closure records are
+`runs/closure_slice.rst` and `runs/closure_top.rst`; the first full pass
+is in `runs/full_pass_slice.rst` and `runs/full_pass_top.rst`.
 
 ## Outline
 
@@ -32,43 +38,44 @@ the first full pass's routed cells and SRAMs (specification, section 6.1).
 | Slice | 113.184 x 181.44 um, eight in a row on a 124.848 um pitch |
 | Channels between slices | 11.664 um |
 | SRAMs | 32 `fakeram_256x128` and 32 `fakeram7_256x32`, 56,179.2 um2 |
-| Slice standard cells, routed | 5,385.1 um2 (run S8) |
-| Top standard cells, routed | 3,176.4 um2 (run T12) |
-| Power of the workload | 371.9 mW (run T12, each slice at 45.49 mW) |
+| Slice standard cells, routed | 5,385.1 um2 (release run V1, run S8) |
+| Top standard cells, routed | 3,176.4 um2 (release run V1, run T12) |
+| Power of the workload | 371.9 mW (release run V1, run T12; each slice at 45.49 mW) |
 
 ## Targets and results
 
-The figures below name the run and commit that gave each; run records are
-in `runs/`.
+The figures below name the run and commit that gave each; V1 is the
+release run, whose slice and top are runs S8 and T12 bit for bit. Run
+records are in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, run S8 sign-off, 3880887 |
+| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, V1 sign-off of the slice, 3bdf8f6 |
 | Core stall cycles in that workload | 0 | 0 | same |
-| Release request to output word | at most 8 cycles | 7 (15 from the last pixel block) | bench `+test=latency` |
-| Cells per slice | 22,000 planned, ceiling 44,000 | 26,807 after synthesis | run S8 sign-off |
+| Release request to output word | at most 8 cycles | 7 (15 from the last pixel block) | bench `+test=latency`, V1 sign-off, 3bdf8f6 |
+| Cells per slice | 22,000 planned, ceiling 44,000 | 26,807 after synthesis | V1 (S8) sign-off, 3bdf8f6 |
 | SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | slice synthesis |
-| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on the slice | run S8 sign-off, 3880887 |
-| Slice setup and hold, routed, SS and FF | signoff | **not met**: -55.0 ps setup at SS (7 endpoints), -43.1 ps hold at FF (477 endpoints) | run S8 sign-off |
-| Slice slew and clock slew | signoff | **not met**: 120 pins over 0.32 ns at SS; clock pin slew 217.2 ps at TT on 201 registers | run S8 sign-off |
-| Slice routing, LVS, DRC, IR | signoff | LVS, DRC and IR (within 1%) pass; **not met**: 1 router marker at bank 2's SRAM pin edge | run S8 sign-off |
+| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels | V1 sign-off, 3bdf8f6 |
+| Slice setup and hold, routed, SS and FF | signoff | **not met**: -55.0 ps setup at SS (7 endpoints), -43.1 ps hold at FF (477 endpoints) | V1 (S8) sign-off, 3bdf8f6 |
+| Slice slew and clock slew | signoff | **not met**: 120 pins over 0.32 ns at SS; clock pin slew 217.2 ps at TT on 201 registers | V1 (S8) sign-off, 3bdf8f6 |
+| Slice routing, LVS, DRC, IR | signoff | LVS, DRC and IR (within 1%) pass; **not met**: 1 router marker at bank 2's SRAM pin edge | V1 (S8) sign-off, 3bdf8f6 |
 | Slice clock tree at SS | 260 ps | **not met**: 401.2 ps latest register, 312.9 ps mean, after three attempts | runs S5/S7, S8, S9 |
 | H-tree tap window and insertion at SS | 20 ps, 240 ps | 1.1 ps and 193.6 ps at the tree stage; **not met** on the routed top: about 332 ps with derates in the flat run, window 18.0 ps | run T12, 9a687ab |
-| Top setup and hold, routed, SS and FF | signoff | **not met**: -40.0 ps setup at SS (47 endpoints), -35.1 ps hold at FF (411 endpoints) | run T12 sign-off |
-| Top slew, routing, LVS, DRC | signoff | **not met**: 14 pins over 0.32 ns at SS; one M4 short between VSS and a signal in the south band; 2,908 DRC markers of M6.AUX.3 at the mesh's via stacks over the slices | run T12 sign-off |
-| Static IR drop, 1% slice and 2% top, 3% together | signoff, own script | slice 0.76%; **not met** at the top: 3.06% on VDD and 4.26% on VSS, 3.83% and 4.93% together | runs S8 and T12 sign-off, `make targets` |
-| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | run T12 sign-off |
-| Flat timing, SS and FF | own script | **not met**: -55.1 ps setup at SS and -43.1 ps hold at FF inside the slices; release -38.4 ps and configuration -34.1 ps setup at SS; spine -20.1 ps hold at FF; seam and status links meet | `make flat` on runs S8 and T12 |
-| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 685.6 ps and 164.2 ps at SS; 528.1 ps and 136.6 ps at FF | `make flat` on runs S8 and T12 |
-| Tap window, read flat | 20 ps | 18.0 ps at SS, 15.9 ps at FF | `make flat` on runs S8 and T12 |
-| Slice budgets in all eight placements | `signoff/frw_slice.toml` | every group but `scan_in` (at speed, -85.3 ps at SS) and `core_data` in copy 0 (-2.3 ps) | `make flat` on runs S8 and T12 |
-| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass on the final netlists | `scripts/scan_shift_sim.sh` on runs S8 and T12 |
-| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on runs S8 and T12 |
-| Hold buffers | under 10% of cell area | top 4.87% | `make targets` on runs S8 and T12 |
-| SLVT share of cells | at most 32% | 10.79% | `make targets` on runs S8 and T12 |
-| Flat utilization at the fixed outline | 51 to 53% | 51.83% on the routed cells | `make targets` on runs S8 and T12 |
-| Channel width | at most 12 um | 11.664 um | `make targets` on run T12 |
-| Seam and status links flop to flop | nothing between | 0 cells between | `make targets` on runs S8 and T12 |
+| Top setup and hold, routed, SS and FF | signoff | **not met**: -40.0 ps setup at SS (47 endpoints), -35.1 ps hold at FF (411 endpoints) | V1 (T12) sign-off, 3bdf8f6 |
+| Top slew, routing, LVS, DRC | signoff | **not met**: 14 pins over 0.32 ns at SS; one M4 short between VSS and a signal in the south band; 2,908 DRC markers of M6.AUX.3 at the mesh's via stacks over the slices | V1 (T12) sign-off, 3bdf8f6 |
+| Static IR drop, 1% slice and 2% top, 3% together | signoff, own script | slice 0.76%; **not met** at the top: 3.06% on VDD and 4.26% on VSS, 3.83% and 4.93% together | V1 sign-off and `make targets`, 3bdf8f6 |
+| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | V1 (T12) sign-off, 3bdf8f6 |
+| Flat timing, SS and FF | own script | **not met**: -55.1 ps setup at SS and -43.1 ps hold at FF inside the slices; release -38.4 ps and configuration -34.1 ps setup at SS; spine -20.1 ps hold at FF; seam and status links meet | `make flat` in V1, 3bdf8f6 |
+| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 685.6 ps and 164.2 ps at SS; 528.1 ps and 136.6 ps at FF | `make flat` in V1, 3bdf8f6 |
+| Tap window, read flat | 20 ps | 18.0 ps at SS, 15.9 ps at FF | `make flat` in V1, 3bdf8f6 |
+| Slice budgets in all eight placements | `signoff/frw_slice.toml` | **not met**: `scan_in` in every copy (-85.3 ps at SS, -39.2 ps at FF); at SS `core_data`, `ret_`, `cfg_` and `rel_` by under 10 ps in one copy each; every other group meets its budgets (specification, section 8.5) | `make flat` in V1, 3bdf8f6 |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass on the final netlists | `scripts/scan_shift_sim.sh` on runs S8 and T12, whose netlists V1 reproduced |
+| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on runs S8 and T12, whose netlists V1 reproduced |
+| Hold buffers | under 10% of cell area | top 4.87% | `make targets` in V1, 3bdf8f6 |
+| SLVT share of cells | at most 32% | 10.79% | `make targets` in V1, 3bdf8f6 |
+| Flat utilization at the fixed outline | 51 to 53% | 51.83% on the routed cells | `make targets` in V1, 3bdf8f6 |
+| Channel width | at most 12 um | 11.664 um | `make targets` in V1, 3bdf8f6 |
+| Seam and status links flop to flop | nothing between | 0 cells between | `make targets` in V1, 3bdf8f6 |
 
 Every figure that `signoff` judges and misses, and every miss of the
 project's own scripts, stands in `signoff/pending` with its figure.
@@ -95,8 +102,46 @@ each slice copy's budgets), `make targets` (the project's own target
 scripts), `make handoff` (the hand-off views with their read-back and
 manifest) and `make signoff` (both levels from a clean checkout to GDS, the
 whole sign-off run of each with `--record`, then `make flat` and
-`make targets`, ending with each verdict). `make signoff` takes hours and
-has not yet been run from a clean checkout.
+`make targets`, ending with each verdict). `make signoff NUM_CORES=8
+TOP_CORES=8` took 179 minutes of wall time (236 minutes of steps) on this
+machine from a fresh clone (release run V1, commit 3bdf8f6), with other
+runs sharing the machine for part of that time; `make handoff` then took 4
+minutes.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It changes no design or
+flow file from commit 3bdf8f6, on which the release run V1 was made; it adds
+the release record (`runs/release_1_0.rst`), this README's figures from V1,
+the run table's row for V1, the integration notes and specification
+brought to V1's figures, the slice budget table with the flat run's worst
+figure a group (specification, section 8.5, printed by
+`scripts/budget_table.py`) and the pending rows named after V1.
+
+- What is delivered: the RTL and its testbench, the implementation flow of
+  both levels, the slice abstract (LEF), the slice Liberty at SS, TT and FF
+  for the `func` and `shift` modes, the final netlists, SPEF and SDC of both
+  levels, the top GDS with the slices merged (from `make handoff`, which
+  read every view back), the H-tree script with its per-tap arrival report,
+  the slice budgets (`doc/integration.rst`, section 7; specification,
+  section 8.5) and the integration notes (`doc/integration.rst`).
+- What is signed off: nothing. `signoff run` says OPEN on the slice and on
+  the top (every miss is on the pending list), which `make signoff` counts
+  as failures.
+- What the release bars said (`signoff run --release`, `runs/release_1_0.rst`):
+  SIGNOFF FAIL on the slice (24 checks pass; routing, slack, clocks and
+  electrical fail) and SIGNOFF FAIL on the top (23 pass; routing, ir, drc,
+  lvs, slack, electrical and levels fail), the same checks that stand on
+  the pending list.
+- What stays open, each with its best figure and cause in `signoff/pending`:
+  slice setup (-55.0 ps) and hold (-43.1 ps), slice slew (120 pins) and
+  clock slew (201 register clock pins), one router marker in the slice; top
+  setup (-40.0 ps) and hold (-35.1 ps), 14 slew pins, one M4 short,
+  2,908 DRC markers of M6.AUX.3, IR drop of 3.06% and 4.26%; the slice
+  tree's 260 ps budget and the H-tree's 240 ps on the routed top; clock
+  insertion and skew across both levels; the flat release and configuration
+  paths at SS; the per-copy slice budgets (`scan_in` in every copy, four
+  groups by under 10 ps in one copy each at SS).
 
 ## Tools
 
