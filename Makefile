@@ -77,12 +77,16 @@ SLICE_CTS_IN    = $(SLICE_STAMPS)/place flow/slice/cts.mk $(wildcard flow/slice/
                   flow/slice/post_cts.tcl flow/slice/clock_report.tcl
 SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.tcl \
                   flow/slice/grt_clock.tcl
-SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/slice/eco.tcl flow/common/unique_net_names.tcl
+SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_leaves.tcl \
+                  flow/common/eco_fill.tcl flow/slice/eco_routing.tcl \
+                  flow/common/unique_net_names.tcl
 
 # The ECO stage is off by default: its detailed route of the changed nets
 # went from one marker to over a million in its first round (run S8), and
 # the final database is taken from the router.
 SLICE_ECO      ?= 0
+# Leaves split where a register clock pin reads over this at SS (ps)
+SLICE_ECO_CLOCK_SLEW_PS = 70
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
@@ -103,10 +107,17 @@ slice-route: slice-cts
 # Timing and electrical repair on the routed slice, from the router's own
 # database each time, so that the stage can be run again on its own
 slice-eco: slice-route
-	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) \
+	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
-	  -- sh -c "$(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/eco.tcl' \
-	            > $(SLICE_LOGS)/5_4_eco.log 2>&1"
+	  -- sh -c "$(SLICE_ORFS) command ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS) \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_leaves.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco_leaves.log 2>&1 && \
+	            $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
+	              ECO_INPUT_DB=5_3_leaves.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco.log 2>&1 && \
+	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1"
 
 # Final database, netlist, parasitics, reports and GDS
 slice-final: slice-$(SLICE_BEFORE_FINAL)

@@ -154,6 +154,43 @@ displacement instead. The cause was not found in the time, so the stage is
 in the flow but off (``SLICE_ECO = 0``), and the final database is the
 router's.
 
+7. Run S12: smaller leaves, drivers no slower than LVT
+=====================================================
+
+Run S8's 201 register clock pins over the 60 ps clock slew limit at TT
+stand on leaf nets of 11 to 24 registers in 20 to 28 um boxes, whose
+extracted wire (22 fF and 4 to 6 kohm) sets the edge at the far pins; the
+leaves whose gate had been swapped to RVT for the balance (``out_clk``
+copy 18, ``u_seam_rx`` entry 9 copy 5) are among the worst. Run S12 built
+the tree with gate copies of at most 16 registers within 20 um (S8: 32
+within 40 um), link leaves of 12 within 20 um and free leaves of 16 within
+20 um, and let the balance slow a leaf's own driver to LVT at most.
+
+==============================  ==================  ==================
+Figure                          Run S8              Run S12
+==============================  ==================  ==================
+Gate copies                     430                 1,068
+Leaves balanced                 544 and 22 links    1,191 and 30 links
+Delay cells                     734                 2,238
+Leaves within the target        14.8 ps             16.5 ps
+Registers at the tree stage,    266.9 / 283.7 ps    265.7 / 282.2 ps
+mean / latest (SS)
+Skew at the tree stage          --                  80.0 ps
+Setup at global route, after    met                 -66.0 ps, 255
+repair                                              endpoints
+Hold at global route, before    --                  -246.8 ps, 2,062
+repair                                                endpoints
+==============================  ==================  ==================
+
+The balance on M5 estimates held at the tree stage, but with 2.2 times as
+many leaves and three times the delay cells it fell apart on the global
+router's parasitics: hold repair started from -246.8 ps over 2,062
+endpoints (TNS -131.7 ns), against S8's -40.8 ps after repair, so the run
+was stopped in hold repair at global route. Smaller leaves need their
+balance taken on routed parasitics, which the tree stage cannot give. The
+slow leaves are instead split on the routed slice by the ECO stage
+(section 8), where their extracted slew is known.
+
 7. Open
 =======
 

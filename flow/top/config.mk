@@ -51,6 +51,7 @@ export FOOTPRINT_TCL     = $(PROJECT_ROOT)/flow/top/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/top/scan_swap.tcl
 export PDN_TCL           = $(PROJECT_ROOT)/flow/top/pdn.tcl
 export POST_PDN_TCL      = $(PROJECT_ROOT)/flow/top/slice_mesh.tcl
+export PRE_TAPCELL_TCL   = $(PROJECT_ROOT)/flow/top/band_rows.tcl
 # Rows stop 6 um from a slice's side, more than half of the 11.7 um
 # channel, so the channels between slices get no rows and stay plain.
 export MACRO_ROWS_HALO_X = 6.0

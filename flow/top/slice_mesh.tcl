@@ -62,6 +62,37 @@ proc mesh_patterns {net box} {
   utl::error FLW 720 "slice_mesh: no M5 to M8 stack on [$net getName] over a slice"
 }
 
+# Where two vias of a stack enclose it on the same layer with different
+# boxes (on M6, 0.046 x 0.288 um under V5 and 0.054 x 0.266 um over it),
+# their union is a cross, whose inner corners break the rule that M6 may
+# not bend (M6.AUX.3, 2,908 markers in run T12). pdngen covers its own
+# stacks with one rectangle over both boxes; so does this script, relative
+# to the crossing.
+proc mesh_patches {stack} {
+  set boxes [dict create]
+  foreach via $stack {
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "ROUTING"} {
+        continue
+      }
+      dict lappend boxes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set patches {}
+  dict for {name list} $boxes {
+    if {[llength $list] < 2} {
+      continue
+    }
+    set x0 [tcl::mathfunc::min {*}[lmap b $list {lindex $b 0}]]
+    set y0 [tcl::mathfunc::min {*}[lmap b $list {lindex $b 1}]]
+    set x1 [tcl::mathfunc::max {*}[lmap b $list {lindex $b 2}]]
+    set y1 [tcl::mathfunc::max {*}[lmap b $list {lindex $b 3}]]
+    lappend patches [list [[ord::get_db_tech] findLayer $name] $x0 $y0 $x1 $y1]
+  }
+  return $patches
+}
+
 # --------------------------------------------------------------------------
 # Pairs, stacks and M9 vias
 # --------------------------------------------------------------------------
@@ -77,6 +108,7 @@ foreach net_name {VDD VSS} shift [list 0 $step] {
   set net [$block findNet $net_name]
   set swire [lindex [$net getSWires] 0]
   lassign [mesh_patterns $net [[lindex $slices 0] getBBox]] stack upper
+  set patches [mesh_patches $stack]
 
   # M9 straps of the net, which the new straps meet
   set m9_straps {}
@@ -120,6 +152,11 @@ foreach net_name {VDD VSS} shift [list 0 $step] {
         }
         foreach via $stack {
           odb::dbSBox_create $swire $via $x $y STRIPE
+        }
+        foreach patch $patches {
+          lassign $patch layer x0 y0 x1 y1
+          odb::dbSBox_create $swire $layer [expr {$x + $x0}] [expr {$y + $y0}] \
+            [expr {$x + $x1}] [expr {$y + $y1}] STRIPE
         }
         incr stack_count
       }

@@ -26,7 +26,7 @@ TOP_COMMON      = flow/common/asap7.mk flow/top/config.mk scripts/flow_stamp.py
 TOP_SYNTH_IN    = $(TOP_COMMON) flow/top/rtl.mk $(TOP_RTL) flow/top/frw_top.sdc \
                   constraints/frw_top_func.sdc flow/top/ideal_slice_view.py flow/top/synth_keep.tcl \
                   $(TOP_SLICE_VIEWS)
-TOP_FLOOR_IN    = $(TOP_STAMPS)/synth scripts/floorplan_top.py flow/top/floorplan.tcl \
+TOP_FLOOR_IN    = $(TOP_STAMPS)/synth scripts/floorplan_top.py flow/top/floorplan.tcl flow/top/band_rows.tcl \
                   flow/top/pdn.tcl flow/top/slice_mesh.tcl flow/top/scan_swap.tcl \
                   flow/slice/scan_swap.tcl
 TOP_PLACE_IN    = $(TOP_STAMPS)/floorplan flow/top/place_repair.tcl flow/top/scan_stitch.tcl \
@@ -78,9 +78,17 @@ top-clean:
 # Clock tree: the H-tree to one tap per slice, then trees below the taps
 TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/top/post_cts.tcl
 TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk
-TOP_FINAL_IN    = $(TOP_STAMPS)/route flow/top/final_rc.tcl flow/common/unique_net_names.tcl $(SLICE_STAMPS)/final
+TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_fill.tcl \
+                  flow/common/unique_net_names.tcl
 
-.PHONY: top-cts top-route top-final top-signoff
+# Timing and electrical repair on the routed top, as on the slice. The
+# drawn H-tree is do-not-touch and keeps its wires.
+TOP_ECO        ?= 0
+TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
+TOP_FINAL_IN    = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL) flow/top/final_rc.tcl \
+                  flow/common/unique_net_names.tcl $(SLICE_STAMPS)/final
+
+.PHONY: top-cts top-route top-eco top-final top-signoff
 
 top-cts: top-place
 	@$(STAMP) $(TOP_STAMPS)/cts --inputs $(TOP_CTS_IN) \
@@ -92,8 +100,16 @@ top-route: top-cts
 	  --outputs $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc \
 	  -- $(TOP_ORFS) do-route
 
+top-eco: top-route
+	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) \
+	  --outputs $(TOP_RESULTS)/5_route.odb \
+	  -- sh -c "$(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
+	            > $(TOP_LOGS)/5_4_eco.log 2>&1 && \
+	            $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
+	            > $(TOP_LOGS)/5_4_eco_fill.log 2>&1"
+
 # Final database, netlist, parasitics, reports and the GDS with the slices
-top-final: top-route
+top-final: top-$(TOP_BEFORE_FINAL)
 	@$(STAMP) $(TOP_STAMPS)/final --inputs $(TOP_FINAL_IN) \
 	  --outputs $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.gds \
 	  -- $(TOP_ORFS) do-finish do-gds

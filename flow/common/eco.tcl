@@ -1,0 +1,189 @@
+# ==========================================================================
+# eco.tcl  Timing and electrical repair on the routed database
+# ==========================================================================
+
+# Serves both levels. ECO_ROUTING_TCL, where set, is sourced before the
+# incremental global route with the level's own layers and capacity. Nets
+# marked do-not-touch (the top's drawn H-tree) keep their wires.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+# The routed database, or the one in which eco_leaves.tcl split the slow
+# clock leaves
+if {[env_var_exists_and_non_empty ECO_INPUT_DB]} {
+  load_design $::env(ECO_INPUT_DB) 5_route.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_route.sdc
+}
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set block [ord::get_db_block]
+
+# Parasitics are written by net name, so no net may share a cell's name.
+source $::env(PROJECT_ROOT)/flow/common/unique_net_names.tcl
+
+# ==========================================================================
+# Parasitics of the routed wires
+# ==========================================================================
+
+proc eco_extract {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_summary {label} {
+  set line "eco: $label"
+  foreach corner {ss ff} {
+    append line [format "  %s setup %.1f hold %.1f" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  puts $line
+  puts "eco: slew violations [sta::max_slew_violation_count],\
+    capacitance violations [sta::max_capacitance_violation_count]"
+}
+
+eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+eco_summary "routed"
+
+# Cells that were there before stay where they are; only new and resized
+# cells are legalized.
+set existing {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend existing $inst
+  }
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+
+# ==========================================================================
+# Repair
+# ==========================================================================
+
+remove_fillers
+repair_design -verbose
+repair_timing -setup -setup_margin 5 -verbose
+repair_timing -hold -hold_margin 5 -verbose
+
+# repair_timing -hold leaves endpoints it cannot mend (RSZ-0064; in slice
+# run S10 a scan input held the worst slack at -33.7 ps for 500 rounds).
+# Each one left gets a buffer ahead of its pin, up to four rounds, where
+# its setup slack has room for one more stage. Pins are read by their own
+# slack: listing path ends with find_timing_paths after the repair stopped
+# OpenSTA on a stale edge index (slice run S13).
+proc eco_hold_pins {} {
+  set pins [all_registers -data_pins]
+  # SRAMs in the slice, slices at the top: their input pins are timed
+  # against the clock by their Liberty models
+  foreach cell [concat [get_cells -quiet -filter "ref_name =~ fakeram*"] \
+                       [get_cells -quiet -filter "ref_name == frw_slice"]] {
+    foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc eco_mend_hold {margin setup_room cell rounds} {
+  set inserted 0
+  set unit [expr {1e-12 / [sta::unit_scale time]}]
+  set candidates [eco_hold_pins]
+  for {set round 0} {$round < $rounds} {incr round} {
+    set names {}
+    set count 0
+    foreach pin $candidates {
+      if {[get_property $pin slack_min] >= $margin * $unit} {
+        continue
+      }
+      incr count
+      if {[get_property $pin slack_max] < $setup_room * $unit} {
+        continue
+      }
+      lappend names [get_full_name $pin]
+    }
+    set done 0
+    foreach name $names {
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $name] \
+        -buffer_name eco_hold_${round}_$inserted -net_name eco_hold_${round}_${inserted}_net
+      incr inserted
+      incr done
+    }
+    puts "eco: hold round $round, $count pins under $margin ps, $done buffers"
+    if {$done == 0} {
+      break
+    }
+  }
+  return $inserted
+}
+puts "eco: [eco_mend_hold 5 60 BUFx2_ASAP7_75t_R 4] hold buffers by pin"
+
+foreach inst $existing {
+  $inst setPlacementStatus LOCKED
+}
+detailed_placement
+foreach inst $existing {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets on new, moved or resized cells, counted for the log.
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set changed [$net getName] $net
+    }
+  }
+}
+puts "eco: [dict size $changed] nets on new, moved or resized cells"
+
+# Every signal and clock net loses its wires and keeps its global route.
+# With only the changed nets cleared (slice run S10), the router took the
+# kept wires into its first round and ended that round at 1.35 million
+# markers with 80% of the slice done; from the guides alone it lays the
+# whole block as the route stage does.
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: $cleared nets cleared for detailed routing"
+
+# A whole global route with the level's own capacity and layers: split
+# leaves and new cells have no route of their own, and an incremental
+# route only takes up the nets changed inside its window.
+if {[env_var_exists_and_non_empty ECO_ROUTING_TCL]} {
+  source $::env(ECO_ROUTING_TCL)
+}
+if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+} else {
+  global_route -congestion_iterations 30 -verbose
+}
+
+# ==========================================================================
+# Routing of the changed nets
+# ==========================================================================
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# Fill, extraction and the final figures follow in eco_fill.tcl, in a
+# session of its own: here, with the repair's timing graph and parasitics
+# loaded, placing the slice's 45,000 fill cells ran for over 25 minutes
+# (slice run S13, first try), where the flow's own fill step takes 13 s.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb

@@ -1,0 +1,43 @@
+# ==========================================================================
+# band_rows.tcl  No row on the north band's edge above the slices
+# ==========================================================================
+
+# Sourced as the flow's PRE_TAPCELL_TCL. The first row of the north band
+# has its VSS rail at its bottom edge, 0.54 um above the slices' top edge.
+# pdngen starts the band's VSS M5 straps above that rail wherever a slice
+# lies below (at 199.777 um in run T12), so the rail met the grid only in
+# the channels; over slice 0, which has no channel on its west side, the
+# cells of that row saw 15.6 mV (2.2%) of VSS drop from the top's own
+# current alone, rising along the rail from the channel to the die edge.
+# That row is removed, with the rows that the tap step cuts anyway. The
+# next row's rails (VDD at its bottom, VSS at its top) both reach the M5
+# straps.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set slice_top ""
+foreach inst [$block getInsts] {
+  if {[string match u_slice_* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+    set y [[$inst getBBox] yMax]
+    if {$slice_top eq "" || $y > $slice_top} {
+      set slice_top $y
+    }
+  }
+}
+if {$slice_top eq ""} {
+  utl::error FLW 730 "band_rows: no slice placed"
+}
+
+set row_height ""
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  # Rows whose bottom edge lies at or above the slices' top edge and below
+  # the third row's
+  if {[$box yMin] >= $slice_top && [$box yMin] < $slice_top + 3 * $height - $height / 2} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "band_rows: $removed rows removed above the slices' top edge at [expr {$slice_top / double($dbu)}] um"
