@@ -77,7 +77,7 @@ SLICE_CTS_IN    = $(SLICE_STAMPS)/place flow/slice/cts.mk $(wildcard flow/slice/
                   flow/slice/post_cts.tcl flow/slice/clock_report.tcl
 SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.tcl \
                   flow/slice/grt_clock.tcl
-SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_leaves.tcl \
+SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_leaves.tcl \
                   flow/common/eco_fill.tcl flow/slice/eco_routing.tcl \
                   flow/common/unique_net_names.tcl
 
@@ -105,17 +105,22 @@ slice-route: slice-cts
 	  -- $(SLICE_ORFS) do-route
 
 # Timing and electrical repair on the routed slice, from the router's own
-# database each time, so that the stage can be run again on its own
+# database each time, so that the stage can be run again on its own. The
+# routing session has ended with a failed status after writing its
+# database (slice run S13), so its result is judged by that database, which
+# is removed first.
 slice-eco: slice-route
 	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
 	  -- sh -c "$(SLICE_ORFS) command ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS) \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_leaves.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_leaves.log 2>&1 && \
-	            $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
+	            rm -f $(SLICE_RESULTS)/5_4_eco_routed.odb && \
+	            { $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
 	              ECO_INPUT_DB=5_3_leaves.odb \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
-	            > $(SLICE_LOGS)/5_4_eco.log 2>&1 && \
+	            > $(SLICE_LOGS)/5_4_eco.log 2>&1; \
+	            test -s $(SLICE_RESULTS)/5_4_eco_routed.odb; } && \
 	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1"
 

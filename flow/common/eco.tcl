@@ -23,42 +23,19 @@ set block [ord::get_db_block]
 # Parasitics are written by net name, so no net may share a cell's name.
 source $::env(PROJECT_ROOT)/flow/common/unique_net_names.tcl
 
-# ==========================================================================
-# Parasitics of the routed wires
-# ==========================================================================
-
-proc eco_extract {spef} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner {ss ff} {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc eco_summary {label} {
-  set line "eco: $label"
-  foreach corner {ss ff} {
-    append line [format "  %s setup %.1f hold %.1f" $corner \
-      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-  }
-  puts $line
-  puts "eco: slew violations [sta::max_slew_violation_count],\
-    capacitance violations [sta::max_capacitance_violation_count]"
-}
+# Extraction and the figures printed after each step
+source $::env(PROJECT_ROOT)/flow/common/eco_lib.tcl
 
 eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
 eco_summary "routed"
 
 # Cells that were there before stay where they are; only new and resized
-# cells are legalized.
-set existing {}
+# cells are legalized. The cells are found again by name after the repair,
+# which may remove buffers.
 set before [dict create]
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend existing $inst
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus]]
 }
 
 
@@ -123,19 +100,33 @@ proc eco_mend_hold {margin setup_room cell rounds} {
 }
 puts "eco: [eco_mend_hold 5 60 BUFx2_ASAP7_75t_R 4] hold buffers by pin"
 
-foreach inst $existing {
-  $inst setPlacementStatus LOCKED
+# A resized cell keeps its origin and may now overlap its neighbour (slice
+# run S13's first routed try: an AND2x4 grown into the flop beside it), so
+# only cells of the same master and place are held.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    continue
+  }
+  lassign [dict get $before $name] master location status
+  if {$status eq "PLACED" && $master eq [[$inst getMaster] getName]
+      && $location eq [$inst getLocation]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
 }
 detailed_placement
-foreach inst $existing {
+foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+check_placement
 
 # Nets on new, moved or resized cells, counted for the log.
 set changed [dict create]
 foreach inst [$block getInsts] {
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+  if {[dict exists $before [$inst getName]] && [lrange [dict get $before [$inst getName]] 0 1] eq $now} {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -13,12 +13,8 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_3_leaves_before.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_3_leaves_before.spef
-}
+source $::env(PROJECT_ROOT)/flow/common/eco_lib.tcl
+eco_extract $::env(RESULTS_DIR)/5_3_leaves_before.spef
 
 # Clock leaves with slow edges
 # --------------------------------------------------------------------------

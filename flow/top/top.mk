@@ -78,7 +78,7 @@ top-clean:
 # Clock tree: the H-tree to one tap per slice, then trees below the taps
 TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/top/post_cts.tcl
 TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk
-TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_fill.tcl \
+TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_fill.tcl \
                   flow/common/unique_net_names.tcl
 
 # Timing and electrical repair on the routed top, as on the slice. The
@@ -103,8 +103,9 @@ top-route: top-cts
 top-eco: top-route
 	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) \
 	  --outputs $(TOP_RESULTS)/5_route.odb \
-	  -- sh -c "$(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
-	            > $(TOP_LOGS)/5_4_eco.log 2>&1 && \
+	  -- sh -c "rm -f $(TOP_RESULTS)/5_4_eco_routed.odb && \
+	            { $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
+	            > $(TOP_LOGS)/5_4_eco.log 2>&1; test -s $(TOP_RESULTS)/5_4_eco_routed.odb; } && \
 	            $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_fill.log 2>&1"
 
