@@ -3,8 +3,8 @@
 # ==========================================================================
 
 # Serves both levels. ECO_ROUTING_TCL, where set, is sourced before the
-# incremental global route with the level's own layers and capacity. Nets
-# marked do-not-touch (the top's drawn H-tree) keep their wires.
+# global route with the level's own layers and capacity. Wiring of status
+# FIXED (the top's drawn H-tree) is kept.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 # The routed database, or the one in which eco_leaves.tcl split the slow
@@ -143,16 +143,41 @@ puts "eco: [dict size $changed] nets on new, moved or resized cells"
 # kept wires into its first round and ended that round at 1.35 million
 # markers with 80% of the slice done; from the guides alone it lays the
 # whole block as the route stage does.
-set cleared 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} {
-    continue
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr cleared
+# Only wiring of status FIXED stays: the top's drawn H-tree (7 nets). Its
+# tap nets and the slice links are do-not-touch too but routed by the
+# router; kept as they were, the tap nets left the router unable to reach
+# their pins (DRT-0255 on clk_tap_4, top run T14's first try).
+proc eco_wire_fixed {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      return 0
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
+        || $op == $::odb::dbWireDecoder_SHORT} {
+      if {[$decoder getWireType] eq "FIXED"} {
+        return 1
+      }
+    }
   }
 }
+
+set cleared 0
+set kept 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[eco_wire_fixed [$net getWire]]} {
+    incr kept
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr cleared
+}
+puts "eco: $kept nets of fixed wiring kept"
 puts "eco: $cleared nets cleared for detailed routing"
 
 # A whole global route with the level's own capacity and layers: split
