@@ -155,7 +155,7 @@ in the flow but off (``SLICE_ECO = 0``), and the final database is the
 router's.
 
 7. Run S12: smaller leaves, drivers no slower than LVT
-=====================================================
+======================================================
 
 Run S8's 201 register clock pins over the 60 ps clock slew limit at TT
 stand on leaf nets of 11 to 24 registers in 20 to 28 um boxes, whose
@@ -191,16 +191,76 @@ balance taken on routed parasitics, which the tree stage cannot give. The
 slow leaves are instead split on the routed slice by the ECO stage
 (section 8), where their extracted slew is known.
 
-7. Open
+8. Run S13: the ECO stage on run S8
+===================================
+
+Run S10's incremental detailed route went to over a million markers
+because the router took every kept wire into its first round with the new
+guides. The ECO stage (``make slice-eco``, on by ``SLICE_ECO=1``) now
+works in three sessions on run S8's routed database:
+
+- ``flow/common/eco_leaves.tcl`` extracts the slice and splits every clock
+  leaf whose slowest register clock pin reads over 70 ps at SS: the
+  leaf's driver (gate copy or leaf buffer) is copied, the half of its
+  registers away from it moves to the copy at that half's centre, and the
+  copies are legalized with every other cell held. All 201 pins over
+  60 ps at TT in run S8 read at least 79 ps at SS. 77 leaves were split.
+- ``flow/common/eco.tcl`` extracts again, repairs slew, setup (5 ps
+  margin) and hold (5 ps margin), buffers the hold endpoints that the
+  repair leaves (``insert_buffer`` ahead of the pin, where the pin's setup
+  slack has 60 ps to spare), legalizes new and resized cells with the rest
+  held, removes every wire but those of status FIXED, routes the whole
+  block globally and in detail as the route stage does, and writes the
+  routed database.
+- ``flow/common/eco_fill.tcl`` places fill, extracts and prints the
+  figures, in a session of its own: in the routing session, fill took
+  over 25 minutes against 13 s in a fresh one.
+
+The first routed try ended with one resized AND2x4 overlapping the flop
+beside it, because resized cells were held in place with the unchanged
+ones; resized cells are now legalized with the new ones. The routing
+session also ended with a failed status after writing its database, so
+the stage judges that session by the database it writes.
+
+Run S13 (6 threads) on run S8's database, figures from the stage's own
+extraction, which matched sign-off exactly on run S8:
+
+===================================  ======================  ======================  ======================
+Figure                               Run S8, routed          After the split and     After the whole
+                                                             repair, on S8's wires   reroute
+===================================  ======================  ======================  ======================
+Setup at SS                          -55.0 ps                +5.8 ps (repair)        -115.0 ps
+Hold at SS                           -11.4 ps                --                      -95.4 ps
+Hold at FF                           -43.1 ps                -17.1 ps, then 25       -83.4 ps
+                                                             buffers by pin
+Slew pins over 0.32 ns               120                     37 nets repaired        175
+Router markers                       1                       --                      3 (2 M4 shorts at bank
+                                                                                     1's 256x32 SRAM, 1 M2
+                                                                                     spacing at bank 2's)
+===================================  ======================  ======================  ======================
+
+The repair closed setup and most of hold on run S8's wires, but the whole
+reroute that follows lays every net again, the clock leaves among them,
+and the slice's timing moved further than the repair had gained: the
+extracted result is worse on every count than run S8 before the stage.
+An ECO on this slice must keep the unchanged nets' wires, which run S10
+showed the router does not take up cleanly in one pass, so the stage stays
+off (``SLICE_ECO = 0``) and the final database is the router's. It was not
+signed off. The split of the slow clock leaves is kept in the stage for
+the next attempt; whether it brings the clock slew under 60 ps at TT was
+not measured, because the reroute changed every leaf.
+
+9. Open
 =======
 
 - Setup -55.0 ps at SS and hold -43.1 ps at FF, 120 slew pins, clock slew
   at TT on 201 pins, and one router marker stand in ``signoff/pending``.
-- The slice tree's budget of 260 ps is missed after three attempts (S5/S7,
-  S8, S9) at 401.2 ps routed. Each attempt found that the leaves' wires on
-  M2 and M3 dominate the gap between estimate and layout.
-- The ECO stage needs its routing step mended before it can close the
-  remaining misses.
+- The slice tree's budget of 260 ps is missed after four attempts (S5/S7,
+  S8, S9, S12) at 401.2 ps routed. Each attempt found that the leaves'
+  wires on M2 and M3 dominate the gap between estimate and layout, and run
+  S12 that smaller leaves need their balance taken on routed parasitics.
+- The ECO stage repairs on the routed wires but its whole reroute undoes
+  the repair (run S13); it needs a route that keeps the unchanged wires.
 
 .. image:: images/slice_s8_routed.png
    :width: 40%

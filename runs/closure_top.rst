@@ -124,3 +124,40 @@ ir, drc (2,908 markers of M6.AUX.3, M6 may not bend, at the M6 pads of the
 mesh's via stacks over the slices, first at 980.31, 175.05 um), slack,
 electrical and levels (the slice's own run does not say PASS). The outline
 goals pass.
+
+4. Run T14: mesh stacks, north band and the ECO stage
+=====================================================
+
+Run T14 (4 threads) rebuilt the top from synthesis on the release run
+V1's slice views (run S8's) with three changes, each aimed at a miss of
+run T12:
+
+- The mesh's via stacks over the slices (``flow/top/slice_mesh.tcl``) get
+  one M6 rectangle over both vias' M6 boxes (0.054 by 0.288 um), as
+  pdngen draws at its own stacks. Run T12's 2,908 markers of M6.AUX.3 (M6
+  may not bend) stood at the inner corners of the cross that the two boxes
+  formed, 4 to a stack, only at the stacks that this script added. The
+  floorplan stage wrote 272 M8 straps and 5,544 stacks with the patch.
+- The first row of the north band is removed (``flow/top/band_rows.tcl``,
+  3 rows with the two that the tap step cuts anyway). Its VSS rail, 0.54
+  um above the slices, reaches the grid only in the channels, because
+  pdngen starts the band's VSS M5 straps above it over the slices; with
+  the slices' power left out of run T12's own IR analysis, its cells over
+  slice 0 dropped 15.6 mV (2.2%) along the rail from the channel to the
+  die edge.
+- The ECO stage of the slice, for the top (``make top-eco``,
+  ``TOP_ECO=1``), keeping the drawn H-tree's wiring.
+
+The top placed, built its tree and routed to no marker. Before the ECO,
+the stage's extraction read -87.4 ps of setup and -18.3 ps of hold at SS,
+-48.8 ps of hold at FF and 35 slew pins (run T12 at sign-off: -40.0 ps,
+-35.1 ps at FF, 14 pins; the thread count and the removed row changed the
+placement). The ECO's repair closed setup to +6.7 ps on those wires with
+23 buffers for slew and one for hold, and its first reroute stopped on
+DRT-0255 at the tap net ``clk_tap_4``: the stage had kept the wires of
+every do-not-touch net, and the tap nets and slice links are do-not-touch
+but routed by the router. The stage now keeps only wiring of status FIXED
+(the 7 nets of the drawn tree, found by their wire type). Its second try
+was stopped unfinished, after run S13 showed that the whole reroute undoes
+the repair. Run T14 was not signed off, so the effect of the M6 patch on
+the DRC count and of the row removal on the top's drop are not measured.

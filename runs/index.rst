@@ -70,6 +70,16 @@ T11    top    strobe region beside      CTS        -80.4     -285.8     --      
               core 0's port             failed
 T12    top    fixed outline on the      GDS        -40.0     -1,033     -35.1        0         0    3,176
               routed slice, T9's tree
+S12    slice  gate copies of 16 in 20   global     -66.0     --         -246.8       --        --   --
+              um, leaf drivers at most  route
+              LVT                       stopped
+S13    slice  ECO on run S8: slow       ECO        -115.0    --         -83.4        --        3    --
+              leaves split, repair,     (own
+              whole reroute             extraction)
+T14    top    M6 patch at the mesh      ECO        -87.4     --         -48.8        0         0    --
+              stacks, north band row,   stopped
+              ECO on V1's slice views   (before
+                                        ECO)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -94,3 +104,7 @@ branch rework on the rebuilt slice's tree-stage views, is recorded in
 routing, not sign-off's. The slice's closure runs S8 to S10 are recorded
 in ``closure_slice.rst``, and the top's closure runs T10 to T12 on the
 routed slice in ``closure_top.rst``. Run S8's figures are sign-off's.
+Runs S12 and S13 (slice) and T14 (top), after release 1.0, are recorded in
+``closure_slice.rst`` and ``closure_top.rst``; none was signed off, and
+their figures are the flow's own (global route for S12, the ECO stage's
+extraction for S13 and T14).
