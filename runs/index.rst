@@ -74,12 +74,11 @@ S12    slice  gate copies of 16 in 20   global     -66.0     --         -246.8  
               um, leaf drivers at most  route
               LVT                       stopped
 S13    slice  ECO on run S8: slow       ECO        -115.0    --         -83.4        --        3    --
-              leaves split, repair,     (own
-              whole reroute             extraction)
+              leaves split, repair,
+              whole reroute
 T14    top    M6 patch at the mesh      ECO        -87.4     --         -48.8        0         0    --
               stacks, north band row,   stopped
-              ECO on V1's slice views   (before
-                                        ECO)
+              ECO on V1's slice views
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -107,4 +106,4 @@ routed slice in ``closure_top.rst``. Run S8's figures are sign-off's.
 Runs S12 and S13 (slice) and T14 (top), after release 1.0, are recorded in
 ``closure_slice.rst`` and ``closure_top.rst``; none was signed off, and
 their figures are the flow's own (global route for S12, the ECO stage's
-extraction for S13 and T14).
+extraction after the reroute for S13 and before the ECO for T14).
