@@ -77,12 +77,18 @@ SLICE_CTS_IN    = $(SLICE_STAMPS)/place flow/slice/cts.mk $(wildcard flow/slice/
                   flow/slice/post_cts.tcl flow/slice/clock_report.tcl
 SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.tcl \
                   flow/slice/grt_clock.tcl
-SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/slice/eco.tcl flow/common/unique_net_names.tcl
+SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_leaves.tcl \
+                  flow/common/eco_fill.tcl flow/slice/eco_routing.tcl \
+                  flow/common/unique_net_names.tcl
 
-# The ECO stage is off by default: its detailed route of the changed nets
-# went from one marker to over a million in its first round (run S8), and
-# the final database is taken from the router.
+# The ECO stage is off by default, and the final database is the router's:
+# a detailed route of only the changed nets went from one marker to over a
+# million in its first round (run S10), and the whole reroute that
+# replaced it undid the repair (run S13: -115.0 ps setup at SS and -83.4 ps
+# hold at FF after it, against -55.0 and -43.1 ps before).
 SLICE_ECO      ?= 0
+# Leaves split where a register clock pin reads over this at SS (ps)
+SLICE_ECO_CLOCK_SLEW_PS = 70
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
@@ -101,12 +107,24 @@ slice-route: slice-cts
 	  -- $(SLICE_ORFS) do-route
 
 # Timing and electrical repair on the routed slice, from the router's own
-# database each time, so that the stage can be run again on its own
+# database each time, so that the stage can be run again on its own. The
+# routing session has ended with a failed status after writing its
+# database (slice run S13), so its result is judged by that database, which
+# is removed first.
 slice-eco: slice-route
-	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) \
+	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
-	  -- sh -c "$(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/eco.tcl' \
-	            > $(SLICE_LOGS)/5_4_eco.log 2>&1"
+	  -- sh -c "$(SLICE_ORFS) command ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS) \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_leaves.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco_leaves.log 2>&1 && \
+	            rm -f $(SLICE_RESULTS)/5_4_eco_routed.odb && \
+	            { $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
+	              ECO_INPUT_DB=5_3_leaves.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco.log 2>&1; \
+	            test -s $(SLICE_RESULTS)/5_4_eco_routed.odb; } && \
+	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1"
 
 # Final database, netlist, parasitics, reports and GDS
 slice-final: slice-$(SLICE_BEFORE_FINAL)

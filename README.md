@@ -143,6 +143,26 @@ figure a group (specification, section 8.5, printed by
   paths at SS; the per-copy slice budgets (`scan_in` in every copy, four
   groups by under 10 ps in one copy each at SS).
 
+## After release 1.0
+
+The commits after the tag change the flow for the next closure runs; none
+of these changes has been through a whole sign-off run, and the figures
+above remain release 1.0's.
+
+- The mesh's via stacks over the slices get one M6 rectangle over both
+  vias' M6 boxes, as pdngen draws at its own stacks; the 2,908 markers of
+  M6.AUX.3 stood at the inner corners of the cross that the boxes formed
+  (`flow/top/slice_mesh.tcl`).
+- The first row of the north band, whose VSS rail reached the grid only in
+  the channels, is removed (`flow/top/band_rows.tcl`).
+- An ECO stage for both levels (`flow/common/eco*.tcl`, `make slice-eco`
+  with `SLICE_ECO=1`, `make top-eco` with `TOP_ECO=1`) splits slow clock
+  leaves, repairs on the extracted wires and routes again. It stays off:
+  its whole reroute undid the repair on the slice (run S13), as recorded
+  in `runs/closure_slice.rst`.
+- Run T14 built the top with the first two changes and routed it to no
+  marker, but was not signed off (`runs/closure_top.rst`).
+
 ## Tools
 
 The project needs these tools, installed on the machine: `signoff` (the
