@@ -78,17 +78,20 @@ SLICE_CTS_IN    = $(SLICE_STAMPS)/place flow/slice/cts.mk $(wildcard flow/slice/
 SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.tcl \
                   flow/slice/grt_clock.tcl
 SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_leaves.tcl \
-                  flow/common/eco_fill.tcl flow/slice/eco_routing.tcl \
+                  flow/common/eco_fill.tcl flow/common/eco_parasitics.tcl flow/slice/eco_routing.tcl \
                   flow/common/unique_net_names.tcl
 
-# The ECO stage is off by default, and the final database is the router's:
-# a detailed route of only the changed nets went from one marker to over a
-# million in its first round (run S10), and the whole reroute that
-# replaced it undid the repair (run S13: -115.0 ps setup at SS and -83.4 ps
-# hold at FF after it, against -55.0 and -43.1 ps before).
+# The ECO stage is off by default for the slice, and the final database is
+# the router's. Laying every net again undid the repair (run S13, and run
+# S14 from the old global routes: -113.4 ps setup at SS, -91.5 ps hold at
+# FF, against -55.0 and -43.1 ps before); laying only the changed nets and
+# their neighbours again (run S15) is recorded in runs/closure_slice.rst,
+# and the top has not been built on a slice from it.
 SLICE_ECO      ?= 0
-# Leaves split where a register clock pin reads over this at SS (ps)
-SLICE_ECO_CLOCK_SLEW_PS = 70
+# Leaves split where a register clock pin reads over this at SS (ps); 0
+# splits none, since the split leaves of run S14 were routed worse than
+# the leaves they came from
+SLICE_ECO_CLOCK_SLEW_PS = 0
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
@@ -114,12 +117,18 @@ slice-route: slice-cts
 slice-eco: slice-route
 	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
-	  -- sh -c "$(SLICE_ORFS) command ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS) \
+	  -- sh -c "$(SLICE_ORFS) command ECO_SPEF=5_3_leaves_before.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco_leaves_parasitics.log 2>&1 && \
+	            $(SLICE_ORFS) command ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS) ECO_SPEF=5_3_leaves_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_leaves.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_leaves.log 2>&1 && \
 	            rm -f $(SLICE_RESULTS)/5_4_eco_routed.odb && \
+	            $(SLICE_ORFS) command ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
+	            > $(SLICE_LOGS)/5_4_eco_parasitics.log 2>&1 && \
 	            { $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
-	              ECO_INPUT_DB=5_3_leaves.odb \
+	              ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco.log 2>&1; \
 	            test -s $(SLICE_RESULTS)/5_4_eco_routed.odb; } && \

@@ -1,5 +1,5 @@
 .. ==========================================================================
-.. closure_slice.rst  Slice closure runs S8 to S10
+.. closure_slice.rst  Slice closure runs S8 to S15
 .. ==========================================================================
 
 =====================
@@ -250,8 +250,115 @@ signed off. The split of the slow clock leaves is kept in the stage for
 the next attempt; whether it brings the clock slew under 60 ps at TT was
 not measured, because the reroute changed every leaf.
 
-9. Open
-=======
+9. Run S14: the whole reroute from the kept global routes
+==========================================================
+
+Run S13 had routed every net again from a new global route. Run S14 (8
+threads, on run S8's database) kept the global routes instead: the ECO
+stage saved each net's guides before the repair, routed globally once
+more, and gave every net whose pins all still meet its old guides those
+old guides back, so that only new nets and nets whose pins left their
+route took the new one (32,856 nets kept their route, 1,505 took the new
+one). Every wire was then removed and the detailed router laid the whole
+slice from those guides, as the route stage had. The split of the slow
+clock leaves (77 leaves) and the repair were those of run S13.
+
+===================================  ======================  ======================
+Figure, from the stage's extraction  After the split and     After the reroute
+                                     repair, on S8's wires
+===================================  ======================  ======================
+Setup at SS                          +5.8 ps (repair)        -113.4 ps
+Hold at SS                           --                      -106.9 ps
+Hold at FF                           -17.1 ps, then 25       -91.5 ps
+                                     buffers by pin
+Slew pins over 0.32 ns               37 nets repaired        94
+Router markers                       --                      4
+===================================  ======================  ======================
+
+The router ended after 14 rounds at 4 markers: two M4 shorts between
+VSS, bank 1's 256x32 SRAM and ``clkpad_201_net`` at (48.13, 128.54) um,
+and M3 and M2 spacing at the SRAMs of banks 1 and 2. The worst paths
+read from the stage's database and parasitics:
+
+- Hold at FF, -91.5 ps: ``u_gather.g_strip[0].g_group[0].samples[64]``
+  to ``u_gather.out_data[25]``, captured behind the split gate copy
+  ``u_gather.u_out_gate.u_icg_copy_20_split``. The split sorted the
+  leaf's 11 registers by x and moved the half whose centre lay farther
+  from the gate; that half held three registers at x = 34 um and two at
+  x = 50 and 53 um, beside the original gate. Its net was routed with
+  173 um of wire (103.6 um on M3) for loads in an 18 by 12 um box, and
+  the registers saw 201 ps of clock slew and 66.9 ps of wire delay.
+- Setup at SS, -113.4 ps: ``u_reader.slot_freed[0]`` to the enable of
+  ``u_gather.g_strip[2].g_group[1].u_gate.u_icg_copy_6``, through
+  ``wire5035`` (BUFx16f), whose net to 9 gate enables was laid again at
+  63.8 fF and gave 680 ps of slew and 226.7 ps of wire delay.
+
+Keeping the global routes did not keep the wires: from the same guides,
+with a few cells added and the split leaves new, the router laid nets
+differently from run S8's route, and some with long detours. The split
+itself was harmful where the sorted half straddled the driver. Both
+findings went into the next attempt (section 10).
+
+10. Run S15: only the changed nets laid again
+=============================================
+
+Run S15 (8 threads, on run S8's database) keeps every wire that the repair
+does not need moved. The stage now:
+
+- extracts the routed database in a session of its own
+  (``flow/common/eco_parasitics.tcl``) that writes no database, and the
+  leaf and ECO sessions read that session's parasitics;
+- splits no clock leaf (``SLICE_ECO_CLOCK_SLEW_PS = 0``), after run S14;
+- removes the wires of the changed nets and of the signal nets of every
+  cell within 1 um of a new, moved or resized cell, and keeps all others;
+- gives every net whose pins still meet its old global route that route
+  back, as in run S14;
+- starts the detailed router again, after clearing the nets around the
+  pin, when a pin finds no access point (DRT-1231), up to three times;
+- sets placement estimates before reading the extracted parasitics, so
+  that the nets that the repair creates are not taken as free (see the
+  top's record, section 5, try 3).
+
+Two findings came from its first tries:
+
+- A database that has been extracted and then written is not routed
+  cleanly again. The first try's leaf session had extracted the slice
+  and written its database; the router's first round on the kept wires
+  reached 324,951 markers at 30%, as run S10 had (600,585). A trial on
+  run S8's own database, never extracted, with the wires of 33 nets
+  removed, stood at 22 markers at the same point, and with a global route
+  first at 40; the ECO from a database written without extraction stood
+  at 5,041. Run S10's failure came from this, not from keeping wires.
+- Pins of unchanged cells on a changed net can find every access point
+  taken by the kept wires around them: the router stopped at 60% of its
+  first round on DRT-1231 at the scan enable pin of
+  ``u_gather.g_strip[1].g_group[1].samples[82]``, whose enable net the
+  repair had changed. The stage cleared the 45 nets around that cell and
+  called the router again in the same session.
+
+The final try (the stage as described above) repaired 39 nets for slew
+(9 buffers), closed setup to +5.3 ps (margin 5 ps) on run S8's wires with
+14 cells swapped to a faster Vt and 2 buffers, and inserted 80 hold buffers and 12 more
+by pin, leaving 20 hold pins under 5 ps whose setup had no room; 678
+changed nets and 9,770 nets of neighbouring cells lost their wires, and
+33,007 of 34,132 nets kept their global route. The router stopped twice
+on DRT-1231, at the scan enable pins of
+``u_gather.g_strip[1].g_group[1].samples[82]`` and of
+``u_gather.out_data[324]``, and the stage cleared 45 and 47 nets around
+them and called it again in the same session. The third call ran its 14
+rounds but stood at 9,709 markers from its fourth round on (3,759
+end-of-line keep-outs, 3,744 shorts, 1,094 spacing), against wires that
+the stopped calls had left; no repair figure after routing was read. The
+retry in the same session is taken out of the stage, which now stops on
+DRT-1231 and lists the pins (``5_4_eco_no_access.txt``); a next try needs
+the router in a new session from a database written before routing, and
+the nets around every pin of a changed scan enable net cleared before
+the first call.
+
+Run S15 was not signed off, and ``SLICE_ECO`` stays 0.
+
+11. Open
+========
 
 - Setup -55.0 ps at SS and hold -43.1 ps at FF, 120 slew pins, clock slew
   at TT on 201 pins, and one router marker stand in ``signoff/pending``.
@@ -259,8 +366,12 @@ not measured, because the reroute changed every leaf.
   S8, S9, S12) at 401.2 ps routed. Each attempt found that the leaves'
   wires on M2 and M3 dominate the gap between estimate and layout, and run
   S12 that smaller leaves need their balance taken on routed parasitics.
-- The ECO stage repairs on the routed wires but its whole reroute undoes
-  the repair (run S13); it needs a route that keeps the unchanged wires.
+- The ECO stage repairs on the routed wires. Laying every net again undid
+  the repair (runs S13 and S14); laying only the changed nets and their
+  neighbours again served the top (run T15, ``runs/closure_top.rst``) but
+  not yet the slice, whose router stopped on pins without access point
+  and, called again in the same session, ended at 9,709 markers (run
+  S15).
 
 .. image:: images/slice_s8_routed.png
    :width: 40%

@@ -161,3 +161,144 @@ but routed by the router. The stage now keeps only wiring of status FIXED
 was stopped unfinished, after run S13 showed that the whole reroute undoes
 the repair. Run T14 was not signed off, so the effect of the M6 patch on
 the DRC count and of the row removal on the top's drop are not measured.
+
+5. ECO stage on run T14
+=======================
+
+The ECO stage was run again on run T14's routed database (4 threads, on
+the release run V1's slice views), each try changing one thing that the
+one before it had shown. Figures are the stage's own extraction after its
+routing and fill. Before the stage the same extraction read -87.4 ps of
+setup and -18.3 ps of hold at SS, -48.8 ps of hold at FF and 35 slew pins;
+the repair closed setup to +6.7 ps (margin 5 ps) on those wires in every
+try.
+
+=====  ==========================================  ==========  ==========  ==========  =====  =======
+Try    Change                                      Setup, SS   Hold, SS    Hold, FF    Slew   Markers
+=====  ==========================================  ==========  ==========  ==========  =====  =======
+1      every wire laid again from the old global   -158.8 ps   +23.7 ps    -8.3 ps     14     0
+       routes (as slice run S14)
+2      extraction in a session of its own, so      -152.7 ps   +25.3 ps    +1.5 ps     14     0
+       that the drawn H-tree stays FIXED
+3      only the changed nets and the signal nets   -157.4 ps   +24.9 ps    +3.2 ps     10     0
+       of the cells around them laid again
+4      placement estimates for the nets that the   -103.2 ps   +26.6 ps    +3.9 ps     9      0
+       repair creates (run T15)
+=====  ==========================================  ==========  ==========  ==========  =====  =======
+
+- Try 1 kept no wire of the drawn H-tree: the extractor, run in the ECO's
+  own session, writes every net's wiring back with status ROUTED, so the
+  stage found none of status FIXED and the router laid the tree's seven
+  nets again. The extraction now runs in a session of its own
+  (``flow/common/eco_parasitics.tcl``) and the ECO's session reads its
+  parasitics; the fill session writes its database before it extracts.
+- Try 2 kept the tree (7 nets of FIXED wiring), and 23,549 of 25,708 nets
+  kept their global route, but its worst path, ``core0_data[8]`` to
+  ``u_config.value_q[8]`` at -152.7 ps, ran through ``wire11065``, a
+  BUFx2 that the repair had put halfway along a 184 um net from the north
+  band to the south band, driving 40.9 fF with 263 ps of slew and 351 ps
+  of wire delay.
+- Try 3 kept the wires of every net but the 1,443 changed ones and the
+  12,289 signal nets of the cells within 1 um of a changed cell, and the
+  router reached no marker in 5 rounds from 7,744. The same path stayed
+  worst: it was not the reroute. With extracted parasitics read and no
+  estimate set, the repair took the nets that it creates as wire-load
+  models (EST-0027), about free, and so judged its own long new nets
+  good. Try 4 sets placement estimates first and reads the extracted
+  parasitics over them, so that only the repair's own nets are
+  estimated; the stage's first figures were unchanged by it (-87.4 ps).
+
+Try 4 is run T15, and the committed stage: ``TOP_ECO`` is now 1 by
+default. Run T15 was made while the stage still called the router again
+in the same session after DRT-1231; its first call finished, so that
+path never ran, and it has since been taken out (slice run S15,
+``runs/closure_slice.rst``). The stage was not run again after that
+change. Its repair inserted 24 buffers for slew, resized 25 cells for
+setup and inserted 318 hold buffers (try 3: one), now that the nets that
+it creates carry estimates; 1,431 changed nets and 12,358 nets of
+neighbouring cells were cleared, 23,553 of 25,689 nets kept their global
+route, and the router reached no marker in 5 rounds from 7,566 (1,611 s
+for the whole stage). The setup miss that stays is the same configuration
+input path: the repair sized its buffer up to BUFx16f, but the 184 um net
+after it was routed on M3 along the west edge, from (2.3, 200.6) to
+(2.2, 16.2) um, and reads 302.8 ps of wire delay; the estimate for it,
+from the platform's per-layer average, was far shorter. The input
+``core0_data`` enters at the north edge (``core0_data[12]`` at x = 20.9
+um) and ``u_config.value_q`` lies in the south band, as in run T12
+(between y = 8 and 16 um); run T12 met that leg and missed by -40.0 ps on
+another.
+
+6. Run T15 at sign-off
+======================
+
+``signoff run signoff/frw_top.toml`` on run T15 (whole, own output
+folder, on the release run V1's slice views and GDS):
+
+============  ==============================================================
+Check         Run T15
+============  ==============================================================
+routing       no open, no short, no marker: run T12's M4 short between VSS
+              and net7824 is gone, and the pending row is removed
+lvs           clean trace, the same short gone; pending row removed
+slack         setup -85.1 ps at SS, ``core0_data[12]`` to
+              ``u_config.value_q[12]``, 8 of 11,274 endpoints, 205.7 ps in
+              all; hold -3.2 ps at FF, ``out_ready`` to
+              ``u_output.fifo_count_q[2]``, 5 endpoints (run T12: -40.0 and
+              -35.1 ps)
+electrical    9 pins over 0.32 ns at SS, worst 0.539 ns at ``place8758/A``,
+              the end of the configuration input net (run T12: 14 pins)
+ir            3.06% on VDD and 4.26% on VSS, as in run T12: the north
+              band's row was not where the worst drop lies
+drc           no marker in a judged rule on the 416 sampled windows of
+              2,079 (109,285 markers in 16 rules that stock blocks break
+              too are not judged): run T12's 2,908 markers of M6.AUX.3 at
+              the mesh stacks and 2 of M4.AUX.3 at the short are gone, and
+              the pending row is removed
+levels        open: this build held no sign-off run of the slice, whose
+              own run (run S8, release run V1) does not say PASS
+record        the figures differ from ``runs/signoff.csv``, which holds
+              the release run V1's (cell area 3,292.5 against 3,176.4
+              um2, setup and hold as above); the run was not recorded
+============  ==============================================================
+
+The verdict is SIGNOFF FAIL with 21 checks passed: routing, lvs and drc
+fail only because their pending rows now hold nothing (the rows are
+removed), record because the run is not the recorded one; ir, slack,
+electrical and levels stay open. Lock reads N/A in a work tree outside
+the project's usual place. Every other check passes.
+
+``make flat`` on run T15 with run S8's slice (4 threads):
+
+=========================  ==================  ==================
+Figure                     SS                  FF
+=========================  ==================  ==================
+Setup, whole design        -55.1 ps (slices)   +109.3 ps
+Hold, whole design         -11.5 ps            -43.1 ps (slices)
+Seam / status links        +395.3 / +464.7     +96.4 / +64.6 hold
+                           setup
+Spine                      +135.8 setup        +5.8 hold
+Release                    +1.4 setup          +52.8 hold
+Configuration              -46.5 setup         +30.0 hold
+Clock insertion            713.6 ps            552.8 ps
+Clock skew                 171.8 ps            144.0 ps
+Tap window                 26.3 ps             22.7 ps
+=========================  ==================  ==================
+
+Against the release run V1 (runs S8 and T12), the release path (-38.4
+ps) and the spine's hold (-20.1 ps at FF) now meet; the configuration
+miss is the top's own input leg (``core0_data[12]`` to
+``u_config.value_q[12]``); insertion and skew grew by 28 and 8 ps at SS,
+and the tap window from 18.0 to 26.3 ps, whose cause was not read. The
+slice budgets per copy miss only ``scan_in`` (-85.1 ps at SS, -42.6 ps at
+FF, copy 3) and ``ret_`` (-5.7 ps at SS, copy 4).
+
+``make targets`` on runs S8 and T15 (the top's sign-off folder of run
+T15, the slice's of the release run V1, whose slice is run S8): 8 of 14
+pass. Hold buffers 7.93% of the top's cell area (10%), SLVT 10.79%, flat
+utilization 51.89%, channels 11.664 um, links flop to flop, release
+latency 7 cycles, the floorplan check and insertion at FF pass; the IR sum
+(4.933%), the tap window at SS and FF, insertion at SS and skew at both
+corners fail (the release run V1: 10 of 14, the tap window passing).
+
+.. image:: images/top_t15_routed.png
+   :width: 100%

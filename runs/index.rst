@@ -83,6 +83,16 @@ S13    slice  ECO on run S8: slow       ECO        -115.0    --         -83.4   
 T14    top    M6 patch at the mesh      ECO        -87.4     --         -48.8        0         0    --
               stacks, north band row,   stopped
               ECO on V1's slice views
+S14    slice  ECO on run S8: old        ECO        -113.4    --         -91.5        --        4    --
+              global routes kept,
+              every net laid again
+S15    slice  ECO on run S8: changed    detailed   --        --         --           --        --   --
+              nets and neighbours       route
+              laid again, no split;     failed
+              9,709 router markers
+T15    top    ECO on run T14: changed   GDS        -85.1     -205.7     -3.2         --        0    --
+              nets and neighbours
+              laid again
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -104,8 +114,8 @@ full pass is recorded in ``full_pass_slice.rst`` (runs S4 to S7) and
 ``full_pass_top.rst`` (runs T6 to T8). Run T9, the top's H-tree, grid and
 branch rework on the rebuilt slice's tree-stage views, is recorded in
 ``top_closure.rst``; its slack and hold are the flow's own figures at global
-routing, not sign-off's. The slice's closure runs S8 to S10 are recorded
-in ``closure_slice.rst``, and the top's closure runs T10 to T12 on the
+routing, not sign-off's. The slice's closure runs S8 to S15 are recorded
+in ``closure_slice.rst``, and the top's closure runs T10 to T15 on the
 routed slice in ``closure_top.rst``. Run S8's figures are sign-off's.
 The release run V1 (``make signoff`` on a fresh clone of commit 3bdf8f6,
 8 threads a level), whose slice and top equal runs S8 and T12, is

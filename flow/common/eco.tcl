@@ -23,11 +23,43 @@ set block [ord::get_db_block]
 # Parasitics are written by net name, so no net may share a cell's name.
 source $::env(PROJECT_ROOT)/flow/common/unique_net_names.tcl
 
-# Extraction and the figures printed after each step
+# Parasitics of the routed wires, extracted in a session of their own
+# (eco_parasitics.tcl), and the figures printed after each step
+# Nets that the repair creates or changes have no extracted parasitics; with
+# no estimate set, the repair took them as wire-load models, about free
+# (EST-0027), and a buffer it put halfway along a 184 um net at the top
+# left a 40.9 fF net that read -157.4 ps once routed (top run T14, third
+# ECO try). So placement estimates are set first, for the nets that the
+# repair touches, and the extracted parasitics are read over them.
 source $::env(PROJECT_ROOT)/flow/common/eco_lib.tcl
-
-eco_extract $::env(RESULTS_DIR)/5_4_eco_before.spef
+estimate_parasitics -placement
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+}
 eco_summary "routed"
+
+# Global routes of the database, kept for every net whose pins they still
+# cover (see "Global routes" below).
+proc eco_guides_saved {block} {
+  set saved [dict create]
+  foreach net [$block getNets] {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set via [$guide getViaLayer]
+      lappend guides [list [[$guide getLayer] getName] \
+        [expr {$via eq "NULL" ? [[$guide getLayer] getName] : [$via getName]}] \
+        [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] > 0} {
+      dict set saved [$net getName] $guides
+    }
+  }
+  return $saved
+}
+set saved_guides [eco_guides_saved $block]
+puts "eco: global routes of [dict size $saved_guides] nets saved"
 
 # Cells that were there before stay where they are; only new and resized
 # cells are legalized. The cells are found again by name after the repair,
@@ -138,15 +170,23 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $changed] nets on new, moved or resized cells"
 
-# Every signal and clock net loses its wires and keeps its global route.
-# With only the changed nets cleared (slice run S10), the router took the
-# kept wires into its first round and ended that round at 1.35 million
-# markers with 80% of the slice done; from the guides alone it lays the
-# whole block as the route stage does.
-# Only wiring of status FIXED stays: the top's drawn H-tree (7 nets). Its
-# tap nets and the slice links are do-not-touch too but routed by the
-# router; kept as they were, the tap nets left the router unable to reach
-# their pins (DRT-0255 on clk_tap_4, top run T14's first try).
+# Wires to lay again
+# --------------------------------------------------------------------------
+# Only the changed nets and their neighbours lose their wires; every other
+# net keeps its wires as routed. The detailed router, given a block whose
+# other nets keep their wires, routes the cleared ones among them. Laying
+# every net again from the same global routes, as slice run S14 did,
+# moved wires that the repair had timed: slice setup at SS went from the
+# repair's +5.8 ps on the old wires to -113.4 ps, through a clock gate
+# enable net laid again at 63.8 fF.
+#
+# A pin of a cleared net can find every access point taken by the kept
+# wires of the cells around it, and the router then stops (DRT-1231, seen
+# on the scan enable pin of a gather sample in a trial on slice run S8).
+# So the signal nets of the cells next to each new, moved or resized cell
+# (within ECO_NEIGHBOUR_UM) lose their wires too; clock nets keep theirs
+# unless their own pins changed, since their wires set the tree's timing.
+# Wiring of status FIXED (the top's drawn H-tree) is always kept.
 proc eco_wire_fixed {wire} {
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
@@ -164,24 +204,85 @@ proc eco_wire_fixed {wire} {
   }
 }
 
-set cleared 0
-set kept 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+# Instances binned by location, for the neighbour search
+set bin [expr {int(2.0 * [$block getDbUnitsPerMicron])}]
+set bins [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
+      dict lappend bins "$bx $by" $inst
+    }
+  }
+}
+
+foreach {name value} {ECO_NEIGHBOUR_UM 1.0} {
+  if {![env_var_exists_and_non_empty $name]} {
+    set ::env($name) $value
+  }
+}
+set reach [expr {int($::env(ECO_NEIGHBOUR_UM) * [$block getDbUnitsPerMicron])}]
+set neighbours [dict create]
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [lrange [dict get $before [$inst getName]] 0 1] eq $now} {
     continue
   }
-  if {[eco_wire_fixed [$net getWire]]} {
-    incr kept
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
     continue
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins "$bx $by"]} {
+        continue
+      }
+      foreach other [dict get $bins "$bx $by"] {
+        if {[[$other getMaster] getType] eq "BLOCK" || [string match fakeram* [[$other getMaster] getName]]} {
+          continue
+        }
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+            dict set neighbours [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+}
+
+proc eco_clear {net} {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [eco_wire_fixed [$net getWire]]} {
+    return 0
   }
   odb::dbWire_destroy [$net getWire]
-  incr cleared
+  return 1
 }
-puts "eco: $kept nets of fixed wiring kept"
-puts "eco: $cleared nets cleared for detailed routing"
+set cleared 0
+dict for {name net} $changed {
+  incr cleared [eco_clear $net]
+}
+puts "eco: $cleared changed nets cleared for detailed routing"
+set cleared_neighbours 0
+dict for {name net} $neighbours {
+  if {![dict exists $changed $name]} {
+    incr cleared_neighbours [eco_clear $net]
+  }
+}
+puts "eco: $cleared_neighbours nets of neighbouring cells cleared for detailed routing"
 
-# A whole global route with the level's own capacity and layers: split
-# leaves and new cells have no route of their own, and an incremental
+# A global route with the level's own capacity and layers, for the nets
+# that lost their wires: with the other nets' wires in place it routed
+# only those (11,257 of 34,132 nets in slice run S15), and an incremental
 # route only takes up the nets changed inside its window.
 if {[env_var_exists_and_non_empty ECO_ROUTING_TCL]} {
   source $::env(ECO_ROUTING_TCL)
@@ -192,12 +293,95 @@ if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} {
   global_route -congestion_iterations 30 -verbose
 }
 
+# Global routes
+# --------------------------------------------------------------------------
+# The new global route gives every net a route, but only new nets and nets
+# whose pins left their old route need one. Every other net gets its old
+# route back, so that the detailed router lays it where it lay before: in
+# slice run S13 the new routes of all nets moved the wires of the clock
+# leaves and data nets, and setup at SS went from -55.0 to -115.0 ps,
+# where the repair had reached +5.8 ps on the old wires. A net keeps its
+# old route where each of its pins (by the pin's bounding box) meets one
+# of the old route's boxes; a net that lost pins keeps the boxes that led
+# to them.
+proc eco_box_covered {guides box} {
+  set bxl [$box xMin]
+  set byl [$box yMin]
+  set bxh [$box xMax]
+  set byh [$box yMax]
+  foreach guide $guides {
+    lassign $guide layer via xl yl xh yh
+    if {$bxl <= $xh && $bxh >= $xl && $byl <= $yh && $byh >= $yl} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc eco_guides_restored {block saved} {
+  set tech [[ord::get_db] getTech]
+  set restored 0
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    if {![dict exists $saved $name]} {
+      incr rerouted
+      continue
+    }
+    set guides [dict get $saved $name]
+    set covered 1
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      if {![eco_box_covered $guides [$term getBBox]]} {
+        set covered 0
+        break
+      }
+    }
+    if {!$covered} {
+      incr rerouted
+      continue
+    }
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via xl yl xh yh congested jumper term
+      set new [odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] \
+        [odb::new_Rect $xl $yl $xh $yh] $congested]
+      $new setIsJumper $jumper
+      $new setIsConnectedToTerm $term
+    }
+    incr restored
+  }
+  puts "eco: $restored nets keep their old global route, $rerouted take the new one"
+}
+eco_guides_restored $block $saved_guides
+
 # ==========================================================================
 # Routing of the changed nets
 # ==========================================================================
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+# A pin that still finds no access point stops the router (DRT-1231). The
+# stage then stops too, and lists the pins in 5_4_eco_no_access.txt.
+# Clearing the nets around such a pin and calling the router again in the
+# same session did not serve: slice run S15 did so twice, and its third
+# call ended 14 rounds at 9,709 markers (shorts and end-of-line keep-outs
+# against wires of the stopped calls). A further try needs a new session
+# from a database written before routing.
+set drt_log $::env(LOG_DIR)/5_4_eco_drt.log
+if {[catch {tee -file $drt_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+              -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]} message]} {
+  set handle [open $drt_log]
+  set text [read $handle]
+  close $handle
+  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  set handle [open $::env(REPORTS_DIR)/5_4_eco_no_access.txt w]
+  puts $handle [join $pins \n]
+  close $handle
+  error "eco: detailed route stopped ([llength $pins] pins without access point): $message"
+}
 # Fill, extraction and the final figures follow in eco_fill.tcl, in a
 # session of its own: here, with the repair's timing graph and parasitics
 # loaded, placing the slice's 45,000 fill cells ran for over 25 minutes

@@ -10,9 +10,11 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written before the extraction, which would write the
+# drawn H-tree's wiring back as status ROUTED.
 source $::env(PROJECT_ROOT)/flow/common/unique_net_names.tcl
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
 source $::env(PROJECT_ROOT)/flow/common/eco_lib.tcl
 eco_extract $::env(RESULTS_DIR)/5_4_eco.spef
 eco_summary "after the repair"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb

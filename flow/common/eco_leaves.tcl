@@ -6,15 +6,21 @@
 # database and then timing the hold repair stopped OpenSTA on an edge index
 # (slice run S13, first try). The split database is written as
 # 5_3_leaves.odb, which eco.tcl then loads (ECO_INPUT_DB). The split leaves
-# lose their wires here; the ECO stage routes every net again.
+# lose their wires here.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-source $::env(PROJECT_ROOT)/flow/common/eco_lib.tcl
-eco_extract $::env(RESULTS_DIR)/5_3_leaves_before.spef
+# Parasitics from eco_parasitics.tcl: a database written after extraction
+# is not routed cleanly again (see there).
+source $::env(PROJECT_ROOT)/flow/common/unique_net_names.tcl
+if {$::env(ECO_CLOCK_SLEW_PS) > 0} {
+  foreach corner {ss ff} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
+  }
+}
 
 # Clock leaves with slow edges
 # --------------------------------------------------------------------------
@@ -118,7 +124,11 @@ foreach inst [$block getInsts] {
     lappend existing $inst
   }
 }
-eco_split_slow_leaves $::env(ECO_CLOCK_SLEW_PS)
+# A limit of 0 splits no leaf: split leaves routed to 201 ps of clock slew
+# at SS in slice run S14, worse than the leaves they came from.
+if {$::env(ECO_CLOCK_SLEW_PS) > 0} {
+  eco_split_slow_leaves $::env(ECO_CLOCK_SLEW_PS)
+}
 foreach inst $existing {
   $inst setPlacementStatus LOCKED
 }

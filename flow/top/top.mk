@@ -79,11 +79,15 @@ top-clean:
 TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/top/post_cts.tcl
 TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk
 TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_fill.tcl \
-                  flow/common/unique_net_names.tcl
+                  flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl
 
 # Timing and electrical repair on the routed top, as on the slice. The
-# drawn H-tree is do-not-touch and keeps its wires.
-TOP_ECO        ?= 0
+# drawn H-tree keeps its wires, and so does every net that the repair does
+# not change or crowd. On by default since run T15 (the stage on run T14):
+# hold at FF from -48.8 to -3.2 ps, slew pins from 35 to 9, and routing
+# and LVS clean at sign-off, with setup at SS about as before (-85.1 ps,
+# the configuration input path, runs/closure_top.rst).
+TOP_ECO        ?= 1
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 TOP_FINAL_IN    = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL) flow/top/final_rc.tcl \
                   flow/common/unique_net_names.tcl $(SLICE_STAMPS)/final
@@ -104,7 +108,11 @@ top-eco: top-route
 	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) \
 	  --outputs $(TOP_RESULTS)/5_route.odb \
 	  -- sh -c "rm -f $(TOP_RESULTS)/5_4_eco_routed.odb && \
-	            { $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
+	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
+	            > $(TOP_LOGS)/5_4_eco_parasitics.log 2>&1 && \
+	            { $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(TOP_LOGS)/5_4_eco.log 2>&1; test -s $(TOP_RESULTS)/5_4_eco_routed.odb; } && \
 	            $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_fill.log 2>&1"

@@ -145,9 +145,9 @@ figure a group (specification, section 8.5, printed by
 
 ## After release 1.0
 
-The commits after the tag change the flow for the next closure runs; none
-of these changes has been through a whole sign-off run, and the figures
-above remain release 1.0's.
+The commits after the tag change the flow for the next closure runs. None
+of it has been through a release run; the figures above remain release
+1.0's, and the ones below name their runs.
 
 - The mesh's via stacks over the slices get one M6 rectangle over both
   vias' M6 boxes, as pdngen draws at its own stacks; the 2,908 markers of
@@ -155,13 +155,29 @@ above remain release 1.0's.
   (`flow/top/slice_mesh.tcl`).
 - The first row of the north band, whose VSS rail reached the grid only in
   the channels, is removed (`flow/top/band_rows.tcl`).
-- An ECO stage for both levels (`flow/common/eco*.tcl`, `make slice-eco`
-  with `SLICE_ECO=1`, `make top-eco` with `TOP_ECO=1`) splits slow clock
-  leaves, repairs on the extracted wires and routes again. It stays off:
-  its whole reroute undid the repair on the slice (run S13), as recorded
-  in `runs/closure_slice.rst`.
-- Run T14 built the top with the first two changes and routed it to no
-  marker, but was not signed off (`runs/closure_top.rst`).
+- The ECO stage (`flow/common/eco*.tcl`, `make slice-eco` and `make
+  top-eco`) repairs slew, setup and hold on the extracted routed
+  database and lays again only the nets that the repair changed and the
+  signal nets of the cells around them; every other net keeps its wires
+  and its global route, and the drawn H-tree keeps its fixed wiring. Two
+  causes of earlier failures were found and are avoided: a database
+  written after extraction is not routed cleanly again (runs S10 and
+  S15), and the repair took its own new nets as free when only extracted
+  parasitics were loaded (run T15's tries). It is on for the top
+  (`TOP_ECO=1`) and off for the slice (`SLICE_ECO=0`), whose run S15 is
+  recorded in `runs/closure_slice.rst`.
+- Run T15, the ECO stage on run T14 (the top rebuilt with the first two
+  changes on run S8's slice views), signed off with its own output folder:
+  routing and LVS clean (the M4 short of run T12 is gone, and both
+  pending rows removed), hold -3.2 ps at FF (5 endpoints; run T12: -35.1
+  ps), 9 slew pins (14), setup -85.1 ps at SS on the configuration input
+  path from the north edge to the south band (run T12: -40.0 ps on
+  another path), IR drop unchanged at 3.06% and 4.26%, and no DRC marker in a judged rule
+  (the 2,908 M6.AUX.3 markers of run T12 are gone; pending row removed).
+  `make flat` on runs S8 and T15: the release (+1.4 ps) and spine hold
+  (+5.8 ps at FF) paths now meet; configuration -46.5 ps at SS;
+  insertion 713.6 ps and skew 171.8 ps at SS (`runs/closure_top.rst`,
+  sections 5 and 6).
 
 ## Tools
 
