@@ -78,7 +78,8 @@ SLICE_CTS_IN    = $(SLICE_STAMPS)/place flow/slice/cts.mk $(wildcard flow/slice/
 SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.tcl \
                   flow/slice/grt_clock.tcl
 SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_leaves.tcl \
-                  flow/common/eco_fill.tcl flow/common/eco_parasitics.tcl flow/slice/eco_routing.tcl \
+                  flow/common/eco_fill.tcl flow/common/eco_parasitics.tcl flow/common/eco_route.tcl \
+                  flow/slice/eco_routing.tcl \
                   flow/common/unique_net_names.tcl
 
 # The ECO stage is off by default for the slice, and the final database is
@@ -97,6 +98,28 @@ SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
 
 .PHONY: slice-cts slice-route slice-eco slice-final slice-signoff
+
+# Detailed routing of the ECO stage for both levels, $(1) the level's ORFS
+# command, $(2) its logs and $(3) its results: each attempt is a session of
+# its own from the database that eco.tcl wrote after global route, and an
+# attempt that stops on a pin without access point (DRT-1231) lists the
+# pins for the next one, whose cells' surroundings are cleared; the last
+# attempt lays every net again from the kept global routes
+# (flow/common/eco_route.tcl). Two attempts: in slice run S16 the second
+# attempt, with the first pin's surroundings cleared, stopped on another
+# pin two rounds later. The routing session
+# has ended with a failed status after writing its database (slice run
+# S13), so an attempt is judged by that database.
+ECO_ROUTE_ATTEMPTS = 2
+eco_route = attempt=1; \
+	    while :; do \
+	      $(1) command ECO_ATTEMPT=\$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
+	        OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_route.tcl' \
+	        > $(2)/5_4_eco_route_\$$attempt.log 2>&1; \
+	      test -s $(3)/5_4_eco_routed.odb && break; \
+	      grep -q DRT-1231 $(2)/5_4_eco_route_\$$attempt.log && test \$$attempt -lt $(ECO_ROUTE_ATTEMPTS) || exit 1; \
+	      attempt=\$$((attempt + 1)); \
+	    done
 
 slice-cts: slice-place
 	@$(STAMP) $(SLICE_STAMPS)/cts --inputs $(SLICE_CTS_IN) \
@@ -127,11 +150,12 @@ slice-eco: slice-route
 	            $(SLICE_ORFS) command ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_parasitics.log 2>&1 && \
-	            { $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
+	            rm -f $(SLICE_RESULTS)/5_4_eco_grt.odb && \
+	            $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
 	              ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
-	            > $(SLICE_LOGS)/5_4_eco.log 2>&1; \
-	            test -s $(SLICE_RESULTS)/5_4_eco_routed.odb; } && \
+	            > $(SLICE_LOGS)/5_4_eco.log 2>&1 && \
+	            { $(call eco_route,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS)); } && \
 	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1"
 

@@ -187,22 +187,6 @@ puts "eco: [dict size $changed] nets on new, moved or resized cells"
 # (within ECO_NEIGHBOUR_UM) lose their wires too; clock nets keep theirs
 # unless their own pins changed, since their wires set the tree's timing.
 # Wiring of status FIXED (the top's drawn H-tree) is always kept.
-proc eco_wire_fixed {wire} {
-  set decoder [odb::dbWireDecoder]
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    if {$op == $::odb::dbWireDecoder_END_DECODE} {
-      return 0
-    }
-    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_JUNCTION
-        || $op == $::odb::dbWireDecoder_SHORT} {
-      if {[$decoder getWireType] eq "FIXED"} {
-        return 1
-      }
-    }
-  }
-}
 
 # Instances binned by location, for the neighbour search
 set bin [expr {int(2.0 * [$block getDbUnitsPerMicron])}]
@@ -260,13 +244,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc eco_clear {net} {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [eco_wire_fixed [$net getWire]]} {
-    return 0
-  }
-  odb::dbWire_destroy [$net getWire]
-  return 1
-}
 set cleared 0
 dict for {name net} $changed {
   incr cleared [eco_clear $net]
@@ -359,31 +336,7 @@ proc eco_guides_restored {block saved} {
 }
 eco_guides_restored $block $saved_guides
 
-# ==========================================================================
-# Routing of the changed nets
-# ==========================================================================
-
-# A pin that still finds no access point stops the router (DRT-1231). The
-# stage then stops too, and lists the pins in 5_4_eco_no_access.txt.
-# Clearing the nets around such a pin and calling the router again in the
-# same session did not serve: slice run S15 did so twice, and its third
-# call ended 14 rounds at 9,709 markers (shorts and end-of-line keep-outs
-# against wires of the stopped calls). A further try needs a new session
-# from a database written before routing.
-set drt_log $::env(LOG_DIR)/5_4_eco_drt.log
-if {[catch {tee -file $drt_log [list detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-              -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]} message]} {
-  set handle [open $drt_log]
-  set text [read $handle]
-  close $handle
-  set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
-  set handle [open $::env(REPORTS_DIR)/5_4_eco_no_access.txt w]
-  puts $handle [join $pins \n]
-  close $handle
-  error "eco: detailed route stopped ([llength $pins] pins without access point): $message"
-}
-# Fill, extraction and the final figures follow in eco_fill.tcl, in a
-# session of its own: here, with the repair's timing graph and parasitics
-# loaded, placing the slice's 45,000 fill cells ran for over 25 minutes
-# (slice run S13, first try), where the flow's own fill step takes 13 s.
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+# The database goes to detailed routing in a session of its own
+# (eco_route.tcl), which can be started again from it.
+file delete -force $::env(REPORTS_DIR)/5_4_eco_no_access.txt
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
