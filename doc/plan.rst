@@ -522,10 +522,19 @@ Slice k     1.296+124.848k to           17.28 to 198.72   ``u_slice_k``, 113.184
             114.48+124.848k
 Channel k   114.48+124.848k to          17.28 to 198.72   11.664 um plain channel between slices k and k+1, k from
             126.144+124.848k                              0 to 6
-North band  1.296 to 988.416            198.72 to 203.04  pin buffers for the core ports, core pins on the edge
+North band  1.296 to 988.416            198.72 to 203.04  pin buffers for the core ports, core pins on the edge, the
+                                                          configuration write decode registers
 ==========  ==========================  ================  ===========================================================
 
-The top units are placed in the south band as listed below.
+The top units are placed in the south band as listed below, except the
+configuration decoder's write decode registers (the 13-bit value and the
+ten write strobes), which stand in the north band's two top rows under the
+core 0 port bits that they take (``flow/top/config_place.tcl``, held fixed
+through placement). Their clock comes from the tap of slice 0 through a
+branch buffer of their own in the south band, and they are threaded into
+top scan chain 32 or 33 behind the south band register nearest to them.
+The decoded write then runs to the pending copies in the next cycle with no
+logic on the way.
 
 =======================  ===========================  ====================================================
 Unit                     x (um)                       Reason
@@ -535,7 +544,9 @@ Output stage, sequencer  about 417 to 511             equal spine depth from bot
                                                       ``out_`` pins
 Pair stations            112.5, 346.7, 580.8, 815.0   under the channel between the two slices of a pair
 Half stations            229.6, 697.9                 middle of each half
-Configuration decoder    under slice 0                next to core 0's data, which reaches it on M7
+Configuration decoder    under slice 0                pending copies next to their columns; the write
+                                                      decode registers in the north band next to core
+                                                      0's data (above)
 Third reset stage        under each slice             short reset path into each slice
 =======================  ===========================  ====================================================
 

@@ -187,6 +187,23 @@ foreach inst [$block getInsts] {
 # 3 um wide keep most hops to a cell or two.
 set lane_pitch [expr {3 * $units}]
 set flops [lsort -integer -index 1 $flops]
+
+# Flops that stand apart, above ::scan_apart_above (dbu, set by the
+# including level), are left out of the groups, so that the lanes span only
+# the rows that hold the rest, and are threaded into a chain after the flop
+# nearest to them (see "Flops apart" below).
+set apart {}
+if {[info exists ::scan_apart_above]} {
+  set kept {}
+  foreach flop $flops {
+    if {[lindex $flop 2] > $::scan_apart_above} {
+      lappend apart $flop
+    } else {
+      lappend kept $flop
+    }
+  }
+  set flops $kept
+}
 set chain_count [llength $chains]
 set orders {}
 for {set group 0} {$group < $chain_count} {incr group} {
@@ -194,6 +211,39 @@ for {set group 0} {$group < $chain_count} {incr group} {
   set last [expr {($group + 1) * [llength $flops] / $chain_count - 1}]
   lassign [lindex $chains $group] index pin_x pin_y
   dict set orders $index [scan_serpentine [lrange $flops $first $last] $pin_x $pin_y $lane_pitch]
+}
+
+# Flops apart
+# At the top, the configuration write decode registers stand in the north
+# band beside core 0's port. In one group with the south band's registers,
+# the group's lanes spanned the die's height and the chain ended in the
+# north band, 190 um from its scan_out pin (top run T16's first try,
+# -116.8 ps at SS on scan_out[32] after the clock tree). They are threaded,
+# west to east, behind the flop of any chain nearest to their mean x, so
+# the chain climbs to them once and comes back.
+if {[llength $apart]} {
+  set apart [lsort -integer -index 1 $apart]
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap flop $apart {lindex $flop 1}]] / [llength $apart]}]
+  set best ""
+  dict for {index order} $orders {
+    for {set position 0} {$position < [llength $order] - 1} {incr position} {
+      set box [[lindex $order $position] getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $mean_x)}]
+      if {$best eq "" || $distance < $best} {
+        set best $distance
+        set best_index $index
+        set best_position $position
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "scan_stitch: no chain position for [llength $apart] flops apart"
+  }
+  set order [dict get $orders $best_index]
+  dict set orders $best_index [linsert $order [expr {$best_position + 1}] \
+    {*}[lmap flop $apart {lindex $flop 0}]]
+  puts "scan_stitch: [llength $apart] flops apart threaded into chain $best_index\
+    after position $best_position"
 }
 
 # Reset synchronizer

@@ -15,18 +15,8 @@
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set slice_top ""
-foreach inst [$block getInsts] {
-  if {[string match u_slice_* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
-    set y [[$inst getBBox] yMax]
-    if {$slice_top eq "" || $y > $slice_top} {
-      set slice_top $y
-    }
-  }
-}
-if {$slice_top eq ""} {
-  utl::error FLW 730 "band_rows: no slice placed"
-}
+source $::env(PROJECT_ROOT)/flow/top/top_lib.tcl
+set slice_top [top_slice_top $block band_rows 730]
 
 set row_height ""
 set removed 0

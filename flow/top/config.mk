@@ -63,6 +63,7 @@ export MACRO_ROWS_HALO_Y = 0.54
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY     = 0.55
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/top/config_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/top/place_repair.tcl
 

@@ -41,6 +41,7 @@ if {$tap_count < 2 || (1 << $levels) != $tap_count} {
   utl::error FLW 701 "htree: $tap_count slice clock pins, a binary tree needs a power of two"
 }
 set slice_bottom [tcl::mathfunc::min {*}[lmap pin $slice_pins {lindex $pin 1}]]
+set slice_top [tcl::mathfunc::max {*}[lmap pin $slice_pins {expr {[[[[lindex $pin 2] getInst] getBBox] yMax]}}]]
 
 # --------------------------------------------------------------------------
 # Buffer master
@@ -295,7 +296,13 @@ foreach iterm [$root_net getITerms] {
     }
   }
   set kind top
-  if {[string match $gate_pattern [[$inst getMaster] getName]]} {
+  if {[$box yMin] >= $slice_top} {
+    # Registers of the north band (the configuration write decode beside
+    # core 0's port) get a branch of their own: on one branch with the
+    # column's south band registers, the tree builder stopped on an
+    # attempt to connect to the tap's net (ODB-0373, top run T16).
+    set kind north
+  } elseif {[string match $gate_pattern [[$inst getMaster] getName]]} {
     set kind gate
     foreach output [$inst getITerms] {
       if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -305,7 +312,7 @@ foreach iterm [$root_net getITerms] {
   }
   if {![info exists branch_net($kind,$column)]} {
     set branch [odb::dbInst_create $block $branch_master htree_branch_${kind}_$column]
-    set offset [expr {$kind eq "top" ? -2 : 2}]
+    set offset [dict get {top -2 gate 2 north -4} $kind]
     $branch setOrient [$branch_row getOrient]
     $branch setLocation [expr {$node_x($levels,$column) + $offset * $::buffer_width}] \
       [lindex [$branch_row getOrigin] 1]

@@ -26,10 +26,10 @@ TOP_COMMON      = flow/common/asap7.mk flow/top/config.mk scripts/flow_stamp.py
 TOP_SYNTH_IN    = $(TOP_COMMON) flow/top/rtl.mk $(TOP_RTL) flow/top/frw_top.sdc \
                   constraints/frw_top_func.sdc flow/top/ideal_slice_view.py flow/top/synth_keep.tcl \
                   $(TOP_SLICE_VIEWS)
-TOP_FLOOR_IN    = $(TOP_STAMPS)/synth scripts/floorplan_top.py flow/top/floorplan.tcl flow/top/band_rows.tcl \
+TOP_FLOOR_IN    = $(TOP_STAMPS)/synth scripts/floorplan_top.py flow/top/floorplan.tcl flow/top/band_rows.tcl flow/top/top_lib.tcl \
                   flow/top/pdn.tcl flow/top/slice_mesh.tcl flow/top/scan_swap.tcl \
                   flow/slice/scan_swap.tcl
-TOP_PLACE_IN    = $(TOP_STAMPS)/floorplan flow/top/place_repair.tcl flow/top/scan_stitch.tcl \
+TOP_PLACE_IN    = $(TOP_STAMPS)/floorplan flow/top/config_place.tcl flow/top/top_lib.tcl flow/top/place_repair.tcl flow/top/scan_stitch.tcl \
                   flow/slice/scan_stitch.tcl
 TOP_SETTINGS    = "dont_use=$(TOP_DONT_USE)" "flow=$(FLOW_HOME)" \
                   "openroad=$(shell openroad -version 2>/dev/null)" \
@@ -79,7 +79,7 @@ top-clean:
 TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/top/post_cts.tcl
 TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk
 TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_fill.tcl \
-                  flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl
+                  flow/common/eco_route.tcl flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl
 
 # Timing and electrical repair on the routed top, as on the slice. The
 # drawn H-tree keeps its wires, and so does every net that the repair does
@@ -111,9 +111,11 @@ top-eco: top-route
 	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_parasitics.log 2>&1 && \
-	            { $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
+	            rm -f $(TOP_RESULTS)/5_4_eco_grt.odb && \
+	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
-	            > $(TOP_LOGS)/5_4_eco.log 2>&1; test -s $(TOP_RESULTS)/5_4_eco_routed.odb; } && \
+	            > $(TOP_LOGS)/5_4_eco.log 2>&1 && \
+	            { $(call eco_route,$(TOP_ORFS),$(TOP_LOGS),$(TOP_RESULTS)); } && \
 	            $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_fill.log 2>&1"
 
