@@ -105,12 +105,13 @@ SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
 # attempt that stops on a pin without access point (DRT-1231) lists the
 # pins for the next one, whose cells' surroundings are cleared; the last
 # attempt lays every net again from the kept global routes
-# (flow/common/eco_route.tcl). Two attempts: in slice run S16 the second
+# (flow/common/eco_route.tcl). Four attempts: in slice run S16 the second
 # attempt, with the first pin's surroundings cleared, stopped on another
-# pin two rounds later. The routing session
+# pin two rounds later, so the third clears around both before the last
+# lays every net. The routing session
 # has ended with a failed status after writing its database (slice run
 # S13), so an attempt is judged by that database.
-ECO_ROUTE_ATTEMPTS = 2
+ECO_ROUTE_ATTEMPTS = 4
 eco_route = attempt=1; \
 	    while :; do \
 	      $(1) command ECO_ATTEMPT=\$$attempt ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) \
