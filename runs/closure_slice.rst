@@ -357,7 +357,35 @@ the first call.
 
 Run S15 was not signed off, and ``SLICE_ECO`` stays 0.
 
-11. Open
+11. Runs S16 and S17: routing in sessions of its own
+====================================================
+
+After run S15 the stage writes its database after the global route
+(``5_4_eco_grt.odb``) and ends; each routing attempt is a session of its
+own from that database (``flow/common/eco_route.tcl``). An attempt that
+stops on DRT-1231 adds the pins to ``5_4_eco_no_access.txt``, and the
+next one clears the signal nets of the cells within 1 um of each listed
+pin's cell before it routes; the last attempt removes every wire but the
+special and FIXED ones and lays the whole slice from the kept global
+routes.
+
+Run S16 (8 threads, on run S8's database) repaired as run S15 (678
+changed nets and 9,770 neighbouring nets cleared). Its first attempt ran
+pin access in full and stopped in the router's first round on DRT-1231
+at the scan enable pin of ``u_gather.g_strip[1].g_group[1].samples[82]``,
+as run S15 had. The second, with 45 nets cleared around that cell, went
+past it and ran its rounds from 17,153 to 1,430 markers, then stopped in
+the third round on DRT-1231 at the scan enable pin of
+``u_gather.out_data[324]``, the second pin of run S15, where the router
+had ripped up a kept net beside it. Neither cell nor its net had been
+changed by the repair: the masters and locations of both cells are those
+of run S8. The third attempt (92 nets cleared around both) and run S17
+(the same database with every wire removed, 22,875 more wires cleared,
+3 threads) were stopped in their first rounds by a shutdown of the
+machine, which also removed their results. Neither run gave a figure
+after routing.
+
+12. Open
 ========
 
 - Setup -55.0 ps at SS and hold -43.1 ps at FF, 120 slew pins, clock slew

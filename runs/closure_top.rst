@@ -302,3 +302,51 @@ corners fail (the release run V1: 10 of 14, the tap window passing).
 
 .. image:: images/top_t15_routed.png
    :width: 100%
+
+7. Run T16: the configuration decode beside core 0's port
+=========================================================
+
+Run T15's setup miss was the top's own input leg from the north edge to
+the south band, where the placer had put the configuration write decode
+(``core0_data[12]`` to ``u_config.value_q[12]``). The plan puts that
+register beside core 0's port and adds no stage (core rule 6 relies on a
+beat accepted in cycle t being in the pending copy from t+2). Run T16 (4
+threads, on the release run V1's slice views, run S8's) places it there:
+
+- ``flow/top/config_place.tcl`` (before global placement) puts the 13
+  bits of ``u_config.value_q`` under their port bits in the north band's
+  top row (y = 202.77 um) and the 10 write strobes
+  (``enable_write_q``, ``height_write_q``, ``width_write_q``) in the row
+  below from ``core0_data[16]``, held FIRM through global and detailed
+  placement; ``flow/top/place_repair.tcl`` releases them so that repair
+  may size them.
+- The H-tree script gives registers above the slices' top edge a branch
+  buffer of their own (``htree_branch_north_<column>``). The first try
+  left them on one branch with the column's south band registers, and the
+  tree builder stopped with ODB-0373 (an attempt to connect to the
+  do-not-touch tap net ``clk_tap_0``); with the north branch apart it
+  built. Switching the builder's obstruction awareness or insertion delay
+  off did not change the stop.
+- Scan: the first try left the 23 north registers in the serpentine lanes
+  of chain 32, which then ended in the north band, and the clock tree
+  stage read -116.8 ps on ``scan_out[32]``. The stitch script now leaves
+  registers above the slices' top edge out of the lanes and threads them,
+  sorted by x, behind the chain flop nearest their mean x (23 flops behind
+  position 1,554 of chain 32).
+
+==============================  ==================  ==================
+Figure (flow's own)             Run T14             Run T16
+==============================  ==================  ==================
+Setup at SS after placement     -22.3 ps            +14.7 ps
+Setup at SS after the tree      -37.2 ps            +0.4 ps
+stage's repair                  (``u_config.width_
+                                write_q[3]``)
+North branch, SS / FF           --                  263.3 / 206.5 ps
+Slice clock pins' view, SS/FF   262.5 / 199.7 ps    262.5 / 199.7 ps
+Hold buffers of the tree stage  --                  1,685
+Tap window at the tree stage    --                  1.4 ps
+==============================  ==================  ==================
+
+Detailed routing ended at no marker. The run was stopped at the start of
+its ECO stage by a shutdown of the machine, which also removed its
+results, so it has no sign-off figure.

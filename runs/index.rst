@@ -93,6 +93,15 @@ S15    slice  ECO on run S8: changed    detailed   --        --         --      
 T15    top    ECO on run T14: changed   GDS        -85.1     -205.7     -3.2         --        0    --
               nets and neighbours
               laid again
+S16    slice  ECO on run S8: routing    detailed   --        --         --           --        --   --
+              in sessions of its own    route
+                                        stopped
+S17    slice  ECO on run S8: every      detailed   --        --         --           --        --   --
+              wire laid again           route
+                                        stopped
+T16    top    configuration decode      route      +0.4      --         --           --        0    --
+              beside core 0's port,     (ECO
+              north branch              stopped)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -124,3 +133,6 @@ Runs S12 and S13 (slice) and T14 (top), after release 1.0, are recorded in
 ``closure_slice.rst`` and ``closure_top.rst``; none was signed off, and
 their figures are the flow's own (global route for S12, the ECO stage's
 extraction after the reroute for S13 and before the ECO for T14).
+Runs S16, S17 and T16 were stopped by a shutdown of the machine, which
+removed their results; T16's setup is the clock tree stage's after its
+repair.

@@ -166,6 +166,20 @@ of it has been through a release run; the figures above remain release
   parasitics were loaded (run T15's tries). It is on for the top
   (`TOP_ECO=1`) and off for the slice (`SLICE_ECO=0`), whose run S15 is
   recorded in `runs/closure_slice.rst`.
+- The ECO stage routes in sessions of its own, from the database that it
+  writes after its global route (`flow/common/eco_route.tcl`): a pin that
+  finds no access point among the kept wires (DRT-1231) is listed, the
+  next attempt clears the nets of the cells around it, and the last of
+  four lays every net again from the kept global routes. Slice run S16
+  stopped twice on such pins of unchanged gather flops before a shutdown
+  of the machine ended it (`runs/closure_slice.rst`, section 11).
+- The configuration write decode registers stand beside core 0's port in
+  the north band (`flow/top/config_place.tcl`), on a clock branch of their
+  own (`flow/top/htree.tcl`), threaded into scan chain 32 apart from the
+  south band's lanes (`flow/slice/scan_stitch.tcl`). Run T16 placed at
+  +14.7 ps setup at SS and ended the clock tree stage at +0.4 ps (run T14:
+  -22.3 and -37.2 ps) before a shutdown of the machine ended it
+  (`runs/closure_top.rst`, section 7).
 - Run T15, the ECO stage on run T14 (the top rebuilt with the first two
   changes on run S8's slice views), signed off with its own output folder:
   routing and LVS clean (the M4 short of run T12 is gone, and both
