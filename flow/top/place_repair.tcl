@@ -7,17 +7,17 @@
 # repaired once more here and the cells are legalized again. Hold waits for
 # the clock tree, because the clocks are still ideal.
 
-# The configuration decode registers that config_place.tcl held fixed (FIRM) in
-# the north band are released, so that repair may size them.
+# The configuration decode registers and pending copies that config_place.tcl
+# held fixed (FIRM) are released, so that repair may size them.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[regexp {^u_config\.(value_q|enable_write_q|height_write_q|width_write_q)} [$inst getName]]
+  if {[regexp {^u_config\.(value_q|enable_write_q|height_write_q|width_write_q|cfg_width|cfg_height|cfg_left|cfg_right)} [$inst getName]]
       && [$inst getPlacementStatus] eq "FIRM"} {
     $inst setPlacementStatus PLACED
     incr released
   }
 }
-puts "place_repair: $released configuration decode registers released"
+puts "place_repair: $released configuration registers released"
 estimate_parasitics -placement
 
 # A 20% slew margin splits the long vertical wires from the core ports to
