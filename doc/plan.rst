@@ -534,7 +534,12 @@ through placement). Their clock comes from the tap of slice 0 through a
 branch buffer of their own in the south band, and they are threaded into
 top scan chain 32 or 33 behind the south band register nearest to them.
 The decoded write then runs to the pending copies in the next cycle with no
-logic on the way.
+logic on the way. Each column's pending copy (its ``cfg_width``,
+``cfg_height``, ``cfg_left`` and ``cfg_right`` registers) stands in the
+south band's top rows under the slice pins that it drives, within 10 um of
+each pin, held fixed through placement by the same script; left to the
+placer, the copies of the east columns were drawn towards the die's
+middle, away from their slices.
 
 =======================  ===========================  ====================================================
 Unit                     x (um)                       Reason
@@ -544,7 +549,7 @@ Output stage, sequencer  about 417 to 511             equal spine depth from bot
                                                       ``out_`` pins
 Pair stations            112.5, 346.7, 580.8, 815.0   under the channel between the two slices of a pair
 Half stations            229.6, 697.9                 middle of each half
-Configuration decoder    under slice 0                pending copies next to their columns; the write
+Configuration decoder    under slice 0                pending copies under their slices' pins; the write
                                                       decode registers in the north band next to core
                                                       0's data (above)
 Third reset stage        under each slice             short reset path into each slice
