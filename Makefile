@@ -82,13 +82,13 @@ SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.
                   flow/slice/eco_routing.tcl \
                   flow/common/unique_net_names.tcl
 
-# The ECO stage is off by default for the slice, and the final database is
-# the router's. Laying every net again undid the repair (run S13, and run
-# S14 from the old global routes: -113.4 ps setup at SS, -91.5 ps hold at
-# FF, against -55.0 and -43.1 ps before); laying only the changed nets and
-# their neighbours again (run S15) is recorded in runs/closure_slice.rst,
-# and the top has not been built on a slice from it.
-SLICE_ECO      ?= 0
+# The ECO stage is on for the slice, and the final database is the
+# stage's. Run S20 (runs/closure_slice.rst) took run S18's routed slice
+# from -55.0 ps setup at SS and -43.1 ps hold at FF to -5.4 and -9.9 ps on
+# the stage's own extraction, and its router ended at no marker (run S18:
+# one). Laying every net again after a repair that split clock leaves had
+# undone it (runs S13 and S14); the stage splits none.
+SLICE_ECO      ?= 1
 # Leaves split where a register clock pin reads over this at SS (ps); 0
 # splits none, since the split leaves of run S14 were routed worse than
 # the leaves they came from

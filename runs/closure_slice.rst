@@ -385,7 +385,89 @@ of run S8. The third attempt (92 nets cleared around both) and run S17
 machine, which also removed their results. Neither run gave a figure
 after routing.
 
-12. Open
+12. Runs S18 to S20: the slice rebuilt, and the ECO stage routed
+================================================================
+
+Run S18 (8 threads, commit 2d4fc13) rebuilt the slice from synthesis to
+GDS on a new machine, with the ECO stage off. The ECO stage's first
+extraction of it read the figures of run S8 to the tenth of a picosecond
+(setup -55.0 ps at SS, hold -43.1 ps at FF, 120 slew pins), and its
+router ended at one marker at bank 2's SRAM pin edge, as run S8's did.
+
+Runs S19 and S20 (4 threads each, side by side) ran the ECO stage on run
+S18's routed database. Their repair is that of runs S15 and S16: 39 nets
+repaired for slew (9 buffers), 14 cells swapped to a faster Vt and 2
+buffers for setup, 80 hold buffers and 12 more by pin, 678 changed nets
+and 9,770 nets of neighbouring cells cleared, 33,007 of 34,132 nets
+keeping their global route.
+
+- Run S19 (``ECO_CLEAR_ALL=1 ECO_ROUTE_ATTEMPTS=1``) removed every wire
+  but the special ones (22,875 more wires) and laid the whole slice from
+  the kept global routes: 12 rounds from 15,297 markers to 5, which the
+  last five rounds did not move, all at the east edge of bank 2's two
+  SRAMs (x = 73.312 um, the pin side of their mirrored views), where M4
+  and M2 wires of passing nets (``net6708``, ``net4264``) met an SRAM pin,
+  its obstruction or ``clktree_1_53_net`` (49 minutes). A session that
+  cleared the five named nets on that database and routed again stopped
+  on DRT-1231 at the scan enable pin of
+  ``u_gather.g_strip[1].g_group[1].samples[82]``, the pin of run S15,
+  with no marker near it: the pin finds no access point whenever the
+  router starts on a database with its neighbours' wires in place. That
+  session is not part of the flow.
+- Run S20 is the committed stage (``make slice-eco SLICE_ECO=1``, four
+  attempts). Attempt 1 stopped on DRT-1231 at that pin after pin access
+  (8 minutes); attempt 2, with 45 nets cleared around its cell, stopped in
+  its third round at the scan enable pin of ``u_gather.out_data[324]``
+  (4 minutes after pin access), as run S16's second attempt had; attempt
+  3, with 92 nets cleared around both cells, ran 9 rounds from 17,190
+  markers to none (40 minutes). The fourth, which would lay every net
+  again, was not needed.
+
+=================================  ==================  ==================  ==================
+Figure, the stage's extraction     Run S18 (routed)    Run S19 (every net  Run S20 (changed
+                                                       laid again)         nets and their
+                                                                           neighbours)
+=================================  ==================  ==================  ==================
+Setup at SS                        -55.0 ps            -4.6 ps             -5.4 ps
+Hold at SS                         -11.4 ps            +16.7 ps            +18.2 ps
+Hold at FF                         -43.1 ps            -9.0 ps             -9.9 ps
+Slew pins                          120                 71                  73
+Router markers                     1                   5                   0
+=================================  ==================  ==================  ==================
+
+Laying every net again from the kept global routes did not undo the
+repair here, unlike run S14 (whose split clock leaves made its hold
+miss): run S19's figures stand within 1 ps of run S20's, but its five
+markers remain. Run S20 is the slice taken to sign-off.
+
+``signoff run signoff/frw_slice.toml`` on run S20 (whole, 4 threads, in
+the run's own build folder):
+
+============  ==============================================================
+Check         Run S20 (release run V1, run S8, in brackets)
+============  ==============================================================
+routing       no marker, open or short; the only failing item is the
+              pending row ``frw_slice:routing``, which holds nothing now
+              and is removed (1 M2 spacing marker at bank 2's SRAM)
+slack         setup -1.9 ps at SS, ``u_gather.out_pending[2]`` to
+              ``g_bank[2].u_merge.request_data[15]``, 2 of 17,220
+              endpoints (-55.0 ps, 7 endpoints); hold -19.4 ps at FF on
+              the input ``cfg_width[3]`` to
+              ``u_scoreboard.frame_width[3]``, 191 endpoints (-43.1 ps,
+              477 endpoints)
+electrical    72 pins over 0.32 ns at SS, worst 0.591 ns at
+              ``g_bank[2].u_merge.request_data[62]`` D (120 pins, 0.599 ns)
+clocks        clock pin slew 218.7 ps at TT on 204 of 8,012 registers
+              (217.2 ps, 201); port register skew and clock skew pass
+ir            pass
+lvs, drc      pass
+record        fails until a run with ``--record`` writes these figures
+============  ==============================================================
+
+The verdict was SIGNOFF FAIL with 22 checks passed, failed routing (the
+empty pending row) and record, open slack, clocks and electrical.
+
+13. Open
 ========
 
 - Setup -55.0 ps at SS and hold -43.1 ps at FF, 120 slew pins, clock slew

@@ -164,8 +164,7 @@ of it has been through a release run; the figures above remain release
   written after extraction is not routed cleanly again (runs S10 and
   S15), and the repair took its own new nets as free when only extracted
   parasitics were loaded (run T15's tries). It is on for the top
-  (`TOP_ECO=1`) and off for the slice (`SLICE_ECO=0`), whose run S15 is
-  recorded in `runs/closure_slice.rst`.
+  (`TOP_ECO=1`) and, since run S20, for the slice (`SLICE_ECO=1`).
 - The ECO stage routes in sessions of its own, from the database that it
   writes after its global route (`flow/common/eco_route.tcl`): a pin that
   finds no access point among the kept wires (DRT-1231) is listed, the
@@ -173,6 +172,13 @@ of it has been through a release run; the figures above remain release
   four lays every net again from the kept global routes. Slice run S16
   stopped twice on such pins of unchanged gather flops before a shutdown
   of the machine ended it (`runs/closure_slice.rst`, section 11).
+- The ECO stage is on for the slice (`SLICE_ECO=1`). Run S20, the stage
+  on run S18 (the slice rebuilt from the committed files, which read run
+  S8's figures), routed on its third attempt to no marker and signed off
+  with its own build folder at setup -1.9 ps at SS (2 endpoints) and hold
+  -19.4 ps at FF (191 endpoints, from the input `cfg_width[3]`), 72 slew
+  pins and routing, LVS, DRC and IR clean; clock pin slew (218.7 ps at
+  TT) is unchanged (`runs/closure_slice.rst`, section 12).
 - The configuration write decode registers stand beside core 0's port in
   the north band (`flow/top/config_place.tcl`), on a clock branch of their
   own (`flow/top/htree.tcl`), threaded into scan chain 32 apart from the
