@@ -465,7 +465,11 @@ record        fails until a run with ``--record`` writes these figures
 ============  ==============================================================
 
 The verdict was SIGNOFF FAIL with 22 checks passed, failed routing (the
-empty pending row) and record, open slack, clocks and electrical.
+empty pending row) and record, open slack, clocks and electrical. With
+the routing row removed, ``signoff run signoff/frw_slice.toml --record``
+on run S20 (whole, 4 threads) said SIGNOFF OPEN with 23 checks passed,
+open slack, clocks and electrical, and wrote its figures to
+``runs/signoff.csv`` (cell area 5,445.5 um2, power 45.50 mW).
 
 13. Open
 ========

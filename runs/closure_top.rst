@@ -350,3 +350,52 @@ Tap window at the tree stage    --                  1.4 ps
 Detailed routing ended at no marker. The run was stopped at the start of
 its ECO stage by a shutdown of the machine, which also removed its
 results, so it has no sign-off figure.
+
+8. Runs T17 and T18: the decode in the north band, the copies by their slices
+=============================================================================
+
+Run T17 (4 threads, commit 2d4fc13) is run T16 again from synthesis on the
+views of run S18 (the slice rebuilt from the committed files, which read
+run S8's figures), through the ECO stage and GDS. Its placement and tree
+stage repeated run T16's lines (23 decode registers fixed, 23 flops
+threaded into chain 32, the north branch). The ECO stage's extraction read
+-76.8 ps of setup at SS and -43.9 ps of hold at FF after routing, and its
+repair left -17.7 ps on ``u_config.width_write_q[5]`` (9 endpoints) with
+1,409 hold buffers, mostly on the scan inputs of the output stage's
+entries. Sign-off (whole, the run's own build folder):
+
+- setup -64.3 ps at SS on ``u_config.cfg_height[99]`` to
+  ``u_slice_7/cfg_height[8]`` (19 endpoints): the placer had pulled column
+  7's pending copy under column 3, between the decode at core 0's port and
+  slice 7, and its 184 ps wire to slice 7's pin (0.552 ns of slew at
+  ``place9015/A``) made up most of the miss;
+- hold -6.4 ps at FF (``rst_n`` to ``reset_pin_q``, 6 endpoints) and
+  -6.8 ps in ``shift`` (``scan_en``, 10 endpoints);
+- 15 slew pins at SS, worst the same wire;
+- a new failure in clocks: the port register skew, 118.6 ps at SS, 85.7
+  ps at TT and 68.1 ps at FF against 50 ps, from the 23 decode registers
+  in the north band (``u_config.value_q[5]`` at 516.4 ps against the
+  port registers' mean of 635.1 ps at SS). The branch script balanced the
+  north branch on placement estimates, where the 190 um of the tap net
+  from ``htree_tap_0`` (57.2, 14.6 um) up to the branch's first delay
+  cell in the north band (24.6, 202.0 um) read 145.7 ps, and gave it 6
+  delay cells; routed, that wire is far faster, and the branch arrives
+  early.
+- IR 3.06% and 4.26% as before; routing, LVS and DRC pass (no marker in
+  a judged rule on 416 sampled windows); levels open; record fails, the
+  figures not being the recorded ones.
+
+Run T18 (4 threads, commit 10e53e4) holds each column's pending copy under
+its slice's ``cfg_`` pins in the south band's top rows
+(``flow/top/config_place.tcl``, 150 registers), released after placement
+like the decode. It started from run T17's floorplan. Placement read
+-28.8 ps of setup at SS, and the tree stage's repair left -34.1 ps on
+``u_config.cfg_left[7]``: with the copies by their slices, the decode to
+copy leg crosses the die in its cycle (``u_config.enable_write_q`` to
+``u_config.cfg_left[7]``: 850 ps of buffered wire), and on placement
+estimates the north branch reads about 90 ps later than column 7's. The
+ECO stage's extraction read -43.8 ps and -42.1 ps (FF hold) after
+routing; its repair closed to -11.2 ps on ``u_config.width_write_q[3]``
+(3 endpoints) with 1,514 hold buffers, and after its routing (no marker
+in 3 rounds from 6,533) and fill its extraction read -7.6 ps of setup at
+SS, -0.1 ps of hold at FF and 2 slew pins.

@@ -102,6 +102,17 @@ S17    slice  ECO on run S8: every      detailed   --        --         --      
 T16    top    configuration decode      route      +0.4      --         --           --        0    --
               beside core 0's port,     (ECO
               north branch              stopped)
+S18    slice  S8 rebuilt from the       route      --        --         --           --        1    --
+              committed files
+S19    slice  ECO on run S18: every     ECO        -4.6      --         -9.0         --        5    --
+              net laid again
+S20    slice  ECO on run S18: third     GDS        -1.9      -2.6       -19.4        --        0    5,446
+              attempt, neighbours of
+              two pins cleared
+T17    top    T16 again on run S18's    GDS        -64.3     -315.1     -6.4         --        0    3,353
+              views
+T18    top    pending copies under      GDS        TBD       TBD        TBD          --        0    TBD
+              their slice pins
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
