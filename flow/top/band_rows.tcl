@@ -1,5 +1,5 @@
 # ==========================================================================
-# band_rows.tcl  No row on the north band's edge above the slices
+# band_rows.tcl  No row on the bands' edges next to the slices
 # ==========================================================================
 
 # Sourced as the flow's PRE_TAPCELL_TCL. The first row of the north band
@@ -31,3 +31,22 @@ foreach row [$block getRows] {
   }
 }
 puts "band_rows: $removed rows removed above the slices' top edge at [expr {$slice_top / double($dbu)}] um"
+
+# The south band's top row under the slices has its VSS rail at its top
+# edge, 0.54 um below the slices' bottom edge, above the end of the band's
+# VSS M5 straps (16.223 um in run T18, where the slices' halo stops them;
+# the VDD straps reach 16.684 um). That rail met the grid only in the
+# channels: in run T18, whose pending copies stand in the south band's top
+# rows, it read 35.5 mV (5.07%) of VSS drop over slice 0, which has no
+# channel on its west side. That row is removed.
+set slice_bottom [top_slice_bottom $block band_rows 730]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set height [expr {[$box yMax] - [$box yMin]}]
+  if {[$box yMax] <= $slice_bottom && [$box yMax] > $slice_bottom - 3 * $height + $height / 2} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "band_rows: $removed rows removed below the slices' bottom edge at [expr {$slice_bottom / double($dbu)}] um"

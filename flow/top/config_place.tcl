@@ -143,15 +143,7 @@ puts "config_place: $placed decode registers fixed in the north band at\
 # write reaches it a cycle later with no logic, so each copy register is
 # held under its slice pin in the south band's top rows, in the same way
 # as the decode registers.
-set slice_bottom ""
-foreach inst [$block getInsts] {
-  if {[string match u_slice_* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
-    set y [[$inst getBBox] yMin]
-    if {$slice_bottom eq "" || $y < $slice_bottom} {
-      set slice_bottom $y
-    }
-  }
-}
+set slice_bottom [top_slice_bottom $block config_place 740]
 set south_rows {}
 foreach row [$block getRows] {
   if {[[$row getBBox] yMax] <= $slice_bottom} {

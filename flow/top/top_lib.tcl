@@ -19,3 +19,20 @@ proc top_slice_top {block script id} {
   }
   return $slice_top
 }
+
+# The lowest bottom edge of the placed slices (dbu)
+proc top_slice_bottom {block script id} {
+  set slice_bottom ""
+  foreach inst [$block getInsts] {
+    if {[string match u_slice_* [$inst getName]] && [[$inst getMaster] getType] eq "BLOCK"} {
+      set y [[$inst getBBox] yMin]
+      if {$slice_bottom eq "" || $y < $slice_bottom} {
+        set slice_bottom $y
+      }
+    }
+  }
+  if {$slice_bottom eq ""} {
+    utl::error FLW $id "$script: no slice placed"
+  }
+  return $slice_bottom
+}
