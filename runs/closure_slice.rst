@@ -471,21 +471,30 @@ on run S20 (whole, 4 threads) said SIGNOFF OPEN with 23 checks passed,
 open slack, clocks and electrical, and wrote its figures to
 ``runs/signoff.csv`` (cell area 5,445.5 um2, power 45.50 mW).
 
+.. image:: images/slice_s20_routed.png
+   :width: 40%
+
 13. Open
 ========
 
-- Setup -55.0 ps at SS and hold -43.1 ps at FF, 120 slew pins, clock slew
-  at TT on 201 pins, and one router marker stand in ``signoff/pending``.
+- Run S20: setup -1.9 ps at SS (2 endpoints), hold -19.4 ps at FF (191
+  endpoints, the input ``cfg_width[3]`` to the scoreboard), 72 slew pins
+  at SS and clock pin slew 218.7 ps at TT on 204 registers stand in
+  ``signoff/pending``. The hold miss is on inputs, whose minimum budget
+  the ECO stage's own figure (-9.9 ps) did not reach.
 - The slice tree's budget of 260 ps is missed after four attempts (S5/S7,
   S8, S9, S12) at 401.2 ps routed. Each attempt found that the leaves'
   wires on M2 and M3 dominate the gap between estimate and layout, and run
   S12 that smaller leaves need their balance taken on routed parasitics.
-- The ECO stage repairs on the routed wires. Laying every net again undid
-  the repair (runs S13 and S14); laying only the changed nets and their
-  neighbours again served the top (run T15, ``runs/closure_top.rst``) but
-  not yet the slice, whose router stopped on pins without access point
-  and, called again in the same session, ended at 9,709 markers (run
-  S15).
+- The scan enable pins of ``u_gather.g_strip[1].g_group[1].samples[82]``
+  and ``u_gather.out_data[324]`` find no access point whenever the router
+  starts among their neighbours' kept wires; the ECO stage clears around
+  them on its second and third attempts. Why those two pins, of cells
+  that the repair does not touch, was not found.
+- Run S19's five markers at bank 2's SRAM pin edge, like the one marker
+  of runs S8 and S18 there, show the router's weakness at that edge; run
+  S20, which kept most of run S18's wires, ended with none. Its cause was
+  not read further.
 
 .. image:: images/slice_s8_routed.png
    :width: 40%

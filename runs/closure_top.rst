@@ -399,3 +399,82 @@ routing; its repair closed to -11.2 ps on ``u_config.width_write_q[3]``
 (3 endpoints) with 1,514 hold buffers, and after its routing (no marker
 in 3 rounds from 6,533) and fill its extraction read -7.6 ps of setup at
 SS, -0.1 ps of hold at FF and 2 slew pins.
+
+``signoff run signoff/frw_top.toml`` on run T18 (whole, 4 threads, the
+run's own build folder, on run S18's slice views and GDS):
+
+============  ==============================================================
+Check         Run T18 (run T17, then run T15, in brackets)
+============  ==============================================================
+slack         setup -0.7 ps at SS, ``sequencer_reset_q`` to
+              ``u_sequencer.rel_line[46]``, 1 of 11,274 endpoints (-64.3
+              ps, 19 endpoints; -85.1 ps); hold -3.7 ps at FF,
+              ``out_ready`` to ``u_output.port_q[172]``, 11 endpoints, and
+              12 in ``shift`` (-6.4 and -6.8 ps; -3.2 ps)
+electrical    2 pins over 0.32 ns at SS, the H-tree's level-1 buffer inputs
+              ``htree_l1_1/A`` (0.427 ns) and ``htree_l1_0/A`` (0.412 ns),
+              at the ends of the drawn M6 trunk from the root (15 pins; 9)
+clocks        fails: port register skew 111.4 ps at SS, 80.2 ps at TT and
+              63.5 ps at FF against 50 ps, the 23 decode registers in the
+              north band early (``u_config.width_write_q[3]`` at 519.3 ps
+              against a mean of 630.7 ps at SS; run T17: 118.6 ps), and
+              clock pin slew 62.6 ps at TT against 60 ps on 4 of 4,459
+              registers of the output stage; run T15 passed both
+ir            3.06% on VDD as before; 5.07% on VSS (35.5 mV) along the VSS
+              rail at y = 16.74 um, the top edge of the south band's top
+              row, every node of which reads alike from x = 2 to 15 um
+              over slice 0 (run T17: 4.26%, at the middle of slice 0)
+routing, lvs  pass
+============  ==============================================================
+
+The copies under their slices took the configuration paths from -64.3 ps
+to meeting (flat, below: +47.1 ps at SS), and the remaining setup miss is
+0.7 ps on one release path. Two misses are new with the decode in the
+north band and the copies in the south band's top rows:
+
+- Port register skew. The branch script balances each branch on placement
+  estimates; the north branch's unit includes 190 um of the tap net from
+  ``htree_tap_0`` up to the north band, which the estimate read at about
+  146 ps, and the script added 6 delay cells. On the routed top that
+  wire is far faster, and the 23 north registers arrive 111 ps before the
+  port registers' mean at SS. The branch needs its long wire judged as it
+  will be routed (drawn with the tree, or estimated on the router's clock
+  layers), which was not done in this session.
+- VSS drop. The band's VSS M5 straps end at y = 16.223 um, where the
+  slices' halo stops them, and the VSS rail of the south band's top row
+  at 16.74 um reached the grid only in the channels; the VDD straps reach
+  16.684 um, over the VDD rail at 16.47 um. With the copies of column 0 and
+  their buffers drawing current there, the rail read 35.5 mV over slice 0,
+  which has no channel on its west side. ``flow/top/band_rows.tcl`` now
+  removes that row (run T19), as it removed the north band's first row
+  for the same cause.
+
+``make flat`` on run T18 with run S20's slice (4 threads; the top was built
+on run S18's views, and run S20 is the ECO stage on run S18):
+
+=========================  ==================  ==================
+Figure                     SS                  FF
+=========================  ==================  ==================
+Setup, whole design        -1.9 ps (slices)    +229.4 ps
+Hold, whole design         +18.2 ps            -13.8 ps (core
+                                               inputs into slices)
+Seam / status links        +396.8 / +457.4     +102.6 / +75.9 hold
+                           setup
+Spine                      +132.3 setup        +4.7 hold
+Release                    +10.9 setup         +58.1 hold
+Configuration              +47.1 setup         +28.9 hold
+Clock insertion            706.3 ps            545.7 ps
+Clock skew                 181.3 ps            155.1 ps
+Tap window                 22.6 ps             19.7 ps
+=========================  ==================  ==================
+
+The hold miss at FF is the core inputs into the slices' ingress skid
+registers (``core4_data[14]`` to ``u_slice_4/u_ingress.skid_data[14]``).
+Per copy, the slice budgets miss ``scan_in`` in all eight copies (-86.3 ps
+at SS, -40.4 ps at FF), ``core_data`` in copy 0 at SS (-46.8 ps at
+``u_slice_0/core_data[19]``, an address bit that the decode in the north
+band now also takes), ``ret_`` in copy 3 (-9.6 ps) and ``rel_`` in copy 0
+(-1.3 ps).
+
+.. image:: images/top_t18_routed.png
+   :width: 100%

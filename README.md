@@ -149,6 +149,25 @@ The commits after the tag change the flow for the next closure runs. None
 of it has been through a release run; the figures above remain release
 1.0's, and the ones below name their runs.
 
+The latest figures, each from the run named (slice run S20 at commit
+a08adbe, top run T18 at commit 10e53e4 on run S18's slice views; run S18
+is the slice rebuilt from the committed files, and S20 the ECO stage on
+it):
+
+| Target | Limit | Latest | Run |
+|---|---|---|---|
+| Slice setup and hold, routed, SS and FF | signoff | **not met**: -1.9 ps setup at SS (2 endpoints), -19.4 ps hold at FF (191 endpoints) | S20 sign-off, `--record` |
+| Slice slew and clock slew | signoff | **not met**: 72 pins over 0.32 ns at SS; clock pin slew 218.7 ps at TT on 204 registers | S20 sign-off |
+| Slice routing, LVS, DRC, IR | signoff | pass | S20 sign-off |
+| Slice verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open slack, clocks, electrical | S20 sign-off, `--record` |
+| Top setup and hold, routed, SS and FF | signoff | **not met**: -0.7 ps setup at SS (1 endpoint), -3.7 ps hold at FF (11 endpoints) | T18 sign-off |
+| Top slew, clocks | signoff | **not met**: 2 pins (the H-tree's level-1 inputs); port register skew 111.4 ps at SS against 50 ps; clock pin slew 62.6 ps at TT on 4 registers | T18 sign-off |
+| Top routing, LVS | signoff | pass | T18 sign-off |
+| Static IR drop at the top | 2% | **not met**: 3.06% on VDD, 5.07% on VSS | T18 sign-off |
+| Flat timing, SS and FF | own script | **not met**: -1.9 ps setup at SS inside the slices, -13.8 ps hold at FF on core inputs into the slices; configuration +47.1 ps, release +10.9 ps, spine, seam and status meet | `make flat`, T18 with S20 |
+| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 706.3 ps and 181.3 ps at SS; 545.7 ps and 155.1 ps at FF | `make flat`, T18 with S20 |
+| Tap window, read flat | 20 ps | **not met** at SS: 22.6 ps; 19.7 ps at FF | `make flat`, T18 with S20 |
+
 - The mesh's via stacks over the slices get one M6 rectangle over both
   vias' M6 boxes, as pdngen draws at its own stacks; the 2,908 markers of
   M6.AUX.3 stood at the inner corners of the cross that the boxes formed
@@ -186,6 +205,16 @@ of it has been through a release run; the figures above remain release
   +14.7 ps setup at SS and ended the clock tree stage at +0.4 ps (run T14:
   -22.3 and -37.2 ps) before a shutdown of the machine ended it
   (`runs/closure_top.rst`, section 7).
+- Each column's pending configuration copy stands under its slice's
+  `cfg_` pins in the south band's top rows (`flow/top/config_place.tcl`):
+  in run T17 the placer had pulled column 7's copy under column 3, and
+  sign-off read -64.3 ps at SS on its wire to slice 7. Run T18 with the
+  copies in place signed off at -0.7 ps setup at SS (1 endpoint) and
+  -3.7 ps hold at FF, 2 slew pins, routing and LVS clean, and configuration
+  +47.1 ps in the flat run; new misses are the port register skew (the
+  north band's decode registers 111 ps early at SS) and 5.07% of VSS drop
+  along the south band's top row, which is now removed
+  (`flow/top/band_rows.tcl`) (`runs/closure_top.rst`, section 8).
 - Run T15, the ECO stage on run T14 (the top rebuilt with the first two
   changes on run S8's slice views), signed off with its own output folder:
   routing and LVS clean (the M4 short of run T12 is gone, and both
