@@ -476,5 +476,13 @@ at SS, -40.4 ps at FF), ``core_data`` in copy 0 at SS (-46.8 ps at
 band now also takes), ``ret_`` in copy 3 (-9.6 ps) and ``rel_`` in copy 0
 (-1.3 ps).
 
+``make targets`` on runs T18 and S20 (their sign-off folders): 9 of 14
+pass. Hold buffers 7.98% of the top's cell area (10%), SLVT 10.57%, flat
+utilization 52.15%, channels 11.664 um, links flop to flop, release
+latency 7 cycles, the floorplan check, and the tap window (19.7 ps) and
+insertion (545.7 ps) at FF pass; the IR sum (5.743% on VSS: the slice
+0.670% and the top 5.073%), the tap window, insertion and skew at SS and
+the skew at FF fail (run T15: 8 of 14).
+
 .. image:: images/top_t18_routed.png
    :width: 100%

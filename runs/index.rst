@@ -111,7 +111,7 @@ S20    slice  ECO on run S18: third     GDS        -1.9      -2.6       -19.4   
               two pins cleared
 T17    top    T16 again on run S18's    GDS        -64.3     -315.1     -6.4         --        0    3,353
               views
-T18    top    pending copies under      GDS        TBD       TBD        TBD          --        0    TBD
+T18    top    pending copies under      GDS        -0.7      -0.7       -3.7         --        0    3,325
               their slice pins
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
@@ -147,3 +147,6 @@ extraction after the reroute for S13 and before the ECO for T14).
 Runs S16, S17 and T16 were stopped by a shutdown of the machine, which
 removed their results; T16's setup is the clock tree stage's after its
 repair.
+Run S18's marker count is its router's; run S19's figures are the ECO
+stage's own extraction; runs S20, T17 and T18 give sign-off's figures
+(setup at SS, hold at FF, cell area without fill).
