@@ -484,5 +484,10 @@ insertion (545.7 ps) at FF pass; the IR sum (5.743% on VSS: the slice
 0.670% and the top 5.073%), the tap window, insertion and skew at SS and
 the skew at FF fail (run T15: 8 of 14).
 
+``scripts/scan_shift_sim.sh`` on the final netlists of runs T18 and S20
+shifted all 34 chains (68,555 flops), and ``scripts/sim_four_state.sh
+all`` found all 57 control signals known after reset on the RTL and on
+those netlists.
+
 .. image:: images/top_t18_routed.png
    :width: 100%

@@ -167,6 +167,8 @@ it):
 | Flat timing, SS and FF | own script | **not met**: -1.9 ps setup at SS inside the slices, -13.8 ps hold at FF on core inputs into the slices; configuration +47.1 ps, release +10.9 ps, spine, seam and status meet | `make flat`, T18 with S20 |
 | Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 706.3 ps and 181.3 ps at SS; 545.7 ps and 155.1 ps at FF | `make flat`, T18 with S20 |
 | Tap window, read flat | 20 ps | **not met** at SS: 22.6 ps; 19.7 ps at FF | `make flat`, T18 with S20 |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 |
+| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 |
 | Own targets | `make targets` | 9 of 14 pass: hold buffers 7.98% of the top's cell area, SLVT 10.57%, flat utilization 52.15%, channels 11.664 um, links flop to flop, release latency 7, floorplan, tap window and insertion at FF; **not met**: IR sum 5.74% (VSS), tap window at SS, insertion at SS, skew at SS and FF | `make targets`, T18 with S20 |
 
 - The mesh's via stacks over the slices get one M6 rectangle over both
