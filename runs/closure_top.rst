@@ -425,7 +425,17 @@ ir            3.06% on VDD as before; 5.07% on VSS (35.5 mV) along the VSS
               row, every node of which reads alike from x = 2 to 15 um
               over slice 0 (run T17: 4.26%, at the middle of slice 0)
 routing, lvs  pass
+drc           no marker in a judged rule on 416 sampled windows of 2,079
+levels        open: the slice's run does not say PASS
 ============  ==============================================================
+
+The verdict was SIGNOFF FAIL with 23 checks passed: clocks failed, its
+misses not yet on the pending list, and record failed. With the
+``frw_top:clocks`` row added, ``signoff run signoff/frw_top.toml --record``
+on run T18 (whole, 4 threads, its own output folder) said SIGNOFF OPEN
+with 23 checks passed, open ir, slack, clocks, electrical and levels, and
+wrote its figures to ``runs/signoff.csv`` (cell area 3,325.1 um2, power
+372.3 mW).
 
 The copies under their slices took the configuration paths from -64.3 ps
 to meeting (flat, below: +47.1 ps at SS), and the remaining setup miss is

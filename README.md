@@ -162,7 +162,8 @@ it):
 | Slice verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open slack, clocks, electrical | S20 sign-off, `--record` |
 | Top setup and hold, routed, SS and FF | signoff | **not met**: -0.7 ps setup at SS (1 endpoint), -3.7 ps hold at FF (11 endpoints) | T18 sign-off |
 | Top slew, clocks | signoff | **not met**: 2 pins (the H-tree's level-1 inputs); port register skew 111.4 ps at SS against 50 ps; clock pin slew 62.6 ps at TT on 4 registers | T18 sign-off |
-| Top routing, LVS | signoff | pass | T18 sign-off |
+| Top routing, LVS, DRC | signoff | pass | T18 sign-off |
+| Top verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open ir, slack, clocks, electrical, levels | T18 sign-off, `--record` |
 | Static IR drop at the top | 2% | **not met**: 3.06% on VDD, 5.07% on VSS | T18 sign-off |
 | Flat timing, SS and FF | own script | **not met**: -1.9 ps setup at SS inside the slices, -13.8 ps hold at FF on core inputs into the slices; configuration +47.1 ps, release +10.9 ps, spine, seam and status meet | `make flat`, T18 with S20 |
 | Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 706.3 ps and 181.3 ps at SS; 545.7 ps and 155.1 ps at FF | `make flat`, T18 with S20 |
