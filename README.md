@@ -91,8 +91,8 @@ mutants, takes the slice through global placement with the flow's own checks,
 runs `signoff --early` on the placed slice and on the synthesized top, holds
 the placed slice to its floorplan and scan targets, and runs the project's
 own tests (`tests/`). It ends with one line, `N passed, N failed`. On this
-machine it took 18.1 minutes from a fresh clone with an empty HOME
-(commit c22c5f7: 8 passed, 0 failed).
+machine it took 16.4 minutes from a fresh clone with an empty HOME
+(commit e81e022: 8 passed, 0 failed).
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi
 models, outside CI), `make slice-final` and `make top-final` (each level to
