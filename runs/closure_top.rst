@@ -499,5 +499,26 @@ shifted all 34 chains (68,555 flops), and ``scripts/sim_four_state.sh
 all`` found all 57 control signals known after reset on the RTL and on
 those netlists.
 
+Run T19 (4 threads, commit 0994569) is the top from synthesis on run S20's
+slice views (the slice's ECO stage now on), with the south band's top row
+removed. Placement read -25.4 ps of setup at SS; the ECO stage's
+extraction read -44.3 ps and -49.3 ps (FF hold) after routing, its repair
+closed to -0.02 ps with 835 hold buffers, its router reached no marker in
+6 rounds from 9,223, and after fill its extraction read -9.1 ps of setup
+at SS, -0.5 ps of hold at FF and 3 slew pins. Only
+``signoff run signoff/frw_top.toml --only ir,slack,clocks,electrical``
+(8 threads, its own output folder) was run on it before the session's
+end, so it is not recorded and its routing, LVS and DRC are not judged:
+
+- ir: VSS 4.26% (29.8 mV, at the middle of slice 0, as in run T15): the
+  south band's row of run T18 (5.07%) is gone; VDD 3.06% as before;
+- slack: setup -3.0 ps at SS on ``u_sequencer.rel_plane[13]`` to
+  ``u_sequencer.rel_req[6]`` (3 endpoints), hold -5.1 ps at FF on
+  ``out_ready`` to ``u_output.fifo_count_q[0]`` (5 endpoints);
+- clocks: port register skew 110.2 ps at SS (the north band's decode
+  registers, as in run T18); the clock pin slew of run T18's 4 output
+  stage registers passes;
+- electrical: 3 pins at SS, the H-tree's level-1 inputs.
+
 .. image:: images/top_t18_routed.png
    :width: 100%

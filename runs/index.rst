@@ -113,6 +113,9 @@ T17    top    T16 again on run S18's    GDS        -64.3     -315.1     -6.4    
               views
 T18    top    pending copies under      GDS        -0.7      -0.7       -3.7         --        0    3,325
               their slice pins
+T19    top    south band's top row      GDS        -3.0      -5.1       -5.1         --        0    --
+              removed, on run S20's     (partial
+              views                     sign-off)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -149,4 +152,5 @@ removed their results; T16's setup is the clock tree stage's after its
 repair.
 Run S18's marker count is its router's; run S19's figures are the ECO
 stage's own extraction; runs S20, T17 and T18 give sign-off's figures
-(setup at SS, hold at FF, cell area without fill).
+(setup at SS, hold at FF, cell area without fill), and run T19 those of
+a sign-off run of IR, slack, clocks and electrical alone.

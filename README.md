@@ -218,7 +218,11 @@ it):
   +47.1 ps in the flat run; new misses are the port register skew (the
   north band's decode registers 111 ps early at SS) and 5.07% of VSS drop
   along the south band's top row, which is now removed
-  (`flow/top/band_rows.tcl`) (`runs/closure_top.rst`, section 8).
+  (`flow/top/band_rows.tcl`) (`runs/closure_top.rst`, section 8). Run
+  T19, the top with that row removed on run S20's slice views, was judged
+  only for IR, slack, clocks and electrical: VSS drop back at 4.26%,
+  setup -3.0 ps at SS, hold -5.1 ps at FF, the port register skew as in
+  run T18.
 - Run T15, the ECO stage on run T14 (the top rebuilt with the first two
   changes on run S8's slice views), signed off with its own output folder:
   routing and LVS clean (the M4 short of run T12 is gone, and both
