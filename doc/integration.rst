@@ -332,7 +332,9 @@ One set of slice budgets holds in all eight placements. The budgets count
 from the mean clock arrival at the slice's registers and are those of the
 slice's sign-off configuration from commit 4e0834e on. The first full pass
 used 0.60 ns at both ends of the links, so the views of run S7 were timed
-with that split.
+with that split. From run S21 on, ``cfg_*`` takes 0.40 ns (0.70 before)
+and ``scan_in`` 0.62 ns (0.50 before), for the reasons given in section
+8.2 of the specification; the flat tables below are of earlier runs.
 
 ====================================  =====  ========  ========  ======================
 Ports                                 Dir    Max (ns)  Min (ns)  Mode
@@ -344,9 +346,9 @@ Ports                                 Dir    Max (ns)  Min (ns)  Mode
 ``seam_out_*``, ``stat_out_*``        out    0.75      0         func
 ``rel_*``                             in     0.60      -0.02     func
 ``sb_*``, ``ret_*``                   out    0.70      0         func
-``cfg_*``                             in     0.70      -0.02     func
+``cfg_*``                             in     0.40      -0.02     func
 ``rst_n``                             in     0.40      -0.02     func
-``scan_in``                           in     0.50      -0.02     func
+``scan_in``                           in     0.62      -0.02     func
 ``scan_out``                          out    0.50      0         func
 ``scan_en``                           in     2.0       0         func, case analysis 0
 every port                            both   2.0       0         shift

@@ -1012,21 +1012,37 @@ Ports                       Dir  Max (ns)  Min (ns)  Top's share of the path    
 ``rel_*``                   in   0.60      -0.02     grant register, up to 410 um       0.28 ns    0.52 ns
 ``ret_*``                   out  0.70      0         up to 65 um, OR, setup of the      0.08 ns    0.62 ns
                                                      pair station
-``cfg_*``                   in   0.70      -0.02     decoder register under slice 0,    0.46 ns    0.62 ns
-                                                     up to 820 um
+``cfg_*``                   in   0.40      -0.02     pending copy register under the    0.25 ns    0.32 ns
+                                                     slice's pins, up to 10 um
 ``rst_n``                   in   0.40      -0.02     third reset stage under the slice  0.15 ns    0.32 ns
 ==========================  ===  ========  ========  =================================  =========  =======
 
 The slice keeps ``T - Us`` less its budget for its own part of each path.
 That is 270 ps from ``sb_ready`` and ``ret_`` to their pins, 370 ps from
-the ``rel_`` pins to their registers, 270 ps from the ``cfg_`` pins to the
+the ``rel_`` pins to their registers, 570 ps from the ``cfg_`` pins to the
 load registers and 570 ps for the reset fan-out to about 8,300 registers.
+
+The ``cfg_*`` budget was 0.70 ns while one decoder register under slice 0
+fed all eight columns over up to 820 um. Since each column's pending copy
+register stands under its slice's ``cfg_`` pins (section 11), the flat run
+of runs T18 and S20 read the latest ``cfg_`` arrival at 248.1 ps at SS
+(copy 3) and the earliest at 38.2 ps at FF (copy 0), so the budget is
+0.40 ns from run S21 on. The 300 ps it gives back are
+the slice's room for the hold delay cells on its ``cfg_`` inputs: with
+0.70 ns, the slice's setup slack on those paths was about 30 ps at SS,
+too little for the 20 ps at FF that hold asked (run S20: hold -19.4 ps at
+FF on ``cfg_width[3]``).
 The top placement run shows that the ``sb_ready`` path needs more than the
 0.47 ns estimated here (section 4.1).
 
-The scan ports take 0.50 ns each way, with mins of -0.02 ns in and 0 out,
-which leaves the slice 0.47 ns between each pin and the end register of its
-chain. ``scan_en`` is held at 0 by case analysis in ``func``. The flow runs
+The scan ports take 0.62 ns in and 0.50 ns out, with mins of -0.02 ns in
+and 0 out, which leaves the slice 0.35 ns from ``scan_in`` to the first
+register of its chain and 0.47 ns from the last to ``scan_out``. Each
+slice's ``scan_in`` comes from a top pin whose own input budget is
+0.50 ns, so the slice's budget is that plus the pin buffer and wire (63 to
+86 ps in the flat runs of runs T15 and T18) and the 20 ps tap window,
+which is 0.62 ns after rounding up. With 0.50 ns, as before, the flat runs
+missed it in all eight copies (run T18: -86.3 ps at SS in copy 3). ``scan_en`` is held at 0 by case analysis in ``func``. The flow runs
 one SDC at the functional clock with ``scan_en`` free, and there gives
 ``scan_en`` 2.0 ns and a multicycle path of 10 cycles (9 for hold), because
 scan enable settles within one shift cycle.

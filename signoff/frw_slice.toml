@@ -51,11 +51,11 @@ modes     = ["func"]
 input_ns  = [-0.02, 0.60]
 output_ns = [0.0, 0.70]
 
-# Configuration copy from the top
+# Configuration copy from the top, whose register stands under the pins
 [[timing.port]]
 name      = ["cfg_*"]
 modes     = ["func"]
-input_ns  = [-0.02, 0.70]
+input_ns  = [-0.02, 0.40]
 
 # Reset from the top's third stage
 [[timing.port]]
@@ -63,11 +63,12 @@ name      = ["rst_n"]
 modes     = ["func"]
 input_ns  = [-0.02, 0.40]
 
-# Scan ports at speed
+# Scan ports at speed: scan_in comes from a top pin with its own 0.50 ns,
+# through the pin buffer and wire
 [[timing.port]]
 name      = ["scan_in*", "scan_out*"]
 modes     = ["func"]
-input_ns  = [-0.02, 0.50]
+input_ns  = [-0.02, 0.62]
 output_ns = [0.0, 0.50]
 
 [[timing.port]]
