@@ -93,6 +93,12 @@ SLICE_ECO      ?= 1
 # splits none, since the split leaves of run S14 were routed worse than
 # the leaves they came from
 SLICE_ECO_CLOCK_SLEW_PS = 0
+# Hold margin of the slice's ECO repair (ps): the flat run read a slice's
+# hold up to 9 ps worse than the slice alone (flat run of runs T18 and S20),
+# and run S20's routed hold cells read up to 10 ps below the stage's own
+# figure. On run S18's routed slice, a margin of 15 ps changed the nets of
+# 7,198 cells and 10 ps those of 2,851 (run S20, at 5 ps: 1,487).
+SLICE_ECO_HOLD_MARGIN_PS = 10
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
@@ -139,7 +145,8 @@ slice-route: slice-cts
 # database (slice run S13), so its result is judged by that database, which
 # is removed first.
 slice-eco: slice-route
-	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS)" \
+	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) \
+	  --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS) hold_margin=$(SLICE_ECO_HOLD_MARGIN_PS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
 	  -- sh -c "$(SLICE_ORFS) command ECO_SPEF=5_3_leaves_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
@@ -153,6 +160,7 @@ slice-eco: slice-route
 	            > $(SLICE_LOGS)/5_4_eco_parasitics.log 2>&1 && \
 	            rm -f $(SLICE_RESULTS)/5_4_eco_grt.odb && \
 	            $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
+	              ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
 	              ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco.log 2>&1 && \

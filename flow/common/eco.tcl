@@ -75,10 +75,23 @@ foreach inst [$block getInsts] {
 # Repair
 # ==========================================================================
 
+# The hold margin is the level's own (ECO_HOLD_MARGIN_PS): a slice's hold
+# read 4 to 9 ps worse in the flat run than alone (flat run of runs T18
+# and S20: -13.8 ps at FF on core4_data[14] into the ingress skid, where
+# the slice alone read -4.8 ps), and the wires of the ECO's own hold
+# buffers take a few ps more once routed.
+foreach {name value} {ECO_HOLD_MARGIN_PS 5} {
+  if {![env_var_exists_and_non_empty $name]} {
+    set ::env($name) $value
+  }
+}
+set hold_margin $::env(ECO_HOLD_MARGIN_PS)
+
 remove_fillers
 repair_design -verbose
+eco_split_slow_nets BUFx4f_ASAP7_75t_R design
 repair_timing -setup -setup_margin 5 -verbose
-repair_timing -hold -hold_margin 5 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
 
 # repair_timing -hold leaves endpoints it cannot mend (RSZ-0064; in slice
 # run S10 a scan input held the worst slack at -33.7 ps for 500 rounds).
@@ -130,7 +143,12 @@ proc eco_mend_hold {margin setup_room cell rounds} {
   }
   return $inserted
 }
-puts "eco: [eco_mend_hold 5 60 BUFx2_ASAP7_75t_R 4] hold buffers by pin"
+puts "eco: [eco_mend_hold $hold_margin 60 BUFx2_ASAP7_75t_R 4] hold buffers by pin"
+
+# Nets that the timing repair left over the slew limit, such as a hold
+# buffer's input at the far end of a long wire, are split as above.
+eco_split_slow_nets BUFx4f_ASAP7_75t_R timing
+eco_summary "repaired, changed nets estimated"
 
 # A resized cell keeps its origin and may now overlap its neighbour (slice
 # run S13's first routed try: an AND2x4 grown into the flop beside it), so

@@ -78,3 +78,65 @@ proc eco_clear_around {inst reach} {
   }
   return $count
 }
+
+# Routed nets whose load pins still miss the slew limit after repair_design
+# --------------------------------------------------------------------------
+# repair_design buffers a net by the length of its Steiner tree, but the
+# slice's slow nets are long on the router's detours: in slice run S20 the
+# 72 pins over the limit at SS stood on nets routed two to three times their
+# half perimeter on M2 and M3 (net6742: 118 um of half perimeter, 232 um
+# routed, 0.373 ns at the far pin behind a BUFx16f), which the repair did not
+# see as long. Each such net gets a buffer halfway between its driver and
+# the centre of its slow loads, which take it as their driver; both halves
+# are routed again.
+proc eco_split_slow_nets {cell tag} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set slow [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+\S+\s+\S+\s+(-\S+)\s+\(VIOLATED\)} $line -> name slack]} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1 || [get_property $pin direction] ne "input"} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [$net isDoNotTouch]} {
+      continue
+    }
+    dict set slow [$net getName] $name 1
+  }
+  set count 0
+  dict for {net_name pins} $slow {
+    set net [[ord::get_db_block] findNet $net_name]
+    set output [$net getFirstOutput]
+    if {$output eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found dx dy
+    set xs {}
+    set ys {}
+    set names [dict keys $pins]
+    foreach name $names {
+      lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set mx [expr {($dx + $cx) / 2.0 / $dbu}]
+    set my [expr {($dy + $cy) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $names] -location [list $mx $my] \
+      -buffer_name eco_slew_${tag}_$count -net_name eco_slew_${tag}_${count}_net
+    incr count
+  }
+  puts "eco: $tag: [dict size $slow] routed nets with a load pin over its slew limit, $count split halfway"
+  return $count
+}
