@@ -1162,6 +1162,19 @@ The slice grid as built has M1 and M2 rails along every row and M5 straps
 for the top grid, and they are joined by vias to the M4 supply bars of
 every SRAM that they cross.
 
+The top's static analysis draws a hardened block's current at the centre
+of each of its supply pin shapes. The slice's LEF abstract therefore gives
+each 177 um strap as abutting pieces of about 5.4 um, so that the current
+enters the top grid along the strap, as it does through the slice's rails,
+which meet each strap every 0.54 um (every 1.08 um for one net). Written
+whole, each strap took its share of the slice's 45.49 mW at its middle:
+top run T19 read 3.06% on VDD and 4.26% on VSS there, against about 8 mV
+(1.1%) at the top's own cells. The same database with the straps in
+pieces read 0.97% on VDD and 1.12% on VSS, the worst now at the root of
+the H-tree in the south band (a partial sign-off run of the IR check
+alone). The pieces abut, so the metal of the abstract is unchanged, and
+the top's grid script joins them again where it lays its via stacks.
+
 10. Scan and clock gating
 =========================
 

@@ -4,6 +4,56 @@
 
 # One corner a session: with several loaded, every view would get the slow
 # corner's clock to output.
+
+# Supply straps of the LEF abstract in pieces
+# --------------------------------------------------------------------------
+# The top's static IR analysis draws a hardened block's current at the
+# centre of each of its supply pin shapes. Written whole, each of the
+# slice's 177 um M5 straps took its share of the slice's current at its
+# middle, where the slice's rails in fact meet it every 0.54 um along its
+# length: top run T19 read 29.8 mV (4.26%) on VSS at the strap middles
+# against about 8 mV at the top's own cells, and 0.97% on VDD and 1.12% on
+# VSS with the straps given as pieces of 5.4 um (the slice's strap pitch)
+# on the same database. The pieces abut, so the metal that the abstract
+# describes is the same.
+proc lef_split_supply_straps {path piece} {
+  set handle [open $path]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set edited {}
+  set pin ""
+  set layer ""
+  set pieces 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+      set pin ""
+    } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+    }
+    if {$pin in {VDD VSS} && $layer eq "M5"
+        && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+        && $y1 - $y0 >= 2 * $piece} {
+      set count [expr {int(($y1 - $y0) / $piece)}]
+      for {set index 0} {$index < $count} {incr index} {
+        set bottom [expr {$y0 + ($y1 - $y0) * $index / $count}]
+        set top [expr {$index == $count - 1 ? $y1 : $y0 + ($y1 - $y0) * ($index + 1) / $count}]
+        lappend edited [format "%sRECT  %s %.3f %s %.3f ;" $indent $x0 $bottom $x1 $top]
+        incr pieces
+      }
+      continue
+    }
+    lappend edited $line
+  }
+  if {$pieces == 0} {
+    error "abstract: no supply strap split in $path"
+  }
+  set handle [open $path w]
+  puts -nonewline $handle [join $edited "\n"]
+  close $handle
+  puts "abstract: supply straps written as $pieces pieces of about $piece um"
+}
 set corner $::env(SLICE_VIEW_CORNER)
 set mode $::env(SLICE_VIEW_MODE)
 set views $::env(SLICE_VIEW_DIR)
@@ -113,4 +163,5 @@ close $handle
 puts "abstract: clock tree path of the port registers $early to $late ps"
 if {$corner eq "ss" && $mode eq "func"} {
   write_abstract_lef -bloat_occupied_layers $views/frw_slice.lef
+  lef_split_supply_straps $views/frw_slice.lef 5.4
 }

@@ -123,14 +123,26 @@ foreach net_name {VDD VSS} shift [list 0 $step] {
   foreach inst $slices {
     set box [$inst getBBox]
 
-    # Slice M5 straps of this net, by centre and vertical extent
-    set straps {}
+    # Slice M5 straps of this net, by centre and vertical extent. The
+    # abstract gives each strap as abutting pieces (flow/slice/abstract.tcl),
+    # which are joined again here.
+    set pieces {}
     foreach mpin [[[$inst getMaster] findMTerm $net_name] getMPins] {
       foreach geometry [$mpin getGeometry] {
         if {[[$geometry getTechLayer] getName] eq "M5"} {
-          lappend straps [list [expr {[$box xMin] + ([$geometry xMin] + [$geometry xMax]) / 2}] \
+          lappend pieces [list [expr {[$box xMin] + ([$geometry xMin] + [$geometry xMax]) / 2}] \
             [expr {[$box yMin] + [$geometry yMin]}] [expr {[$box yMin] + [$geometry yMax]}]]
         }
+      }
+    }
+    set straps {}
+    foreach piece [lsort -integer -index 0 [lsort -integer -index 1 $pieces]] {
+      lassign $piece x bottom top
+      set last [lindex $straps end]
+      if {[llength $last] && [lindex $last 0] == $x && [lindex $last 2] >= $bottom} {
+        lset straps end 2 [expr {max([lindex $last 2], $top)}]
+      } else {
+        lappend straps $piece
       }
     }
 
