@@ -226,6 +226,23 @@ for {set depth [expr {$levels - 1}]} {$depth >= 0} {incr depth -1} {
   }
 }
 
+# Repeaters halfway along the long level wires
+# The root's wire runs about 250 um to each level-1 buffer. Drawn as one
+# wire, it took 164.0 to 171.4 ps at SS in run T19 and left 0.41 to 0.43 ns
+# of slew at the level-1 inputs against the limit of 0.32 ns. The levels
+# in HTREE_REPEAT_DEPTHS get a repeater halfway to each child, in the
+# parent's row: the parent's wire ends at the repeaters and each repeater
+# drives its child over a wire of its own, one track pair above.
+set repeat_depths [htree_setting HTREE_REPEAT_DEPTHS 0]
+foreach depth $repeat_depths {
+  set count [expr {2 << $depth}]
+  for {set child 0} {$child < $count} {incr child} {
+    set x [htree_snap [expr {($node_x($depth,[expr {$child / 2}]) + $node_x([expr {$depth + 1}],$child)) / 2}] \
+      $level_row($depth)]
+    set repeater_x($depth,$child) [htree_free_x $x $level_row($depth)]
+  }
+}
+
 # --------------------------------------------------------------------------
 # Buffers and nets
 # --------------------------------------------------------------------------
@@ -255,11 +272,29 @@ for {set depth 0} {$depth <= $levels} {incr depth} {
     [$inst findITerm Y] connect $node_net($depth,$index)
   }
 }
+foreach depth $repeat_depths {
+  set count [expr {2 << $depth}]
+  for {set child 0} {$child < $count} {incr child} {
+    set inst [odb::dbInst_create $block $buffer_master htree_r${depth}_$child]
+    $inst setOrient [$level_row($depth) getOrient]
+    $inst setLocation $repeater_x($depth,$child) $level_y($depth)
+    $inst setPlacementStatus FIRM
+    set repeater_inst($depth,$child) $inst
+    set repeater_net($depth,$child) [htree_net $block clk_htree_r${depth}_$child]
+    [$inst findITerm Y] connect $repeater_net($depth,$child)
+  }
+}
 for {set depth 1} {$depth <= $levels} {incr depth} {
   set count [expr {1 << $depth}]
   for {set index 0} {$index < $count} {incr index} {
-    set parent $node_net([expr {$depth - 1}],[expr {$index / 2}])
-    [$node_inst($depth,$index) findITerm A] connect $parent
+    set parent_depth [expr {$depth - 1}]
+    set parent $node_net($parent_depth,[expr {$index / 2}])
+    if {[info exists repeater_inst($parent_depth,$index)]} {
+      [$repeater_inst($parent_depth,$index) findITerm A] connect $parent
+      [$node_inst($depth,$index) findITerm A] connect $repeater_net($parent_depth,$index)
+    } else {
+      [$node_inst($depth,$index) findITerm A] connect $parent
+    }
   }
 }
 
@@ -467,9 +502,32 @@ for {set depth 0} {$depth < $levels} {incr depth} {
   for {set index 0} {$index < $count} {incr index} {
     set net $node_net($depth,$index)
     set parent [htree_stair [$node_inst($depth,$index) findITerm Y] 1]
-    set left  [htree_stair [$node_inst([expr {$depth + 1}],[expr {2 * $index}]) findITerm A] -1]
-    set right [htree_stair [$node_inst([expr {$depth + 1}],[expr {2 * $index + 1}]) findITerm A] -1]
     set y $wire_y($depth)
+    set left_child  [expr {2 * $index}]
+    set right_child [expr {2 * $index + 1}]
+    if {[info exists repeater_inst($depth,$left_child)]} {
+      # The parent's wire ends at the two repeaters' inputs, and each
+      # repeater's wire runs to its child on the track pair above.
+      set left  [htree_stair [$repeater_inst($depth,$left_child) findITerm A] 1]
+      set right [htree_stair [$repeater_inst($depth,$right_child) findITerm A] 1]
+      set repeater_y [expr {$y + 6 * [$::layer(M6) getPitch]}]
+      foreach child [list $left_child $right_child] {
+        set output [htree_stair [$repeater_inst($depth,$child) findITerm Y] 1]
+        set target [htree_stair [$node_inst([expr {$depth + 1}],$child) findITerm A] -1]
+        set output_x [lindex $output end 1]
+        set target_x [lindex $target end 1]
+        set wire [odb::dbWire_create $repeater_net($depth,$child)]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        htree_path $encoder $repeater_net($depth,$child) [htree_simplify [concat $output \
+          [list [list M7 $output_x $repeater_y] [list M6 $output_x $repeater_y] \
+            [list M6 $target_x $repeater_y] [list M7 $target_x $repeater_y]] [lreverse $target]]]
+        $encoder end
+      }
+    } else {
+      set left  [htree_stair [$node_inst([expr {$depth + 1}],$left_child) findITerm A] -1]
+      set right [htree_stair [$node_inst([expr {$depth + 1}],$right_child) findITerm A] -1]
+    }
     set left_x   [lindex $left end 1]
     set parent_x [lindex $parent end 1]
     set right_x  [lindex $right end 1]
@@ -496,6 +554,10 @@ for {set depth 0} {$depth <= $levels} {incr depth} {
     $node_inst($depth,$index) setDoNotTouch 1
     $node_net($depth,$index) setDoNotTouch 1
   }
+}
+foreach key [array names repeater_inst] {
+  $repeater_inst($key) setDoNotTouch 1
+  $repeater_net($key) setDoNotTouch 1
 }
 
 # --------------------------------------------------------------------------
