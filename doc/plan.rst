@@ -785,6 +785,14 @@ Level  Branch                                          Length (um)
 Drop   tap to the slice clock pin, on M7               about 8
 =====  ==============================================  ===========
 
+Each level-1 branch has a repeater (the same buffer) at its middle, in the
+root's row, which drives the rest of the branch on a wire of its own six
+M6 tracks above the root's. Drawn as one wire, each 250 um branch of run
+T19 took 164.0 to 171.4 ps at SS once routed, with the signal wires laid
+beside it, and left 0.41 to 0.43 ns of slew at the level-1 inputs against
+the 0.32 ns limit. At the tree stage, the repeaters take that slew from
+122.8 to 39.9 ps, and the taps stay within 1.5 ps of each other.
+
 7.2 Budget
 ----------
 
