@@ -124,7 +124,7 @@ eco_route = attempt=1; \
 	        OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_route.tcl' \
 	        > $(2)/5_4_eco_route_\$$attempt.log 2>&1; \
 	      test -s $(3)/5_4_eco_routed.odb && break; \
-	      grep -q DRT-1231 $(2)/5_4_eco_route_\$$attempt.log && test \$$attempt -lt $(ECO_ROUTE_ATTEMPTS) || exit 1; \
+	      grep -q 'DRT-1231\|DRT-0206' $(2)/5_4_eco_route_\$$attempt.log && test \$$attempt -lt $(ECO_ROUTE_ATTEMPTS) || exit 1; \
 	      attempt=\$$((attempt + 1)); \
 	    done
 

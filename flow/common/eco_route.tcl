@@ -64,12 +64,19 @@ if {[catch {tee -file $drt_log [list detailed_route -output_drc $::env(REPORTS_D
   set text [read $handle]
   close $handle
   set found [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {set pin}]
+  # A net that the router leaves open (DRT-0206, top run T20's first
+  # attempt: the driver of net9041 not reached, with the net's other pins
+  # routed among kept wires) lists the pins that it names, and the next
+  # attempt clears around their cells as for a pin without access.
+  foreach {match inst term} [regexp -all -inline {INSTTERM: \(INST/CELL/TERM/NET\) (\S+) \S+ (\S+) \S+} $text] {
+    lappend found $inst/$term
+  }
   if {[llength $found] > 0} {
     set handle [open $listed a]
     puts $handle [join $found \n]
     close $handle
   }
-  error "eco: attempt $::env(ECO_ATTEMPT): detailed route stopped ([llength $found] pins without access point): $message"
+  error "eco: attempt $::env(ECO_ATTEMPT): detailed route stopped ([llength $found] pins listed): $message"
 }
 # Fill, extraction and the final figures follow in eco_fill.tcl, in a
 # session of its own: with the repair's timing graph and parasitics
