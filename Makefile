@@ -79,7 +79,7 @@ SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.
                   flow/slice/grt_clock.tcl
 SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_leaves.tcl \
                   flow/common/eco_fill.tcl flow/common/eco_parasitics.tcl flow/common/eco_route.tcl \
-                  flow/slice/eco_routing.tcl \
+                  flow/slice/eco_routing.tcl constraints/frw_slice_budgets.sdc \
                   flow/common/unique_net_names.tcl
 
 # The ECO stage is on for the slice, and the final database is the
@@ -161,6 +161,7 @@ slice-eco: slice-route
 	            rm -f $(SLICE_RESULTS)/5_4_eco_grt.odb && \
 	            $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
 	              ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
+	              ECO_EXTRA_SDC=$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc \
 	              ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco.log 2>&1 && \

@@ -72,15 +72,12 @@ if {$slice_mode eq "shift"} {
   slice_port_budget [get_ports rel_*]           in  -20 600
   slice_port_budget [get_ports {sb_* ret_*}]    out   0 700
 
-  # Configuration and reset from the top. Each column's pending copy
-  # register stands under its slice's cfg_ pins, so the top's share of the
-  # configuration path is its clock to output and a few um of wire.
-  slice_port_budget [get_ports cfg_*]           in  -20 400
+  # Configuration and reset from the top
+  slice_port_budget [get_ports cfg_*]           in  -20 700
   slice_port_budget [get_ports rst_n]           in  -20 400
 
-  # Scan chains, timed at speed in capture. A slice's scan_in comes from a
-  # top pin whose own budget is 0.50 ns, through the pin buffer and wire.
-  slice_port_budget [get_ports scan_in*]        in  -20 620
+  # Scan chains, timed at speed in capture
+  slice_port_budget [get_ports scan_in*]        in  -20 500
   slice_port_budget [get_ports scan_out*]       out   0 500
   slice_port_budget [get_ports scan_en]         in    0 2000
 }

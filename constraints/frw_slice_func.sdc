@@ -5,6 +5,8 @@
 set slice_mode func
 if {[info exists ::env(PROJECT_ROOT)]} {
   source $::env(PROJECT_ROOT)/constraints/frw_slice_common.sdc
+  source $::env(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc
 } else {
   source constraints/frw_slice_common.sdc
+  source constraints/frw_slice_budgets.sdc
 }

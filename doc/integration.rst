@@ -332,9 +332,10 @@ One set of slice budgets holds in all eight placements. The budgets count
 from the mean clock arrival at the slice's registers and are those of the
 slice's sign-off configuration from commit 4e0834e on. The first full pass
 used 0.60 ns at both ends of the links, so the views of run S7 were timed
-with that split. From run S21 on, ``cfg_*`` takes 0.40 ns (0.70 before)
-and ``scan_in`` 0.62 ns (0.50 before), for the reasons given in section
-8.2 of the specification; the flat tables below are of earlier runs.
+with that split. From run S21 on, sign-off gives ``cfg_*`` 0.40 ns (0.70
+before) and ``scan_in`` 0.62 ns (0.50 before), for the reasons given in
+section 8.2 of the specification, where the slice's own flow keeps the
+earlier figures; the flat tables below are of earlier runs.
 
 ====================================  =====  ========  ========  ======================
 Ports                                 Dir    Max (ns)  Min (ns)  Mode

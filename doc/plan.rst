@@ -1035,11 +1035,18 @@ fed all eight columns over up to 820 um. Since each column's pending copy
 register stands under its slice's ``cfg_`` pins (section 11), the flat run
 of runs T18 and S20 read the latest ``cfg_`` arrival at 248.1 ps at SS
 (copy 3) and the earliest at 38.2 ps at FF (copy 0), so the budget is
-0.40 ns from run S21 on. The 300 ps it gives back are
+0.40 ns at sign-off from run S21 on. The 300 ps it gives back are
 the slice's room for the hold delay cells on its ``cfg_`` inputs: with
 0.70 ns, the slice's setup slack on those paths was about 30 ps at SS,
 too little for the 20 ps at FF that hold asked (run S20: hold -19.4 ps at
 FF on ``cfg_width[3]``).
+
+The slice's own flow places, builds its tree and routes with the earlier
+figures, 0.70 ns on ``cfg_*`` and 0.50 ns on ``scan_in``: with 0.40 and
+0.62 ns in the flow's constraints (run S21), the timing-driven placement
+moved and global routing overflowed after the route stage's repair
+(GRT-0232). Sign-off and the slice's ECO stage, which repairs on the
+routed slice, take 0.40 and 0.62 ns (``constraints/frw_slice_budgets.sdc``).
 The top placement run shows that the ``sb_ready`` path needs more than the
 0.47 ns estimated here (section 4.1).
 

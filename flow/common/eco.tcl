@@ -36,6 +36,11 @@ estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
+# Budgets that the level's sign-off takes and its flow does not
+# (ECO_EXTRA_SDC; the slice's constraints/frw_slice_budgets.sdc)
+if {[env_var_exists_and_non_empty ECO_EXTRA_SDC]} {
+  source $::env(ECO_EXTRA_SDC)
+}
 eco_summary "routed"
 
 # Global routes of the database, kept for every net whose pins they still
@@ -70,6 +75,29 @@ foreach inst [$block getInsts] {
     [$inst getPlacementStatus]]
 }
 
+# The pins of every net, so that a net whose pins the repair changed
+# without touching a cell that stays (a buffer removed between two that
+# stay, or pins swapped) is found too. In top runs T20 and its trial with
+# the H-tree repeaters, repair_timing removed a buffer of a chain, the net
+# before it took the next buffer's input 44 um away, and, its cells being
+# unchanged, kept its wires: the router stopped on the open net (DRT-0206).
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [eco_net_pins $net]
+  }
+}
+
 
 # ==========================================================================
 # Repair
@@ -87,10 +115,20 @@ foreach {name value} {ECO_HOLD_MARGIN_PS 5} {
 }
 set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 
+# The setup repair's last phase can end worse than it began, and its
+# result stands: on the top with the H-tree repeaters (trial of commit
+# 7f4593f on run S20's views), its last-gasp moves took the worst setup
+# from -14.1 to -83.6 ps at SS on u_config.cfg_height[96]. A level that
+# sets ECO_SKIP_LAST_GASP leaves that phase out.
+set setup_args {-setup -setup_margin 5 -verbose}
+if {[env_var_exists_and_non_empty ECO_SKIP_LAST_GASP] && $::env(ECO_SKIP_LAST_GASP)} {
+  lappend setup_args -skip_last_gasp
+}
+
 remove_fillers
 repair_design -verbose
 eco_split_slow_nets BUFx4f_ASAP7_75t_R design
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing {*}$setup_args
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # repair_timing -hold leaves endpoints it cannot mend (RSZ-0064; in slice
@@ -186,7 +224,18 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts "eco: [dict size $changed] nets on new, moved or resized cells"
+set reconnected 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $changed [$net getName]]} {
+    continue
+  }
+  if {![dict exists $pins_before [$net getName]]
+      || [dict get $pins_before [$net getName]] ne [eco_net_pins $net]} {
+    dict set changed [$net getName] $net
+    incr reconnected
+  }
+}
+puts "eco: [dict size $changed] nets on new, moved or resized cells or with other pins ($reconnected)"
 
 # Wires to lay again
 # --------------------------------------------------------------------------

@@ -91,6 +91,8 @@ TOP_ECO        ?= 1
 # Hold margin of the top's ECO repair (ps): at 5 ps, run T19's routed hold
 # cells left -5.1 ps at FF on out_ready (5 endpoints)
 TOP_ECO_HOLD_MARGIN_PS = 10
+# The setup repair's last phase is left out at the top (flow/common/eco.tcl)
+TOP_ECO_SKIP_LAST_GASP = 1
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 TOP_FINAL_IN    = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL) flow/top/final_rc.tcl \
                   flow/common/unique_net_names.tcl $(SLICE_STAMPS)/final
@@ -108,7 +110,7 @@ top-route: top-cts
 	  -- $(TOP_ORFS) do-route
 
 top-eco: top-route
-	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) --settings "hold_margin=$(TOP_ECO_HOLD_MARGIN_PS)" \
+	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) --settings "hold_margin=$(TOP_ECO_HOLD_MARGIN_PS) last_gasp=$(TOP_ECO_SKIP_LAST_GASP)" \
 	  --outputs $(TOP_RESULTS)/5_route.odb \
 	  -- sh -c "rm -f $(TOP_RESULTS)/5_4_eco_routed.odb && \
 	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
@@ -116,6 +118,7 @@ top-eco: top-route
 	            > $(TOP_LOGS)/5_4_eco_parasitics.log 2>&1 && \
 	            rm -f $(TOP_RESULTS)/5_4_eco_grt.odb && \
 	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
+	              ECO_SKIP_LAST_GASP=$(TOP_ECO_SKIP_LAST_GASP) \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(TOP_LOGS)/5_4_eco.log 2>&1 && \
 	            { $(call eco_route,$(TOP_ORFS),$(TOP_LOGS),$(TOP_RESULTS)); } && \
