@@ -93,12 +93,12 @@ SLICE_ECO      ?= 1
 # splits none, since the split leaves of run S14 were routed worse than
 # the leaves they came from
 SLICE_ECO_CLOCK_SLEW_PS = 0
-# Hold margin of the slice's ECO repair (ps): the flat run read a slice's
+# Hold margin of the slice's ECO repair (ps). The flat run read a slice's
 # hold up to 9 ps worse than the slice alone (flat run of runs T18 and S20),
-# and run S20's routed hold cells read up to 10 ps below the stage's own
-# figure. On run S18's routed slice, a margin of 15 ps changed the nets of
-# 7,198 cells and 10 ps those of 2,851 (run S20, at 5 ps: 1,487).
-SLICE_ECO_HOLD_MARGIN_PS = 10
+# but at 10 ps (run S23) the repair changed the nets of 2,964 cells (run
+# S20, at 5 ps: 1,487), 16,027 neighbouring nets were laid again (9,770),
+# and setup at SS went from the repair's +3.4 ps to -96.0 ps once routed.
+SLICE_ECO_HOLD_MARGIN_PS = 5
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
