@@ -88,9 +88,12 @@ TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tc
 # and LVS clean at sign-off, with setup at SS about as before (-85.1 ps,
 # the configuration input path, runs/closure_top.rst).
 TOP_ECO        ?= 1
-# Hold margin of the top's ECO repair (ps): at 5 ps, run T19's routed hold
-# cells left -5.1 ps at FF on out_ready (5 endpoints)
-TOP_ECO_HOLD_MARGIN_PS = 10
+# Hold margin of the top's ECO repair (ps). At 5 ps, run T19's routed hold
+# cells left -5.1 ps at FF on out_ready (5 endpoints); at 10 ps, run T21's
+# repair added 2,409 hold buffers, mostly on the output stage's scan
+# inputs, which took hold buffers to 11.07% of the top's cell area against
+# 10% (run T18: 7.98%), and still left -4.1 ps on out_ready.
+TOP_ECO_HOLD_MARGIN_PS = 5
 # The setup repair's last phase is left out at the top (flow/common/eco.tcl)
 TOP_ECO_SKIP_LAST_GASP = 1
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
