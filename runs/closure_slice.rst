@@ -474,7 +474,87 @@ open slack, clocks and electrical, and wrote its figures to
 .. image:: images/slice_s20_routed.png
    :width: 40%
 
-13. Open
+13. Runs S21 to S24: budgets at sign-off, the ECO stage's new steps
+===================================================================
+
+Three slice misses of run S20 were read for their cause before these runs.
+
+- Hold at FF on ``cfg_`` inputs (-19.4 ps). The capture registers of the
+  scoreboard's frame figures are clocked 66 ps after the budget's
+  reference, so the input paths need about 90 ps at FF, and their setup
+  slack at SS under the 0.70 ns budget was about 30 ps: the ECO stage's
+  hold repair would not add the delay. Since run T18 each column's pending
+  copy register stands under its slice's ``cfg_`` pins, and the flat run
+  read the latest ``cfg_`` arrival at 248.1 ps at SS, so the budget became
+  0.40 ns. ``scan_in`` comes from a top pin with its own 0.50 ns through
+  the pin buffer and wire, so its budget became 0.62 ns (flat: up to
+  586.3 ps). The 139 ``core_data``, 22 ``seam_in_data`` and 7 ``rel_req``
+  endpoints between -4 and -5 ps had been repaired to 5 ps on the stage's
+  own figures; their routed hold cells read up to 10 ps less.
+- Slew (72 pins). The slow pins stand on nets that the router laid two to
+  three times their half perimeter on M2 and M3 (``net6742``: 118 um of
+  half perimeter, 232 um routed, 0.373 ns at the far pin behind a
+  BUFx16f; ``_13465_``: 45 um, 161 um with 98 VIA23), which
+  ``repair_design``, buffering by the Steiner length, did not see as long.
+  The ECO stage now puts a buffer halfway between the driver and the slow
+  loads of each such net; on run S18's routed slice that took the stage's
+  count from 38 after ``repair_design`` to 0, and setup at SS from -55.0
+  to -36.4 ps before the timing repair.
+- Clock pin slew (218.7 ps at TT, 204 pins). The pins stand on leaves of
+  clock gate copies of up to 32 registers within 40 um: copies with 20 to
+  23 registers and their wire reach 62 to 66 ps at their own ICGx4 output,
+  and the far pins of leaves that the router laid far longer than their
+  spread read most (``gated_clk_copy_8`` of ``g_strip[2].g_group[2]``: 10
+  registers, 175 um of wire, 113 um of it on M3, for a 23 by 13 um group,
+  the global route detouring 28 um north around congestion).
+
+Run S21 (8 threads, commit d1c7c1f) took the new budgets into the flow's
+own constraints. Synthesis and the floorplan were run S18's, but the
+timing-driven global placement moved, the route stage's first global route
+took 463 s (run S18: 212 s), and after its timing repair the incremental
+global route stopped on overflow (GRT-0232). The flow therefore keeps 0.70
+and 0.50 ns, and only sign-off and the ECO stage take the new figures
+(``constraints/frw_slice_budgets.sdc``).
+
+Run S22 (3 threads, side branch ``s22``: the clock gate copies at most 16
+registers within 24 um) is a trial from run S18's placement: 908 copies
+(run S18: 430), 1,446 delay cells (734), the leaves within 15.1 ps of a
+258.7 ps target (14.8 ps of 253.1 ps) and the link leaves within 15.9 ps
+(3.7 ps) at the tree stage. It was still routing at the end of this
+record.
+
+Run S23 (8 threads, commit 274632f) is the ECO stage of that commit on run
+S18's routed slice (the same database as run S20): the budgets of
+sign-off, the split of slow nets, a hold margin of 10 ps and nets with
+other pins laid again. Its repair split 31 nets, added 2 hold buffers in
+the resizer and 27 by pin, and read +3.4 ps of setup at SS, -8.6 ps of
+hold at FF (scan data inputs of gather flops under the flow's constraints) and no slew pin on its
+own figures; 2,964 nets were changed (1 with other pins only; run S20:
+1,487) and 16,027 nets of neighbouring cells cleared (9,770). Its router
+stopped at the two pins of run S20 and routed on the third attempt; after
+fill its extraction read -96.0 ps of setup at SS, -7.3 ps of hold at FF
+and 97 slew pins. ``signoff run signoff/frw_slice.toml --only
+ir,slack,clocks,electrical`` (8 threads, its own output folder):
+
+============  ===========================================  ==========================
+Check         Run S23                                      Run S20
+============  ===========================================  ==========================
+Setup, SS     -96.0 ps, ``u_reader.slot_freed[0]`` to      -1.9 ps, 2 endpoints
+              ``u_ingress.head_data[153]``, 41 endpoints
+Hold, FF      -16.4 ps, ``rel_req`` to                     -19.4 ps (``cfg_width[3]``),
+              ``u_reader.read_enable[1]``, 5 endpoints     191 endpoints
+Slew pins     88 at SS, worst 0.404 ns                     72, worst 0.591 ns
+Clock slew    221.5 ps at TT, 206 pins                     218.7 ps, 204 pins
+IR            pass                                         pass
+============  ===========================================  ==========================
+
+The ``cfg_`` hold misses are gone under the new budget, and the slow nets'
+worst slew fell from 0.591 to 0.404 ns, but laying twice as many nets
+again moved wires that the repair had timed, as in run S14: setup at SS
+went from the repair's +3.4 ps to -96.0 ps. The slice's hold margin is back
+at 5 ps (commit f2f2d31), which is run S24.
+
+14. Open
 ========
 
 - Run S20: setup -1.9 ps at SS (2 endpoints), hold -19.4 ps at FF (191

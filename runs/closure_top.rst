@@ -522,3 +522,180 @@ end, so it is not recorded and its routing, LVS and DRC are not judged:
 
 .. image:: images/top_t18_routed.png
    :width: 100%
+
+
+9. Runs T20 and T21: the north branch balanced, the H-tree repeated, the slice straps in pieces
+==============================================================================================
+
+Three causes were read on run T19's routed database before these runs.
+
+- North branch. The placement estimate timed the nets below the taps with
+  the platform's signal wire figures, whatever ``set_wire_rc -clock``
+  gave: on run T19's tree database, the 190 um of ``clk_tap_0`` from
+  ``htree_tap_0`` to the north band's first delay cell read 145.5 ps on
+  the estimate and the same with any ``-clock`` setting, 74.1 ps with the
+  M6 signal figures, and 64.0 ps routed. With the M6 figures every branch
+  unit read within 21 ps of its routed arrival after its tap (north:
+  207.9 ps estimated, 195.8 ps routed with the sign-off derates; the
+  others 2 to 36 ps apart). ``flow/top/post_cts.tcl`` now balances on
+  them and restores the platform's figures before the repair (commit
+  9256365).
+- Level-1 slew. The root's wire runs about 250 um to each level-1 buffer;
+  routed, it took 164.0 to 171.4 ps at SS where the tree stage read
+  111 ps, and left 0.41 to 0.43 ns of slew at the level-1 inputs. A wider
+  trunk (0.16 um, the M6 width table's second width) was drawn and
+  extracted on the tree database: the extraction gave the same
+  resistance as at the default width (6,281.9 against 6,278.9 ohm summed
+  over the root net), so it was dropped. ``flow/top/htree.tcl`` now puts a
+  repeater halfway along each level-1 branch (commit 7f4593f): at the
+  tree stage the level-1 input slew fell from 122.8 to 39.9 ps, with the
+  taps at 195.5 ps and within 1.5 ps.
+- IR drop. The top's analysis draws a hardened block's current at the
+  centre of each of its supply pin shapes, so each slice strap took its
+  share of 45.49 mW at its middle (y = 108 um), where run T19 read
+  29.8 mV on VSS against about 8 mV at the top's cells. Run T19's database
+  was rebuilt from its DEF with the slice's LEF giving each strap as
+  abutting 5.4 um pieces, and ``signoff run signoff/frw_top.toml --only
+  ir`` on it (its own output folder) read 0.97% on VDD and 1.12% on VSS.
+  Rebuilt through the floorplan, the pieces first cost 1,344 of the 5,544
+  via stacks that ``flow/top/slice_mesh.tcl`` lays (it took each piece as
+  a strap); joining them again there restored all 5,544, and pdngen's
+  own M5 vias (6,317 on VDD, 5,963 on VSS) were the same in both (commit
+  8b1c488).
+
+Run T20 (4 threads, commit 9256365) is run T19 again from the tree stage
+with the north branch balanced on M6 figures (187 delay cells, run T19:
+162). On its routed database before the ECO stage (the stage's
+extraction, no derates), the north unit's registers read 266.3 ps after
+their tap against 269.0 to 285.4 ps for the other top units (run T19:
+about 90 ps early). Its ECO stage stopped in its first routing attempt
+(DRT-0206): ``net9041`` was left open. The repair had removed a buffer of
+a chain, so the net before it took the next buffer's input 44 um away;
+both of its cells being unchanged, it kept its old wires and global
+route, and the router left the driver unconnected. The stage now lays
+again every net whose pins the repair changed (commit 274632f), and an
+attempt that leaves a net open lists its pins for the next one (commit
+027f17d). Run T20 was not taken further.
+
+Run T20b is a trial on a side branch (commit 6d4d9d4: run T20's commit
+with commits 8b1c488 and 7f4593f applied, 3 threads), from synthesis on
+run S20's slice views rewritten with the straps in pieces. On its routed
+database before the ECO stage (the stage's extraction, the flow's
+derates, SS):
+
+=============================  ==================  ==================
+Figure                         Run T20             Run T20b
+=============================  ==================  ==================
+Level-1 input slew             370.5, 431.8 ps     75.0, 82.0 ps
+Repeater input slew            none                129.0, 120.6 ps
+Tap input arrival, slices 0/4  318.2, 342.5 ps     275.9, 277.3 ps
+Slice 0 and 4 clock pins       346.0, 370.4 ps     305.8, 306.2 ps
+Setup at SS, hold at FF        -60.4, -61.6 ps     -33.4, -35.9 ps
+=============================  ==================  ==================
+
+Its ECO stage stopped on the same kind of open net (``net9032``), and its
+setup repair ended at -83.6 ps although it had reached -14.1 ps: the
+repair's last phase took the worst path from -14.1 to -83.6 ps on
+``u_config.cfg_height[96]`` and kept it. The top's ECO stage now leaves
+that phase out (``TOP_ECO_SKIP_LAST_GASP``, commit 274632f).
+
+Run T21 (4 threads, commit 274632f) is the top of commit 274632f on run
+S20's slice views with the straps in pieces. Its stages up to routing
+have the same inputs, by content, as run T20b's, and were taken from run
+T20b's build folder unchanged (``make -o slice-abstract top-final``, so
+that the slice's own stages were not run again: at commit 274632f the
+slice's ECO stage differs from run S20's; that stage is run S23 in runs/closure_slice.rst, section 13). Its
+ECO stage repaired on the routed wires to -14.1 ps of setup at SS and
++10.0 ps of hold at FF on its own figures (1 slew split, 2,409 hold
+buffers at the top's 10 ps margin, 5,111 changed nets of which 26 with
+other pins), routed in one attempt from 5 to 0 markers, and after fill
+read -59.5 ps of setup at SS, +8.3 ps of hold at FF and 1 slew pin. The
+tree stage's tap report (``htree_arrivals.rpt``, no derates, drawn wires
+extracted):
+
+=============================  ==========  ==========  ==========
+Measure                        SS          FF          Limit
+=============================  ==========  ==========  ==========
+Taps, earliest to latest       193.2-      131.1-
+                               195.5 ps    132.3 ps
+Tap window                     1.5 ps      1.2 ps      20 ps
+Insertion, ``clk`` to tap      195.5 ps    132.3 ps    240 ps
+=============================  ==========  ==========  ==========
+
+``signoff run signoff/frw_top.toml --only ir,slack,clocks,electrical`` on
+run T21 (4 threads, its own output folder):
+
+- ir: passes, 0.91% on VDD (6.34 mV at ``clkpad_62`` in the south band)
+  and 1.08% on VSS (7.59 mV), against 3.06% and 4.26% in run T19;
+- clocks: passes, port register skew 37.1 ps at SS (run T18: 111.4 ps),
+  26.7 ps at TT and 22.5 ps at FF, clock pin slew 44.0 ps at TT;
+- electrical: 1 pin over 0.32 ns at SS, ``u_spine.half_data[159]`` D at
+  0.3213 ns; the level-1 inputs are no longer over;
+- slack: setup -59.5 ps at SS on ``u_config.value_q[5]`` to
+  ``u_config.cfg_height[96]`` (13 endpoints; ``u_sequencer.rel_req`` at
+  -14.3 ps), hold -4.1 ps at FF on ``out_ready`` to
+  ``u_output.port_q[172]`` (1 endpoint, and 1 in ``shift``).
+
+The setup miss is the configuration write from the decode register in the
+north band beside core 0's port to column 7's pending copy under slice 7:
+about 1 mm of buffered wire, whose BUFx12f stages take 80 to 107 ps each,
+and an AOI211 with 56.6 ps of slew at the copy's input (46.7 ps of setup
+time). Runs T18 and T19 met it only because their north branch launched
+it about 110 ps early; with the branch balanced, the path needs a later
+clock at the copies (they clock nothing but the slice's ``cfg_`` pins,
+where 0.40 ns leaves 150 ps) or faster wire.
+
+With the rows ``frw_top:ir`` and ``frw_top:clocks`` removed from the
+pending list and the slack and electrical rows holding run T21's figures
+(commit df3e441), ``signoff run signoff/frw_top.toml --record`` on run T21
+(whole, 4 threads, its own build folder, the lock compared) said SIGNOFF
+OPEN with 26 checks passed (run T18: 23), open slack, electrical and
+levels, and wrote its figures to ``runs/signoff.csv`` (cell area 3,458.1
+um2, wire 368,580 um, power 372.6 mW). Routing, LVS and DRC pass; the
+mutation check passed with one survivor noted, ``launch & final_beat``
+stuck at 0 in ``rtl/frw_seam_tx.sv`` line 53 (``block_ready`` of the seam
+sender), which no test has yet been written to kill.
+
+``make flat`` on run T21 with run S20's slice (the slice that its views
+come from; 3 threads):
+
+=========================  ==================  ==================
+Figure                     SS                  FF
+=========================  ==================  ==================
+Setup, whole design        -59.8 ps (decode    +155.3 ps
+                           to column 7's copy)
+Hold, whole design         -1.1 ps             -12.2 ps
+                           (``out_ready``)     (``out_ready``)
+Seam / status links        +413.1 / +461.3     +105.9 / +91.4 hold
+                           setup
+Spine                      +118.2 setup        +10.3 hold
+Release                    -18.9 setup         +56.5 hold
+Configuration to ``cfg_``  +85.5 setup         +30.3 hold
+Clock insertion            644.9 ps            486.3 ps
+Clock skew                 162.1 ps            134.7 ps
+Tap window                 15.8 ps             12.8 ps
+H-tree, ``clk`` to taps    293.2 ps            212.2 ps
+=========================  ==================  ==================
+
+The core inputs into the slices' skid registers (run T18: -13.8 ps at FF)
+now meet. Per copy, every group meets its slice budgets at both corners,
+``scan_in`` at its new 0.62 ns included, but ``core_data`` in copy 0 at SS
+(-109.2 ps at ``u_slice_0/core_data[6]``, 659.2 ps against 550 ps): the
+address bits that the decode in the north band also takes carry its hold
+buffers ahead of slice 0's pin, and more of them now that the decode's
+branch arrives with the other port registers.
+
+``make targets`` on runs T21 and S20 (their sign-off folders): 10 of 14
+pass (run T18: 9). The IR sum (1.67% on VDD, 1.75% on VSS: the slice
+0.765% and 0.670%, the top 0.906% and 1.084%) and the tap window at SS
+(15.8 ps) now pass, with SLVT 10.57%, flat utilization 52.21%, channels
+11.664 um, links flop to flop, release latency 7 cycles, the floorplan
+check and, at FF, the tap window and insertion. Insertion at SS (644.9
+ps) and skew at both corners fail as before, and hold buffers now fail at
+the top: 11.07% of its cell area (5,247 cells), against 7.98% in run T18,
+from the 2,409 that the ECO stage added at its 10 ps margin while the
+one hold miss on ``out_ready`` stayed (-4.1 ps). The top's margin is back
+at 5 ps (commit 8f3f65f).
+
+.. image:: images/top_t21_routed.png
+   :width: 100%

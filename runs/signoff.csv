@@ -19,16 +19,16 @@ frw_top,bench_core_stall_cycles,0
 frw_top,bench_cycles,26393
 frw_top,bench_out_words_per_cycle,0.828
 frw_top,bench_release_latency_cycles,15
-frw_top,cell_area_um2,3325.11
+frw_top,cell_area_um2,3458.11
 frw_top,core_area_um2,199359
 frw_top,die_area_um2,202020
 frw_top,die_aspect,4.84868
 frw_top,excepted_endpoints,0
 frw_top,exceptions,1
-frw_top,hold_slack_ns,-0.003653
+frw_top,hold_slack_ns,-0.004147
 frw_top,period_ns,1
-frw_top,power_mw,372.277
-frw_top,setup_slack_ns,-0.000685
+frw_top,power_mw,372.571
+frw_top,setup_slack_ns,-0.059532
 frw_top,synth_cells,14655
 frw_top,timed_endpoints,27461
-frw_top,wire_length_um,366169
+frw_top,wire_length_um,368580

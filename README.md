@@ -223,6 +223,37 @@ it):
   only for IR, slack, clocks and electrical: VSS drop back at 4.26%,
   setup -3.0 ps at SS, hold -5.1 ps at FF, the port register skew as in
   run T18.
+- The top's branches are balanced on M6 wire figures
+  (`flow/top/post_cts.tcl`): the placement estimate timed the nets below
+  the taps with the signal figures, and run T19's 190 um of tap net to
+  the north band read 145.5 ps estimated against 64.0 ps routed. Run T21's
+  port register skew is 37.1 ps at SS (run T18: 111.4 ps), and the clocks
+  check passes; but the configuration write from the north band's decode
+  to column 7's pending copy, which runs T18 and T19 met only by launching
+  it about 110 ps early, now misses setup by 59.5 ps at SS
+  (`runs/closure_top.rst`, section 9).
+- The H-tree's level-1 branches have a repeater at their middle
+  (`flow/top/htree.tcl`): the level-1 inputs' slew (0.41 to 0.43 ns in run
+  T18) is no longer over the limit, and read flat the taps arrive at up to
+  293.2 ps at SS within 15.8 ps (run T18: 354.9 ps within 22.6 ps).
+- The slice's LEF abstract gives each M5 supply strap as abutting 5.4 um
+  pieces (`flow/slice/abstract.tcl`), since the top's IR analysis draws a
+  hardened block's current at the centre of each supply pin shape: run
+  T21's top drop is 0.91% on VDD and 1.08% on VSS (run T19: 3.06% and
+  4.26%, at the strap middles), and the IR check passes.
+- ECO stage: nets still over the slew limit on their routed wires after
+  `repair_design` get a buffer halfway to their slow loads; nets whose
+  pins the repair changed without touching a kept cell are laid again (an
+  open net had stopped runs T20 and T20b, DRT-0206), and an attempt that
+  leaves a net open lists its pins for the next; the top leaves out the
+  setup repair's last phase and repairs hold to 10 ps.
+- The slice's `cfg_` and `scan_in` budgets are 0.40 and 0.62 ns at
+  sign-off and in the slice's ECO stage (`constraints/frw_slice_budgets.sdc`);
+  the slice's flow keeps 0.70 and 0.50 ns, with which it routes (run S21,
+  placed with the new figures, overflowed in global routing). Run S23,
+  the ECO stage with a 10 ps hold margin, lost the `cfg_` hold misses but
+  read -96.0 ps of setup at SS once routed; the margin is back at 5 ps
+  (run S24) (`runs/closure_slice.rst`, section 13).
 - Run T15, the ECO stage on run T14 (the top rebuilt with the first two
   changes on run S8's slice views), signed off with its own output folder:
   routing and LVS clean (the M4 short of run T12 is gone, and both
