@@ -520,8 +520,9 @@ Run S22 (3 threads, side branch ``s22``: the clock gate copies at most 16
 registers within 24 um) is a trial from run S18's placement: 908 copies
 (run S18: 430), 1,446 delay cells (734), the leaves within 15.1 ps of a
 258.7 ps target (14.8 ps of 253.1 ps) and the link leaves within 15.9 ps
-(3.7 ps) at the tree stage. It was still routing at the end of this
-record.
+(3.7 ps) at the tree stage. It was stopped in its route stage's timing
+repair (877 setup endpoints) to free the machine for the sign-off runs,
+and is not judged.
 
 Run S23 (8 threads, commit 274632f) is the ECO stage of that commit on run
 S18's routed slice (the same database as run S20): the budgets of
@@ -531,9 +532,10 @@ the resizer and 27 by pin, and read +3.4 ps of setup at SS, -8.6 ps of
 hold at FF (scan data inputs of gather flops under the flow's constraints) and no slew pin on its
 own figures; 2,964 nets were changed (1 with other pins only; run S20:
 1,487) and 16,027 nets of neighbouring cells cleared (9,770). Its router
-stopped at the two pins of run S20 and routed on the third attempt; after
-fill its extraction read -96.0 ps of setup at SS, -7.3 ps of hold at FF
-and 97 slew pins. ``signoff run signoff/frw_slice.toml --only
+met no pin without access point this time and routed on its first
+attempt, from 19,506 markers to 3 in 14 rounds (47 minutes); after fill
+its extraction read -96.0 ps of setup at SS, -7.3 ps of hold at FF and
+97 slew pins. ``signoff run signoff/frw_slice.toml --only
 ir,slack,clocks,electrical`` (8 threads, its own output folder):
 
 ============  ===========================================  ==========================
@@ -553,6 +555,40 @@ worst slew fell from 0.591 to 0.404 ns, but laying twice as many nets
 again moved wires that the repair had timed, as in run S14: setup at SS
 went from the repair's +3.4 ps to -96.0 ps. The slice's hold margin is back
 at 5 ps (commit f2f2d31), which is run S24.
+
+Run S24 (8 threads, commit f2f2d31) is that ECO stage on the same
+database. Its repair read +4.2 ps of setup at SS, +2.3 ps of hold at FF
+and no slew pin on its own figures, with 1,648 changed nets and 10,350
+nets of neighbouring cells cleared (run S20: 1,487 and 9,770). Its router
+stopped twice on the two pins of run S20 and routed on the third attempt,
+but ended at 2 markers (run S20: none); after fill its extraction read
+-77.0 ps of setup at SS, +3.7 ps of hold at FF and 17 slew pins.
+``signoff run signoff/frw_slice.toml --only
+ir,slack,clocks,electrical,routing`` (6 threads, its own output folder):
+
+============  ===========================================  ==========================
+Check         Run S24                                      Run S20
+============  ===========================================  ==========================
+Setup, SS     -59.0 ps, ``u_gather.out_pending[2]`` to     -1.9 ps, 2 endpoints
+              ``g_bank[2].u_merge.request_data[9]``,
+              3 endpoints
+Hold, FF      -5.8 ps, ``rel_req`` to                      -19.4 ps (``cfg_width[3]``),
+              ``u_reader.read_address[0]``, 159 endpoints  191 endpoints
+Slew pins     16 at SS, worst 0.431 ns at the input of a   72, worst 0.591 ns
+              halfway buffer (``eco_slew_design_169259``)
+Clock slew    219.5 ps at TT, 190 pins                     218.7 ps, 204 pins
+Routing       fails: 2 M3 spacing markers at bank 1's      passes
+              narrow SRAM (``net3900``, ``net4284``)
+IR            pass                                         pass
+============  ===========================================  ==========================
+
+The halfway buffers took the slew pins from 72 to 16 and the new budgets
+the ``cfg_`` hold misses away, but setup at SS, 1.9 ps short in run S20,
+is 59.0 ps short on a gather-to-merge path whose nets were laid again,
+and the router left 2 markers. Neither run S23 nor run S24 is better than
+run S20 as a whole, so run S20 stays the recorded slice, on whose views
+run T21 was built. Whether the halfway buffers or the routing that they
+bring cost the setup was not separated in this session.
 
 14. Open
 ========

@@ -608,7 +608,8 @@ slice's ECO stage differs from run S20's; that stage is run S23 in runs/closure_
 ECO stage repaired on the routed wires to -14.1 ps of setup at SS and
 +10.0 ps of hold at FF on its own figures (1 slew split, 2,409 hold
 buffers at the top's 10 ps margin, 5,111 changed nets of which 26 with
-other pins), routed in one attempt from 5 to 0 markers, and after fill
+other pins), routed in its first attempt from 9,649 markers to none in 7
+rounds (25 minutes), and after fill
 read -59.5 ps of setup at SS, +8.3 ps of hold at FF and 1 slew pin. The
 tree stage's tap report (``htree_arrivals.rpt``, no derates, drawn wires
 extracted):

@@ -116,6 +116,23 @@ T18    top    pending copies under      GDS        -0.7      -0.7       -3.7    
 T19    top    south band's top row      GDS        -3.0      -5.1       -5.1         --        0    --
               removed, on run S20's     (partial
               views                     sign-off)
+T20    top    branches balanced on M6   ECO        -60.4     --         -61.6        --        --   --
+              figures                   (stopped)
+T20b   top    H-tree repeaters, slice   ECO        -33.4     --         -35.9        --        --   --
+              straps in pieces (side    (stopped)
+              branch)
+S21    slice  new cfg_ and scan_in      route      --        --         --           --        --   --
+              budgets in the flow       (GRT-0232)
+S22    slice  gate copies of 16 within  route      --        --         --           --        --   --
+              24 um (side branch)       (stopped)
+S23    slice  ECO on run S18: sign-off  GDS        -96.0     -2,744     -16.4        --        3    --
+              budgets, slew split,      (partial
+              hold margin 10 ps         sign-off)
+T21    top    T20b's stages with the    GDS        -59.5     -186.9     -4.1         --        0    3,458
+              ECO of commit 274632f
+S24    slice  ECO on run S18: as S23,   GDS        -59.0     -139.3     -5.8         --        2    --
+              hold margin 5 ps          (partial
+                                        sign-off)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -154,3 +171,11 @@ Run S18's marker count is its router's; run S19's figures are the ECO
 stage's own extraction; runs S20, T17 and T18 give sign-off's figures
 (setup at SS, hold at FF, cell area without fill), and run T19 those of
 a sign-off run of IR, slack, clocks and electrical alone.
+Runs T20 and T20b give the ECO stage's extraction of their routed
+databases before its repair (setup at SS, hold at FF); both ECO stages
+stopped on an open net. Run S21 stopped in global routing and run S22
+was stopped there. Runs S23 and S24 give a sign-off run of IR, slack,
+clocks and electrical alone (with routing for S24), and run T21 the whole
+sign-off run with ``--record``.
+These runs are recorded in ``closure_slice.rst`` (section 13) and
+``closure_top.rst`` (section 9).

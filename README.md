@@ -91,8 +91,8 @@ mutants, takes the slice through global placement with the flow's own checks,
 runs `signoff --early` on the placed slice and on the synthesized top, holds
 the placed slice to its floorplan and scan targets, and runs the project's
 own tests (`tests/`). It ends with one line, `N passed, N failed`. On this
-machine it took 16.4 minutes from a fresh clone with an empty HOME
-(commit e81e022: 8 passed, 0 failed).
+machine it took 15.5 minutes from a fresh clone with an empty HOME
+(commit 0339461: 8 passed, 0 failed).
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi
 models, outside CI), `make slice-final` and `make top-final` (each level to
@@ -150,27 +150,27 @@ of it has been through a release run; the figures above remain release
 1.0's, and the ones below name their runs.
 
 The latest figures, each from the run named (slice run S20 at commit
-a08adbe, top run T18 at commit 10e53e4 on run S18's slice views; run S18
-is the slice rebuilt from the committed files, and S20 the ECO stage on
-it):
+a08adbe, the recorded slice; top run T21 at commit 274632f on run S20's
+slice views; slice runs S23 and S24, the ECO stage of commits 274632f and
+f2f2d31 on the same routed slice as run S20, judged in part):
 
 | Target | Limit | Latest | Run |
 |---|---|---|---|
-| Slice setup and hold, routed, SS and FF | signoff | **not met**: -1.9 ps setup at SS (2 endpoints), -19.4 ps hold at FF (191 endpoints) | S20 sign-off, `--record` |
-| Slice slew and clock slew | signoff | **not met**: 72 pins over 0.32 ns at SS; clock pin slew 218.7 ps at TT on 204 registers | S20 sign-off |
-| Slice routing, LVS, DRC, IR | signoff | pass | S20 sign-off |
+| Slice setup and hold, routed, SS and FF | signoff | **not met**: -1.9 ps setup at SS (2 endpoints), -19.4 ps hold at FF (191 endpoints); run S24: -59.0 ps and -5.8 ps | S20 sign-off, `--record`; S24 partial |
+| Slice slew and clock slew | signoff | **not met**: 72 pins over 0.32 ns at SS (run S24: 16); clock pin slew 218.7 ps at TT on 204 registers (run S24: 219.5 ps, 190) | S20 sign-off; S24 partial |
+| Slice routing, LVS, DRC, IR | signoff | pass (run S24: 2 M3 spacing markers) | S20 sign-off |
 | Slice verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open slack, clocks, electrical | S20 sign-off, `--record` |
-| Top setup and hold, routed, SS and FF | signoff | **not met**: -0.7 ps setup at SS (1 endpoint), -3.7 ps hold at FF (11 endpoints) | T18 sign-off |
-| Top slew, clocks | signoff | **not met**: 2 pins (the H-tree's level-1 inputs); port register skew 111.4 ps at SS against 50 ps; clock pin slew 62.6 ps at TT on 4 registers | T18 sign-off |
-| Top routing, LVS, DRC | signoff | pass | T18 sign-off |
-| Top verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open ir, slack, clocks, electrical, levels | T18 sign-off, `--record` |
-| Static IR drop at the top | 2% | **not met**: 3.06% on VDD, 5.07% on VSS | T18 sign-off |
-| Flat timing, SS and FF | own script | **not met**: -1.9 ps setup at SS inside the slices, -13.8 ps hold at FF on core inputs into the slices; configuration +47.1 ps, release +10.9 ps, spine, seam and status meet | `make flat`, T18 with S20 |
-| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 706.3 ps and 181.3 ps at SS; 545.7 ps and 155.1 ps at FF | `make flat`, T18 with S20 |
-| Tap window, read flat | 20 ps | **not met** at SS: 22.6 ps; 19.7 ps at FF | `make flat`, T18 with S20 |
+| Top setup and hold, routed, SS and FF | signoff | **not met**: -59.5 ps setup at SS (13 endpoints, the configuration write to column 7's copy), -4.1 ps hold at FF (1 endpoint) | T21 sign-off, `--record` |
+| Top slew, clocks | signoff | slew **not met**: 1 pin at 0.3213 ns; clocks pass (port register skew 37.1 ps at SS, clock pin slew 44.0 ps at TT) | T21 sign-off |
+| Top routing, LVS, DRC | signoff | pass | T21 sign-off |
+| Static IR drop at the top | 2% | 0.91% on VDD, 1.08% on VSS | T21 sign-off |
+| Top verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open slack, electrical, levels | T21 sign-off, `--record` |
+| Flat timing, SS and FF | own script | **not met**: -59.8 ps setup at SS (configuration write), release -18.9 ps; hold -1.1 ps at SS and -12.2 ps at FF on `out_ready`; seam, status, spine and configuration to the `cfg_` pins meet | `make flat`, T21 with S20 |
+| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 644.9 ps and 162.1 ps at SS; 486.3 ps and 134.7 ps at FF | `make flat`, T21 with S20 |
+| Tap window, read flat | 20 ps | 15.8 ps at SS, 12.8 ps at FF | `make flat`, T21 with S20 |
 | Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 |
 | Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 |
-| Own targets | `make targets` | 9 of 14 pass: hold buffers 7.98% of the top's cell area, SLVT 10.57%, flat utilization 52.15%, channels 11.664 um, links flop to flop, release latency 7, floorplan, tap window and insertion at FF; **not met**: IR sum 5.74% (VSS), tap window at SS, insertion at SS, skew at SS and FF | `make targets`, T18 with S20 |
+| Own targets | `make targets` | 10 of 14 pass: SLVT 10.57%, flat utilization 52.21%, channels 11.664 um, links flop to flop, release latency 7, floorplan, IR sum 1.75%, tap window at SS and FF, insertion at FF; **not met**: hold buffers 11.07% of the top's cell area, insertion at SS, skew at SS and FF | `make targets`, T21 with S20 |
 
 - The mesh's via stacks over the slices get one M6 rectangle over both
   vias' M6 boxes, as pdngen draws at its own stacks; the 2,908 markers of
