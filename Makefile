@@ -99,6 +99,12 @@ SLICE_ECO_CLOCK_SLEW_PS = 0
 # S20, at 5 ps: 1,487), 16,027 neighbouring nets were laid again (9,770),
 # and setup at SS went from the repair's +3.4 ps to -96.0 ps once routed.
 SLICE_ECO_HOLD_MARGIN_PS = 5
+# Rounds of the ECO stage, 1 or 2 (eco_again below). Two rounds have not
+# yet run through (slice run S25), so the stage stays at one.
+SLICE_ECO_ROUNDS = 1
+SLICE_ECO_ARGS  = ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
+                  ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
+                  ECO_EXTRA_SDC=$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
@@ -128,6 +134,33 @@ eco_route = attempt=1; \
 	      attempt=\$$((attempt + 1)); \
 	    done
 
+# A further round of the ECO stage, from the database and extraction of
+# the round before, $(1) the level's ORFS command, $(2) its logs, $(3) its
+# results and $(4) the level's arguments of eco.tcl. The first round's
+# repair is timed on the old wires, and the nets that it changes are laid
+# again among its neighbours: slice run S24's repair read +4.2 ps of setup
+# at SS and its routed result -77.0 ps on the nets laid again. The next
+# round repairs what is left on the routed wires of the first, which
+# changes far fewer nets. The logs of the round before go to a folder of
+# their own, $(5) the number of the round before. The round's parasitics
+# are extracted in a session of their own, as for the first. In slice run
+# S25 the second round's repair_design stopped on EST-0104 (inconsistent
+# parasitics state) right after remove_fillers, both on the extraction
+# that eco_fill.tcl writes and on one of a session of its own; the cause
+# is not yet found.
+eco_again = rm -rf $(2)/eco_round$(5) && mkdir -p $(2)/eco_round$(5) && mv $(2)/5_4_eco*.log $(2)/eco_round$(5)/ && \
+	    cp $(3)/5_route.odb $(3)/5_5_eco_input.odb && \
+	    $(1) command ECO_INPUT_DB=5_5_eco_input.odb ECO_SPEF=5_5_eco_input.spef \
+	      OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
+	    > $(2)/5_4_eco_parasitics.log 2>&1 && \
+	    rm -f $(3)/5_4_eco_grt.odb $(3)/5_4_eco_routed.odb && \
+	    $(1) command ECO_INPUT_DB=5_5_eco_input.odb ECO_SPEF=5_5_eco_input.spef $(4) \
+	      OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
+	    > $(2)/5_4_eco.log 2>&1 && \
+	    { $(call eco_route,$(1),$(2),$(3)); } && \
+	    $(1) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
+	    > $(2)/5_4_eco_fill.log 2>&1
+
 slice-cts: slice-place
 	@$(STAMP) $(SLICE_STAMPS)/cts --inputs $(SLICE_CTS_IN) \
 	  --outputs $(SLICE_RESULTS)/4_cts.odb $(SLICE_RESULTS)/4_cts.sdc \
@@ -146,7 +179,7 @@ slice-route: slice-cts
 # is removed first.
 slice-eco: slice-route
 	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) \
-	  --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS) hold_margin=$(SLICE_ECO_HOLD_MARGIN_PS)" \
+	  --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS) hold_margin=$(SLICE_ECO_HOLD_MARGIN_PS) rounds=$(SLICE_ECO_ROUNDS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
 	  -- sh -c "$(SLICE_ORFS) command ECO_SPEF=5_3_leaves_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
@@ -159,15 +192,14 @@ slice-eco: slice-route
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_parasitics.log 2>&1 && \
 	            rm -f $(SLICE_RESULTS)/5_4_eco_grt.odb && \
-	            $(SLICE_ORFS) command ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
-	              ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
-	              ECO_EXTRA_SDC=$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc \
+	            $(SLICE_ORFS) command $(SLICE_ECO_ARGS) \
 	              ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco.log 2>&1 && \
 	            { $(call eco_route,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS)); } && \
 	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
-	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1"
+	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1 \
+	            $(if $(filter 2,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),1))"
 
 # Final database, netlist, parasitics, reports and GDS
 slice-final: slice-$(SLICE_BEFORE_FINAL)

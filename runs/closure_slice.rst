@@ -614,3 +614,45 @@ bring cost the setup was not separated in this session.
 
 .. image:: images/slice_s8_routed.png
    :width: 40%
+
+15. Run S25: the slice rebuilt, and a second ECO round
+======================================================
+
+Run S25 (8 threads, the flow of commit e9bfcf9 with the ECO stage in
+rounds) rebuilt the slice from synthesis on a new machine. Its routed
+database matched run S18's (one router marker at the end of detailed
+routing, which took 41 minutes for the whole route stage), and its first
+ECO round matched run S24 figure for figure:
+
+=================================  ==================  ==================
+Figure, the stage's extraction     Run S24             Run S25, round 1
+=================================  ==================  ==================
+Setup at SS before the repair      -55.0 ps            -55.0 ps
+Hold at FF before the repair       -43.1 ps            -43.1 ps
+Slew pins before the repair        120                 120
+Repair's own setup / hold (FF)     +4.2 / +2.3 ps      +4.2 / +2.3 ps
+Changed nets, neighbours cleared   1,648 / 10,350      1,648 / 10,350
+Setup at SS after fill             -77.0 ps            -77.0 ps
+Hold at FF after fill              +3.7 ps             +3.7 ps
+Slew pins after fill               17                  17
+=================================  ==================  ==================
+
+Its router again stopped twice on the pins of run S20 (DRT-1231 at the
+scan enable pins of ``u_gather.g_strip[1].g_group[1].samples[82]`` and
+``u_gather.out_data[324]``) and routed on the third attempt, ending at 2
+markers as run S24's did. The second round (``SLICE_ECO_ROUNDS = 2``, ``eco_again``
+in the Makefile) loads the first round's filled database and repairs on
+its extraction, so that what the first round's rerouting cost is repaired
+on the routed wires with few changed nets. Under the sign-off budgets it
+read -59.0 ps of setup at SS, +3.7 ps of hold at FF and 17 slew pins, as
+sign-off had on run S24, and then stopped in ``repair_design`` right after
+``remove_fillers``::
+
+  [ERROR EST-0104] inconsistent parasitics state
+  Error: eco.tcl, 129 EST-0104
+
+A second try with the parasitics extracted in a session of their own, as
+for the first round, stopped at the same line. The cause was not found in
+this session, so the stage stays at one round, and run S25 was not taken
+to sign-off. Run S20 remains the recorded slice, and the pending rows
+keep its figures.

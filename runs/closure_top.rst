@@ -700,3 +700,42 @@ at 5 ps (commit 8f3f65f).
 
 .. image:: images/top_t21_routed.png
    :width: 100%
+
+10. Trial TP1: the pending copies clocked late
+==============================================
+
+Run T21's setup miss (-59.5 ps at SS on ``u_config.value_q[5]`` to
+``u_config.cfg_height[96]``) is the decoded write's 1 mm leg to the east
+columns' pending copies, which drive nothing but their slice's ``cfg_``
+pins with about 150 ps to spare against the 0.40 ns budget. The tree
+stage (``flow/top/post_cts.tcl``) can now give each column's copies a
+clock of their own, delayed by whole BUFx12f SLVT cells towards the middle
+of their input and output slack, at most to 100 ps of input slack, at
+most ``TOP_COPY_SKEW_PS`` at SS, and never below 20 ps of hold slack on
+the decode's paths into them.
+
+Trial TP1 (6 threads) ran the top through the tree stage on run S25's
+tree-stage slice views (``SLICE_VIEW_STAGE=cts``) with a limit of 80 ps.
+A first version took the hold limit from the copies' D pins, where the
+copy's own enable loop (about 45 ps at FF) held every group to two cells;
+the step now reads hold only on paths from ``u_config.value_q`` and the
+write registers (191 to 579 ps). Its log, for the east columns:
+
+::
+
+  post_cts: BUFx12f_ASAP7_75t_SL adds 13.6 ps at SS, 9.1 ps at FF
+  post_cts: copies of column 7 on clknet_2_1__leaf_clk_top_7, 10 registers,
+    setup -181.1 in and 598.0 out, hold 579.1 in, 5 delay cells
+  post_cts: copies of column 6 on clknet_3_7__leaf_clk_top_6, 4 registers,
+    setup -176.6 in and -59.3 out, hold 549.4 in, 4 delay cells
+  post_cts: 16 pending copy groups clocked late
+
+With 54 to 68 ps of delay on 16 of the 20 groups, the setup repair that
+follows still ended at -100.2 ps at SS on ``u_config.cfg_width[30]`` (column 7's
+width copy, TNS -612.5 ps), and the hold repair added
+2,151 buffers, among them on the copies' scan inputs, whose chain
+neighbours keep the column's clock. The trial's views carry the tree
+stage's latency, about 40 ps over the routed slice's, so its figures are
+not comparable with run T21's tree stage, and the trial was not routed.
+The step is committed off (``TOP_COPY_SKEW_PS = 0``), so that the flow
+still builds run T21's top, until a routed run judges it.

@@ -133,6 +133,12 @@ T21    top    T20b's stages with the    GDS        -59.5     -186.9     -4.1    
 S24    slice  ECO on run S18: as S23,   GDS        -59.0     -139.3     -5.8         --        2    --
               hold margin 5 ps          (partial
                                         sign-off)
+S25    slice  rebuilt from synthesis;   ECO        -77.0     --         +3.7         --        --   --
+              ECO rounds, the second    (round 2
+              stopped                   stopped)
+TP1    top    pending copies clocked    tree       -100.2    -612.5     --           --        --   --
+              late, on run S25's tree-
+              stage views (trial)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -179,3 +185,7 @@ clocks and electrical alone (with routing for S24), and run T21 the whole
 sign-off run with ``--record``.
 These runs are recorded in ``closure_slice.rst`` (section 13) and
 ``closure_top.rst`` (section 9).
+Run S25 gives its first ECO round's extraction after fill, and trial TP1
+its tree stage's setup repair on placement estimates (6 threads). They
+are recorded in ``closure_slice.rst`` (section 15) and ``closure_top.rst``
+(section 10).

@@ -509,6 +509,124 @@ source $::env(PROJECT_ROOT)/flow/top/frw_top.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# ==========================================================================
+# Pending copies clocked late
+# ==========================================================================
+
+# The decoded write reaches the east columns' pending copies over about
+# 1 mm of buffered wire from the decode in the north band, and run T21
+# read -59.5 ps at SS on u_config.value_q[5] to u_config.cfg_height[96]
+# (column 7) once routed, where its ECO repair had read -14.1 ps. The
+# copies drive nothing but their slice's cfg_ pins, whose 0.40 ns budget
+# the flat run of run T21 met with 150 ps to spare (latest arrival 248.1
+# ps at SS). Each column's copies therefore get a clock of their own,
+# delayed by whole delay cells towards the middle of their input and
+# output slack: at most by what brings the input to skew_goal, at most
+# skew_limit at SS (TOP_COPY_SKEW_PS, 80 ps in trial TP1), and never
+# below skew_hold of hold slack at the input.
+set skew_goal  100.0
+set skew_limit $::env(TOP_COPY_SKEW_PS)
+set skew_hold  20.0
+set ::copy_unit [expr {[sta::unit_scale time] / 1e-12}]
+
+proc copy_slack {pins property} {
+  set worst 1e9
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return [expr {$worst * $::copy_unit}]
+}
+
+# Hold at a copy's input counts only the decode's paths: the copy's own
+# hold path through its enable loop moves with its clock.
+proc copy_hold {inputs} {
+  set starts [get_cells {u_config.value_q* u_config.*_write_q*}]
+  set worst 1e9
+  foreach path [find_timing_paths -from $starts -to $inputs -path_delay min \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return [expr {$worst * $::copy_unit}]
+}
+
+set copy_groups [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^u_config\.cfg_(width|height|left|right)\\?\[([0-9]+)\\?\]} [$inst getName] -> kind index]} {
+    continue
+  }
+  switch $kind {
+    width   { set column [expr {$index / 4}] }
+    height  { set column [expr {$index / 13}] }
+    default { set column $index }
+  }
+  set clock [$inst findITerm CLK]
+  dict lappend copy_groups "$column [[$clock getNet] getName]" $inst
+}
+
+set skewed 0
+foreach key [lsort -dictionary [dict keys $copy_groups]] {
+  set insts [dict get $copy_groups $key]
+  set inputs {}
+  set outputs {}
+  foreach inst $insts {
+    lappend inputs [get_pins "[$inst getName]/D"]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend outputs [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  set setup_in  [copy_slack $inputs slack_max]
+  set setup_out [copy_slack $outputs slack_max]
+  set hold_in   [copy_hold $inputs]
+  set want [expr {min(($setup_out - $setup_in) / 2.0, $skew_goal - $setup_in, $skew_limit)}]
+  set count 0
+  while {($count + 1) * $::cell_delay(ss) <= $want
+         && ($count + 1) * $::cell_delay(ff) <= $hold_in - $skew_hold} {
+    incr count
+  }
+  puts [format "post_cts: copies of column %s on %s, %d registers, setup %.1f in and %.1f out, hold %.1f in, %d delay cells" \
+    [lindex $key 0] [lindex $key 1] [llength $insts] $setup_in $setup_out $hold_in $count]
+  if {$count == 0 || $skew_limit <= 0} {
+    continue
+  }
+
+  # One delay cell between the leaf and the copies, the rest ahead of it
+  set x 0
+  set y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set name "clkskew_[lindex $key 0]_[incr skewed]"
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] $name]
+  $cell setLocation [expr {$x / [llength $insts]}] [expr {$y / [llength $insts]}]
+  $cell setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  set leaf [[[lindex $insts 0] findITerm CLK] getNet]
+  [$cell findITerm A] connect $leaf
+  [$cell findITerm Y] connect $net
+  foreach inst $insts {
+    set clock [$inst findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+  }
+  for {set index 1} {$index < $count} {incr index} {
+    clock_delay_add [$cell findITerm A]
+  }
+}
+if {$skewed > 0} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [format "post_cts: %d pending copy groups clocked late" $skewed]
+
 # Hold repair runs into the resizer's buffer limit (RSZ-0060) on the paths
 # from the slices' earliest clock leaves, with about 4,000 buffers in. The
 # buffers placed until then are kept, and what is left stands at sign-off.
