@@ -38,9 +38,9 @@ R3    With all eight slots complete together, 3072  serious   The sequencer keep
       chroma burst.
 R4    Seam blocks sent in consecutive idle cycles   serious   Seams are paced at one block in four cycles   the core model's checks of pacing and
       filled the two-entry skid buffer and the                with a deadline of 700 cycles, and the        deadline in every run, ``+test=seams``
-      eight seam credits. Ready fell, the next                receive FIFO and the credits grow to 16.      (credits exhausted at the pacing limit)
-      pixel block waited about 20 cycles, and the                                                           and ``+test=workload`` with no stall
-      cores stalled.
+      eight seam credits. Ready fell, the next                receive FIFO and the credits grow to 16.      (credits exhausted, and every seam at
+      pixel block waited about 20 cycles, and the                                                           the pacing limit with no stall) and
+      cores stalled.                                                                                        ``+test=workload`` with no stall
 R5    Counted from the slice's registered           serious   The grant is registered from ``sb_ready``     ``+test=latency`` (15 cycles from the
       ``sb_ready``, the release pipeline took 9               directly and the SRAM word goes straight      last pixel block, 7 from ``sb_ready``)
       cycles against the limit of 8.                          into the ``ret_`` register, which gives 7     and the first-word latency assertion of
@@ -158,7 +158,7 @@ P3    Global routing of the placed slice            serious   The corridor betwe
       overflowed by 3,167 over the SRAM columns,              lets the merges' shared inputs cross the      full pass (5 overflowed edges)
       which close M1 to M4 from the south band to             channels below the north band.
       the north band.
-C1    The release grant depends on every          serious   Read the worst release path first. In the     flat release paths of ``make flat``
+C1    The release grant depends on every            serious   Read the worst release path first. In the     flat release paths of ``make flat``
       column's ``sb_ready``, so grant registers               first full pass it lost about 250 ps to a     (runs S8 and T9) and ``+test=latency``
       placed by their columns cannot shorten the              slice tree 250 ps later than the top's
       ``sb_ready``-to-grant leg across 877 um.                branches; the top is now balanced to the

@@ -36,23 +36,23 @@ samples ``16*c`` to ``16*c+15``.
 The ports of ``frw_top`` are listed below. ``k`` runs from 0 to 7, west to
 east.
 
-================  =========  =====  ============  ===============================================
-Port              Direction  Width  Edge          Function
-================  =========  =====  ============  ===============================================
-``clk``           in         1      south, middle clock, 1.0 GHz
-``rst_n``         in         1      south, middle synchronous reset, active low
-``core<k>_valid`` in         1      north         block offered by core k
-``core<k>_ready`` out        1      north         block accepted from core k
-``core<k>_data``  in         160    north         16 samples of one block (section 4)
-``core<k>_tag``   in         16     north         block tag (section 4)
-``out_valid``     out        1      south, middle line word offered to the compressor
-``out_ready``     in         1      south, middle line word accepted by the compressor
-``out_data``      out        160    south, middle 16 samples of one line word
-``out_tag``       out        16     south, middle word tag (section 6)
-``scan_en``       in         1      south         scan shift enable, 0 in functional operation
-``scan_in``       in         34     south         scan chain inputs
-``scan_out``      out        34     south         scan chain outputs
-================  =========  =====  ============  ===============================================
+==================  =========  =====  ==============  ===============================================
+Port                Direction  Width  Edge            Function
+==================  =========  =====  ==============  ===============================================
+``clk``             in         1      south, middle   clock, 1.0 GHz
+``rst_n``           in         1      south, middle   synchronous reset, active low
+``core<k>_valid``   in         1      north           block offered by core k
+``core<k>_ready``   out        1      north           block accepted from core k
+``core<k>_data``    in         160    north           16 samples of one block (section 4)
+``core<k>_tag``     in         16     north           block tag (section 4)
+``out_valid``       out        1      south, middle   line word offered to the compressor
+``out_ready``       in         1      south, middle   line word accepted by the compressor
+``out_data``        out        160    south, middle   16 samples of one line word
+``out_tag``         out        16     south, middle   word tag (section 6)
+``scan_en``         in         1      south           scan shift enable, 0 in functional operation
+``scan_in``         in         34     south           scan chain inputs
+``scan_out``        out        34     south           scan chain outputs
+==================  =========  =====  ==============  ===============================================
 
 Scan chains ``4k`` to ``4k+3`` run through slice ``k``. Chains 32 and 33
 run through the top's own registers. ``scan_en`` must be 0 whenever the
@@ -123,16 +123,18 @@ is the final one. Blocks of the next superblock may follow at once.
 The core to the right of a tile seam deblocks it and sends the corrected
 samples on the left side of the seam as seam blocks through its own port.
 They travel to the left neighbour's slice, which merges them into the
-right-edge superblock of the same row.
+right-edge superblock of the same row. A seam lies only between two enabled
+columns, so core 0 and a core whose left column is disabled send no seam
+blocks.
 
-=====  =====================  =========================================================
-Plane  Samples covered        Layout of ``data``
-=====  =====================  =========================================================
-Y      x 56 to 63, lines     bits 79:0 line L, bits 159:80 line L+1; L = line with bit 0 cleared
+=====  =======================  =========================================================
+Plane  Samples covered          Layout of ``data``
+=====  =======================  =========================================================
+Y      x 56 to 63, lines        bits 79:0 line L, bits 159:80 line L+1; L = line with bit 0 cleared
        L and L+1
-Cb,Cr  x 28 to 31, lines     bits ``40*j+39`` to ``40*j`` line L+j; L = line with bits 1:0 cleared
+Cb,Cr  x 28 to 31, lines        bits ``40*j+39`` to ``40*j`` line L+j; L = line with bits 1:0 cleared
        L to L+3
-=====  =====================  =========================================================
+=====  =======================  =========================================================
 
 The seam of a superblock is 32 luma seam blocks and 8 of each chroma plane,
 48 in all, and the one sent last has ``last`` set. Sample positions not
@@ -268,7 +270,12 @@ beats, one a line, with the four samples in bits 79:40 and zero in bits
 A slice returns one completion on ``stat_out`` for each seam beat that it
 has written into its banks. Completions are also the seam link's credits:
 a sender holds 16 credits, one for each entry of the receiver's FIFO, and
-sends a beat only while it holds one.
+sends a beat only while it holds one. While it holds a credit and has a
+beat to send, the sender launches one every cycle, with no idle cycle
+between the last beat of a seam block and the first beat of the next. A
+chroma seam block therefore takes exactly the four cycles that rule 3 of
+section 4.5 allows it, and seam blocks at the pacing limit never wait in
+the ingress.
 
 ====  =====  ==========================================
 Bits  Field  Meaning

@@ -525,7 +525,7 @@ end, so it is not recorded and its routing, LVS and DRC are not judged:
 
 
 9. Runs T20 and T21: the north branch balanced, the H-tree repeated, the slice straps in pieces
-==============================================================================================
+===============================================================================================
 
 Three causes were read on run T19's routed database before these runs.
 
@@ -664,7 +664,7 @@ come from; 3 threads):
 Figure                     SS                  FF
 =========================  ==================  ==================
 Setup, whole design        -59.8 ps (decode    +155.3 ps
-                           to column 7's copy)
+                           to column 7 copy)
 Hold, whole design         -1.1 ps             -12.2 ps
                            (``out_ready``)     (``out_ready``)
 Seam / status links        +413.1 / +461.3     +105.9 / +91.4 hold

@@ -261,3 +261,41 @@ F3   bypass data bit 53, age bit of strip 1, reset of                 27 of 30
 
 F3 did not repeat the top's mutant run, whose one survivor lies in
 ``frw_seam_tx``, nor the gate-level simulations.
+
+5. Seam link rate
+=================
+
+Run F4 adds to the bench the checks that section 5.2 of the interface
+specification now states: while the sender holds a credit and has a beat,
+it launches one every cycle, with no idle cycle between seam blocks, so a
+chroma seam block takes the four cycles of rule 3 of section 4.5.
+
+- ``+test=seams`` gains a phase in which every core sends its seams at the
+  pacing limit into an otherwise idle slice. Each 48-block seam must be
+  taken in exactly 188 cycles (47 intervals of 4), and the run prints
+  ``FIGURE seam_cycles_per_block``.
+- ``+test=workload`` fails if any core holds a block with ready low, since
+  its schedule keeps the output ready.
+
+The mutant of ``frw_seam_tx`` line 53 (``launch & final_beat`` stuck at 0,
+so that a block is taken only in the cycle after the held block's last
+beat) costs the link one idle cycle a block. Applied to a scratch copy of
+the RTL through ``tests/test_bench_cases.py`` (case
+``seam_block_bubble``), it fails the new seams phase, while the phases
+before it still pass. Applied by hand to all runs, it also fails
+``+test=workload``.
+
+``scripts/run_bench.sh`` and ``tests/test_bench_cases.py`` on the
+unchanged RTL:
+
+=============================  ======  ==========================================
+Run                            Result  Figure
+=============================  ======  ==========================================
+11 bench runs                  pass    ``seam_cycles_per_block`` 4.00,
+                                       ``core_stall_cycles`` 0, 26.4 s in all
+``tests/test_bench_cases.py``  pass    4 of 4 cases, 59.7 s
+=============================  ======  ==========================================
+
+The top mutant run was not repeated with these checks, so the survivor of
+``frw_seam_tx`` line 53 in ``u_slice_0`` (section 3), which no legal
+stimulus reaches, still stands as it was.

@@ -121,8 +121,8 @@ T20    top    branches balanced on M6   ECO        -60.4     --         -61.6   
 T20b   top    H-tree repeaters, slice   ECO        -33.4     --         -35.9        --        --   --
               straps in pieces (side    (stopped)
               branch)
-S21    slice  new cfg_ and scan_in      route      --        --         --           --        --   --
-              budgets in the flow       (GRT-0232)
+S21    slice  new ``cfg_`` and scan_in  route      --        --         --           --        --   --
+              budgets in the flow       GRT-0232
 S22    slice  gate copies of 16 within  route      --        --         --           --        --   --
               24 um (side branch)       (stopped)
 S23    slice  ECO on run S18: sign-off  GDS        -96.0     -2,744     -16.4        --        3    --

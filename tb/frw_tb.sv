@@ -140,6 +140,8 @@ module frw_tb;
   int  ready_mode;
   int  ready_percent;
   bit  deadline_kept;
+  bit  stall_free;
+  bit  seam_paced;
   bit  config_after_drain;
   bit  first_access_all;
 
@@ -196,6 +198,7 @@ module frw_tb;
   logic [383:0] block_seen  [CORES];
   int         block_count   [CORES];
   longint     seam_accepted [CORES];
+  longint     seam_begin    [CORES];
   logic [7:0] reg_enable;
   int         reg_height;
   int         reg_width     [CORES];
@@ -229,6 +232,8 @@ module frw_tb;
   longint last_block_cycle [CORES][MAX_SB];
   int     latency_max;
   int     latency_count;
+  int     seam_span_max;
+  int     seam_span_count;
 
   // ==========================================================================
   // Random numbers and sample values
@@ -302,6 +307,8 @@ module frw_tb;
     ready_mode    = READY_ALWAYS;
     ready_percent = 100;
     deadline_kept = 1'b0;
+    stall_free    = 1'b0;
+    seam_paced    = 1'b0;
     config_after_drain = 1'b0;
     first_access_all   = 1'b0;
   endfunction
@@ -446,6 +453,7 @@ module frw_tb;
       block_seen[k]    = '0;
       block_count[k]   = 0;
       seam_accepted[k] = -1000;
+      seam_begin[k]    = -1000;
       reg_width[k]     = 0;
       out_sb[k]        = 0;
       out_word[k]      = 0;
@@ -806,11 +814,22 @@ module frw_tb;
       if (deadline_kept && seam_count[k] == SEAM_BLOCKS - 1 && cycle - seam_due(k) > SEAM_DEADLINE)
         fail($sformatf("rule 8: core %0d seam of row %0d done %0d cycles after its superblocks", k,
                        job_row[k][j], cycle - seam_due(k)));
+      if (seam_count[k] == 0)
+        seam_begin[k] = cycle;
       seam_accepted[k] = cycle;
       last_seam[k]     = cycle;
       seam_count[k]++;
       gen_seam[k]++;
       if (seam_count[k] == SEAM_BLOCKS) begin
+        // A seam offered at the pacing limit is taken at it, block after block
+        if (seam_paced) begin
+          if (cycle - seam_begin[k] != 4 * (SEAM_BLOCKS - 1))
+            fail($sformatf("core %0d: seam of row %0d took %0d cycles at the pacing limit, not %0d", k,
+                           job_row[k][j], cycle - seam_begin[k], 4 * (SEAM_BLOCKS - 1)));
+          if (cycle - seam_begin[k] > seam_span_max)
+            seam_span_max = int'(cycle - seam_begin[k]);
+          seam_span_count++;
+        end
         seam_count[k] = 0;
         gen_seam[k]   = 0;
         gen_job[k]++;
@@ -1017,8 +1036,12 @@ module frw_tb;
 
       stalled = 1'b0;
       for (int k = 0; k < core_count; k++)
-        if (core_valid[k] && !core_ready[k])
+        if (core_valid[k] && !core_ready[k]) begin
           stalled = 1'b1;
+          if (stall_free)
+            fail($sformatf("core %0d: %s block held with ready low, on the schedule with the output ready",
+                           k, offer_kind[k] == OFFER_SEAM ? "seam" : "pixel"));
+        end
       if (stalled)
         stall_cycles++;
     end
@@ -1143,6 +1166,7 @@ module frw_tb;
     if (name == "workload") begin
       order_mode    = ORDER_UNITS;
       deadline_kept = 1'b1;
+      stall_free    = 1'b1;
       for (int f = 0; f < 3; f++)
         add_frame(8'hFF, 127, 0);
 
@@ -1347,6 +1371,21 @@ module frw_tb;
       end
       add_frame(8'b0000_1100, 127, 0);
 
+    // Every seam at the pacing limit, chroma first, on the schedule of the
+    // workload. The seams start 40 cycles after their superblocks, once the
+    // target slot's flush is merged, so credits never run out, and a
+    // chroma seam block needs the link in each of its four cycles.
+    end else if (name == "seam_pacing") begin
+      deadline_kept = 1'b1;
+      stall_free    = 1'b1;
+      seam_paced    = 1'b1;
+      for (int k = 0; k < core_count; k++) begin
+        seam_first[k]   = 1'b1;
+        chroma_first[k] = 1'b1;
+        seam_delay[k]   = 40;
+      end
+      add_frame(8'hFF, 127, 0);
+
     end else if (name == "random") begin
       order_mode    = random_below(3);
       seam_shuffle  = random_below(2);
@@ -1453,6 +1492,8 @@ module frw_tb;
     errors = 0;
     epoch  = 0;
     latency_count = -1;
+    seam_span_max   = 0;
+    seam_span_count = 0;
     reset_quiet_from = -1;
     reset_quiet_to   = -1;
     reset_first_access = -1;
@@ -1512,6 +1553,7 @@ module frw_tb;
     end else if (test_name == "seams") begin
       plan("one_row_lagging", 7, 1'b0, 0, 0);
       plan("seam_burst", 7, 1'b0, 0, 0);
+      plan("seam_pacing", 7, 1'b0, 0, 0);
     end else if (test_name == "random") begin
       for (int round = 0; round < 3; round++)
         plan("random", 5 + round, 1'b0, 0, 0);
@@ -1530,6 +1572,12 @@ module frw_tb;
     if (test_name == "latency") begin
       $display("measured %0d releases on an idle output", latency_count);
       $display("FIGURE release_latency_cycles %0d", latency_max);
+    end
+    if (test_name == "seams") begin
+      $display("measured %0d seams at the pacing limit", seam_span_count);
+      if (seam_span_count == 0)
+        fail("bench: no seam was sent at the pacing limit");
+      $display("FIGURE seam_cycles_per_block %.2f", real'(seam_span_max) / real'(SEAM_BLOCKS - 1));
     end
     finish_run();
   end

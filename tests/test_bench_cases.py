@@ -47,10 +47,20 @@ LATE_WIDTH = [
     ),
 ]
 
+# The forwarder takes the next seam block only in the cycle after the last
+# beat of the held one, so each block costs the link one idle cycle. Only
+# chroma seam blocks at the pacing limit fill the ingress and stall the core.
+SEAM_BUBBLE = [(
+    "frw_seam_tx.sv",
+    "  assign block_ready = ~held_valid | (launch & final_beat);\n",
+    "  assign block_ready = ~held_valid;\n",
+)]
+
 # Fault, run, and the last phase that must still pass before the new case
 FAULTS = {
     "seam_link_without_reset": (SEAM_LINK, "reset", "reset_held_configuration"),
     "late_width_of_column_7": (LATE_WIDTH, "directed_d", "enable_changes"),
+    "seam_block_bubble": (SEAM_BUBBLE, "seams", "seam_burst"),
 }
 
 
