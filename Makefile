@@ -90,18 +90,23 @@ SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.
 # undone it (runs S13 and S14); the stage splits none.
 SLICE_ECO      ?= 1
 # Leaves split where a register clock pin reads over this at SS (ps); 0
-# splits none, since the split leaves of run S14 were routed worse than
-# the leaves they came from
-SLICE_ECO_CLOCK_SLEW_PS = 0
+# splits none. The split leaves of run S14 were routed worse than the
+# leaves they came from, when most slow leaves spanned an SRAM (run S27).
+# With the leaves kept off the SRAMs (run S28), the six leaves over the
+# 60 ps clock slew limit at TT (64.2 to 70.3 ps) are SLVT gates of 24 to
+# 26 registers whose own edge is slow (Elmore delay of their wire under
+# 5 ps); they read 81.4 to 87.7 ps at SS, and every other leaf at most
+# 79.2 ps. Halving their load brings them under the limit.
+SLICE_ECO_CLOCK_SLEW_PS = 80
 # Hold margin of the slice's ECO repair (ps). The flat run read a slice's
 # hold up to 9 ps worse than the slice alone (flat run of runs T18 and S20),
 # but at 10 ps (run S23) the repair changed the nets of 2,964 cells (run
 # S20, at 5 ps: 1,487), 16,027 neighbouring nets were laid again (9,770),
 # and setup at SS went from the repair's +3.4 ps to -96.0 ps once routed.
 SLICE_ECO_HOLD_MARGIN_PS = 5
-# Rounds of the ECO stage, 1 or 2 (eco_again below). Two rounds have not
-# yet run through (slice run S25), so the stage stays at one.
-SLICE_ECO_ROUNDS = 1
+# Rounds of the ECO stage, 1 or 2 (eco_again below). The second round
+# repairs on the routed wires of the first (slice run S27).
+SLICE_ECO_ROUNDS = 2
 SLICE_ECO_ARGS  = ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
                   ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
                   ECO_EXTRA_SDC=$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc
@@ -145,9 +150,10 @@ eco_route = attempt=1; \
 # their own, $(5) the number of the round before. The round's parasitics
 # are extracted in a session of their own, as for the first. In slice run
 # S25 the second round's repair_design stopped on EST-0104 (inconsistent
-# parasitics state) right after remove_fillers, both on the extraction
-# that eco_fill.tcl writes and on one of a session of its own; the cause
-# is not yet found.
+# parasitics state) right after remove_fillers: the first round's fill is
+# tied to the supplies, and removing it after the placement estimate left
+# nets marked as changed. eco.tcl now removes the fillers first, and slice
+# run S27's second round ran through.
 eco_again = rm -rf $(2)/eco_round$(5) && mkdir -p $(2)/eco_round$(5) && mv $(2)/5_4_eco*.log $(2)/eco_round$(5)/ && \
 	    cp $(3)/5_route.odb $(3)/5_5_eco_input.odb && \
 	    $(1) command ECO_INPUT_DB=5_5_eco_input.odb ECO_SPEF=5_5_eco_input.spef \

@@ -656,3 +656,87 @@ for the first round, stopped at the same line. The cause was not found in
 this session, so the stage stays at one round, and run S25 was not taken
 to sign-off. Run S20 remains the recorded slice, and the pending rows
 keep its figures.
+
+16. Run S26: stopped by a shutdown
+==================================
+
+Run S26 (8 threads, commit cc3108b with ``remove_fillers`` ahead of the
+placement estimate in ``flow/common/eco.tcl``) rebuilt the slice and ran
+the ECO stage with ``SLICE_ECO_ROUNDS = 2``. Its routed database ended at
+one router marker, as runs S18 and S25, and its first ECO round matched
+run S25's figure for figure; the machine was shut down during the first
+round's detailed routing, which removed its results. Nothing of it was
+signed off.
+
+17. Run S27: the cause of the clock slew misses
+===============================================
+
+Run S27 (8 threads, commit cc3108b with the ECO change of run S26) rebuilt
+the slice from synthesis; synthesis to the routed database took 47
+minutes, and detailed routing ended at one marker, as in runs S18, S25 and
+S26. Its routed database was read for the clock pin slew that sign-off has
+reported since run S8.
+
+The slice's extraction with the platform's layer and via resistances,
+read at TT, gives 217.2 ps on ``u_gather.g_strip[2].g_group[2].samples[106]``
+and 201 register clock pins over 60 ps on 37 leaf nets, the figures that
+sign-off gave on run S20's slice (218.7 ps, 204 pins). The placement
+estimate of the same tree reads at most 59.5 ps. Of the 37 leaf nets, 34
+hold registers on both sides of a narrow SRAM (8.4 by 42 um, blocking M1
+to M4) of bank 1 or 2: the gate copies were grouped by location alone,
+and a group of 10 registers 23 um wide could have its gate on one side of
+the SRAM and two registers on the other. The worst net,
+``gated_clk_copy_8`` of ``g_strip[2].g_group[2]``, has its gate at x =
+35.9 um and registers from x = 29.0 to 51.8 um around the SRAM of bank 1
+(x = 39.9 to 48.2 um, y = 107.8 to 149.8 um); its route leaves the group,
+climbs on M3 to the slice's north edge at y = 180 um, crosses on M2 and
+comes down on M3, M5 and M3 again, 5.2 kohm from the gate to the far
+register and 29.9 fF in all. The three other nets (60.2 to 61.4 ps) are
+gates of 23 registers that the tree balance had slowed to LVT or RVT; the
+SLVT gates with 20 or more registers that span no SRAM read at most
+51.8 ps.
+
+The ECO stage's own extraction gives the same figures as sign-off once
+the parasitics are read back (``read_spef``, as the stage does). Timed
+right after ``extract_parasitics`` without reading them back, the same
+session times the nets without wire (28.9 ps at most).
+
+18. Run S28: leaves kept off the SRAMs
+======================================
+
+Run S28 (4 threads, from run S27's placement) builds the tree with two
+changes in ``flow/slice/cts_pre.tcl`` and ``flow/slice/post_cts.tcl``:
+
+- a group of registers whose box overlaps an SRAM is first cut at the
+  SRAM's middle, for the gate copies and for the link and free leaf
+  buffers, so that no leaf spans an SRAM (a few groups that wrap round an
+  SRAM's corner keep up to 4 um of overlap);
+- the balance slows a branch's own cell to LVT or RVT only where it drives
+  at most 16 pins, and otherwise adds delay cells.
+
+=========================================  ==================  ==================
+Figure                                     Run S27             Run S28
+=========================================  ==================  ==================
+Gate copies; link and free leaves          430; 22 and 68      373; 21 and 52
+Delay cells                                734                 1,035
+Leaves within the target (tree stage)      14.8 of 253.1 ps    15.0 of 259.4 ps
+Latest register / skew at global route     447.2 / 166.0 ps    352.4 / 88.1 ps
+(after repair, SS)
+Setup endpoints at global route repair     733                 175
+Hold at global route                       1,037 endpoints,    639 endpoints,
+                                           stopped (RSZ-0066)  749 buffers
+Router markers                             1                   5
+Clock pin slew at TT (routed)              217.2 ps, 201 pins  70.3 ps, 72 pins
+                                           on 37 leaves        on 6 leaves
+Setup / hold on the ECO stage's            -55.0 / -43.1 ps    -35.2 / -10.9 ps
+extraction, sign-off budgets (SS / FF)
+=========================================  ==================  ==================
+
+The leaves that spanned an SRAM were also most of the gap between the
+tree stage's estimate and the routed tree: the latest register at global
+route came 93 ps earlier and the skew halved. The six leaves left over the
+clock slew limit are SLVT gates of 24 to 26 gather registers, whose wire
+adds under 5 ps of Elmore delay to an edge that is already 50 to 52 ps at
+the gate's output at TT; they read 81.4 to 87.7 ps at SS, and every other
+leaf at most 79.2 ps, so the ECO stage now splits leaves over 80 ps at SS
+(``SLICE_ECO_CLOCK_SLEW_PS``), which takes exactly these six.

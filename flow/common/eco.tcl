@@ -32,6 +32,12 @@ source $::env(PROJECT_ROOT)/flow/common/unique_net_names.tcl
 # ECO try). So placement estimates are set first, for the nets that the
 # repair touches, and the extracted parasitics are read over them.
 source $::env(PROJECT_ROOT)/flow/common/eco_lib.tcl
+# Fillers go before the estimate. A database filled by eco_fill.tcl has its
+# fillers tied to the supplies (global_connect), and removing them after the
+# estimate left nets marked as changed outside the repair: the second ECO
+# round of slice run S25 stopped at the next repair_design with EST-0104
+# (inconsistent parasitics state). The router's own fill has no such pins.
+remove_fillers
 estimate_parasitics -placement
 foreach corner {ss ff} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
@@ -125,7 +131,6 @@ if {[env_var_exists_and_non_empty ECO_SKIP_LAST_GASP] && $::env(ECO_SKIP_LAST_GA
   lappend setup_args -skip_last_gasp
 }
 
-remove_fillers
 repair_design -verbose
 eco_split_slow_nets BUFx4f_ASAP7_75t_R design
 repair_timing {*}$setup_args

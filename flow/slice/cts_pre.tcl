@@ -53,25 +53,68 @@ foreach iterm [$clock_net getITerms] {
 [$root findITerm Y] connect $root_net
 set clock_net $root_net
 
+# SRAM outlines
+# The SRAMs block M1 to M4. A leaf whose registers lie on both sides of one
+# was routed around it: in slice run S27, 34 of the 37 leaf nets with a
+# register clock pin over the 60 ps clock slew limit at TT spanned the
+# narrow SRAM of bank 1 or 2 (worst 217.2 ps, 5.2 kohm from the gate to the
+# far register through a detour of about 85 um to the slice's north edge),
+# and the other three read 60.2 to 61.4 ps.
+set ::sink_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::sink_macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # Sink groups
 # Pins are cut in half along the longer side until a group holds at most
-# the given number of pins within the given width plus height.
-proc sink_groups {items size span} {
+# the given number of pins within the given width plus height. With
+# apart = 1 (leaves), a group whose pins' box overlaps an SRAM is first cut
+# at the SRAM's middle, so that no leaf spans an SRAM.
+proc sink_groups {items size span {apart 0}} {
   set xs {}
   set ys {}
   foreach item $items {
     lappend xs [lindex $item 1]
     lappend ys [lindex $item 2]
   }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  if {$apart && [llength $items] > 1} {
+    foreach macro $::sink_macros {
+      lassign $macro mx0 my0 mx1 my1
+      if {$x0 >= $mx1 || $mx0 >= $x1 || $y0 >= $my1 || $my0 >= $y1} {
+        continue
+      }
+      foreach index {1 2} middle [list [expr {($mx0 + $mx1) / 2}] [expr {($my0 + $my1) / 2}]] {
+        set low {}
+        set high {}
+        foreach item $items {
+          if {[lindex $item $index] < $middle} {
+            lappend low $item
+          } else {
+            lappend high $item
+          }
+        }
+        if {[llength $low] && [llength $high]} {
+          return [concat [sink_groups $low $size $span $apart] [sink_groups $high $size $span $apart]]
+        }
+      }
+    }
+  }
+  set width  [expr {$x1 - $x0}]
+  set height [expr {$y1 - $y0}]
   if {[llength $items] <= $size && $width + $height <= $span * $::sink_dbu} {
     return [list $items]
   }
   set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                 [sink_groups [lrange $sorted $half end] $size $span]]
+  return [concat [sink_groups [lrange $sorted 0 [expr {$half - 1}]] $size $span $apart] \
+                 [sink_groups [lrange $sorted $half end] $size $span $apart]]
 }
 set ::sink_dbu $dbu
 
@@ -152,7 +195,7 @@ foreach inst $gates {
   }
 
   set index 0
-  foreach group [sink_groups [sink_items $sinks] 32 40] {
+  foreach group [sink_groups [sink_items $sinks] 32 40 1] {
     if {$index == 0} {
       set gate $inst
     } else {
@@ -201,11 +244,11 @@ foreach iterm [$clock_net getITerms] {
     lappend free_pins $iterm
   }
 }
-set link_inputs [group_buffers clklink_leaf [sink_groups [sink_items $link_pins] 16 30] \
+set link_inputs [group_buffers clklink_leaf [sink_groups [sink_items $link_pins] 16 30 1] \
   $clock_net BUFx12f_ASAP7_75t_SL]
 
 # Free registers
-set free_inputs [group_buffers clkfree_leaf [sink_groups [sink_items $free_pins] 24 30] \
+set free_inputs [group_buffers clkfree_leaf [sink_groups [sink_items $free_pins] 24 30 1] \
   $clock_net BUFx12f_ASAP7_75t_SL]
 
 # Upper tree

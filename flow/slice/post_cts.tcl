@@ -97,10 +97,24 @@ proc clock_delay_more {input} {
       $pad swapMaster [[ord::get_db] findMaster [lindex $::delay_cells [expr {$index + 1}]]]
       return
     }
-  } elseif {[clock_flavour [$input getInst] {SL L L R}]} {
+  } elseif {[clock_slowable [$input getInst]] && [clock_flavour [$input getInst] {SL L L R}]} {
     return
   }
   clock_delay_add $input
+}
+
+# A branch's own cell is slowed only where it drives at most 16 pins. In
+# slice run S27 the clock gates slowed to LVT or RVT with 20 to 23
+# registers read up to 61.4 ps of clock slew at TT against the limit of
+# 60, where the SLVT gates with 20 or more registers that span no SRAM read
+# at most 51.8 ps; such branches take delay cells instead.
+set ::slowable_loads 16
+proc clock_slowable {inst} {
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[llength [[$output getNet] getITerms]] - 1 <= $::slowable_loads}]
 }
 
 proc clock_delay_less {input} {

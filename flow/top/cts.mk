@@ -10,7 +10,10 @@ export PRE_CTS_TCL      = $(PROJECT_ROOT)/flow/top/htree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL     = $(PROJECT_ROOT)/flow/top/post_cts.tcl
 
-# Latest clock delay of the pending copies at SS (ps), 0 for none. The
-# step in post_cts.tcl ran in trial TP1 through the tree stage only, so it
-# stays off until a routed run has judged it.
-export TOP_COPY_SKEW_PS ?= 0
+# Latest clock delay of the pending copies at SS (ps), 0 for none. Trial
+# TP2 (80 ps, routed and repaired on the slice of run S27) took the
+# configuration write to column 7's copy from run T21's -59.5 ps to
+# -16.9 ps of setup at SS in sign-off, with 5 delay cells on column 7's
+# copies and their input hold over 560 ps at the tree stage; the other
+# 17 ps take about one more delay cell.
+export TOP_COPY_SKEW_PS ?= 100

@@ -79,7 +79,8 @@ top-clean:
 TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/top/post_cts.tcl
 TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk
 TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_fill.tcl \
-                  flow/common/eco_route.tcl flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl
+                  flow/common/eco_route.tcl flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl \
+                  flow/common/eco_fast_hold.tcl
 
 # Timing and electrical repair on the routed top, as on the slice. The
 # drawn H-tree keeps its wires, and so does every net that the repair does
@@ -92,7 +93,16 @@ TOP_ECO        ?= 1
 # cells left -5.1 ps at FF on out_ready (5 endpoints); at 10 ps, run T21's
 # repair added 2,409 hold buffers, mostly on the output stage's scan
 # inputs, which took hold buffers to 11.07% of the top's cell area against
-# 10% (run T18: 7.98%), and still left -4.1 ps on out_ready.
+# 10% (run T18: 7.98%), and still left -4.1 ps on out_ready. The cause is
+# the inputs' reference register: with SS and FF loaded together it is the
+# register nearest the mean at both corners, and at FF it arrived later
+# than sign-off's, which took 12.5 ps off the out_ready paths (trial TP2:
+# +8.0 ps in the stage, -4.5 ps at sign-off). The stage therefore also
+# times the inputs' minimum budgets from sign-off's FF reference
+# (flow/common/eco_fast_hold.tcl), which reads -4.5, -3.5 and -1.3 ps on
+# TP2's three endpoints, as sign-off does. The slice's stage leaves it out:
+# on run S28's routed slice the worst input hold read the same within
+# 0.2 ps with it.
 TOP_ECO_HOLD_MARGIN_PS = 5
 # The setup repair's last phase is left out at the top (flow/common/eco.tcl)
 TOP_ECO_SKIP_LAST_GASP = 1
@@ -122,6 +132,7 @@ top-eco: top-route
 	            rm -f $(TOP_RESULTS)/5_4_eco_grt.odb && \
 	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
 	              ECO_SKIP_LAST_GASP=$(TOP_ECO_SKIP_LAST_GASP) \
+	              ECO_EXTRA_SDC=$(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(TOP_LOGS)/5_4_eco.log 2>&1 && \
 	            { $(call eco_route,$(TOP_ORFS),$(TOP_LOGS),$(TOP_RESULTS)); } && \
