@@ -740,3 +740,81 @@ adds under 5 ps of Elmore delay to an edge that is already 50 to 52 ps at
 the gate's output at TT; they read 81.4 to 87.7 ps at SS, and every other
 leaf at most 79.2 ps, so the ECO stage now splits leaves over 80 ps at SS
 (``SLICE_ECO_CLOCK_SLEW_PS``), which takes exactly these six.
+
+Its ECO stage ran two rounds (``SLICE_ECO_ROUNDS = 2``, 8 threads, 85
+minutes in all). The first round matched runs S24 and S25 (31 nets split
+halfway, 12 hold buffers by pin, 1,648 changed nets and 10,350 nets of
+neighbouring cells cleared, routed on the third attempt, 2 markers). With
+the fillers removed ahead of the placement estimate, the second round ran
+through: on the first round's routed wires and the sign-off budgets it
+read -59.0 ps of setup at SS, +3.7 ps of hold at FF and 17 slew pins, split
+8 nets halfway, changed 63 nets and cleared 1,097 neighbouring nets
+(against 1,648 and 10,350 in the first round), and routed on its first
+attempt with 2 markers. After its fill the stage's extraction read
+-76.9 ps of setup at SS under the flow's own budgets (first round:
+-77.0 ps), +4.9 ps of hold at FF and 5 slew pins (17). The second round
+thus takes most of the slew pins that the first round's rerouting leaves,
+and leaves the worst setup figure where the first round left it, though
+its repair read +5.3 ps at SS on the changed nets' estimates; the worst
+path after the round was not read. Run S27 was not taken to sign-off;
+run S28 replaces it.
+
+Its ECO stage (8 threads, two rounds, 63 minutes) split the six leaves
+and repaired on the routed wires:
+
+=================================  ==================  ==================
+Figure, the stage's extraction     Round 1             Round 2
+(sign-off budgets)
+=================================  ==================  ==================
+Setup at SS / hold at FF before    -35.2 / -10.9 ps    -27.3 / +1.3 ps
+Slew pins before                   129                 13
+Nets split halfway                 13                  4
+Changed nets, neighbours cleared   749 / 8,162         88 / 1,485
+Router attempts, markers           2, 4                1, 4
+Setup / hold after fill            -27.3 / +1.3 ps     -10.2 / +4.4 ps
+Slew pins after fill               13                  0
+=================================  ==================  ==================
+
+``signoff run signoff/frw_slice.toml --record`` (6 threads, on the final
+database of run S28) said SIGNOFF FAIL, 21 passed:
+
+- slack: open, setup -10.2 ps at SS on ``u_gather.out_bank[5]`` to
+  ``g_bank[2].u_merge.request_data[62]`` (8 of 17,169 endpoints, -39.4 ps
+  in all); hold passes at FF in both modes (run S20: -19.4 ps, 191
+  endpoints);
+- clocks: open, clock pin slew 60.04 ps at TT on one register,
+  ``u_seam_rx.g_entry[5].stored[86]`` (run S20: 218.7 ps on 204); port
+  register skew and clock skew pass;
+- electrical: passes (run S20: 72 slew pins), so only its pending row
+  fails, and the row is removed;
+- routing: 4 markers at bank 2's SRAMs' east edge (x = 73.32 um: M2 and
+  M4 spacing, one M4 end of line) and 6 open nets;
+- lvs and parasitics: the same 6 nets open, ``clkpad_103_net`` and five
+  others, each the clock input of a split gate: the split copy's clock pin
+  (``u_gather.g_strip[0].g_group[0].u_gate.u_icg_copy_4_split/CLK``) was
+  joined to the gate's input net, whose old wire was kept. The ECO stage
+  takes the nets that change in its own session, and the split is made in
+  the session before it, so these nets were never laid again. The leaf
+  split now removes the wires of every input net that a copy joins
+  (``flow/common/eco_leaves.tcl``), which run S29 takes;
+- DRC, IR (static), power, bench, coverage, mutants, equivalence, scan and
+  the rest pass.
+
+The worst setup path is the clock's, not the logic's: the gather's output
+register is clocked at 304.4 ps through ``clktree_3_1`` (107.6 ps for its
+6 loads) and the merge's request register at 250.6 ps::
+
+  ^ clktree_3_1/Y (BUFx16f_ASAP7_75t_SL)           0.1076    0.1595
+  ^ u_gather.u_out_gate.u_icg_copy_28/GCLK           0.0396    0.3024
+  ^ u_gather.out_bank[5]$_DFF_P_/CLK                           0.3044
+  ...
+  v g_bank[2].u_merge.request_data[62]$_DFF_P_/D                1.2092
+  ^ clktree_3_0/Y (BUFx16f_ASAP7_75t_SL)           0.0593    1.1043
+  ^ g_bank[2].u_merge.u_request_gate.u_icg_copy_2/GCLK 0.0275  1.2495
+                                                 slack      -0.0102
+
+.. image:: images/slice_s28_clocks.png
+   :width: 40%
+
+.. image:: images/slice_s28_routed.png
+   :width: 40%

@@ -739,3 +739,54 @@ stage's latency, about 40 ps over the routed slice's, so its figures are
 not comparable with run T21's tree stage, and the trial was not routed.
 The step is committed off (``TOP_COPY_SKEW_PS = 0``), so that the flow
 still builds run T21's top, until a routed run judges it.
+
+11. Trial TP2: the pending copies clocked late, routed
+======================================================
+
+Trial TP2 (4 threads, commit cc3108b with ``TOP_COPY_SKEW_PS = 80`` and
+the ECO change of slice run S26) built the top through its ECO stage and
+GDS on the views of slice run S27's routed slice without its ECO stage
+(``SLICE_ECO=0``). Its tree stage put 5 delay cells on column 7's copies
+(input setup -180.5 to -182.7 ps before the delay, input hold over 560 ps)
+and clocked 14 copy groups late; the flow's detailed routing ended at no
+marker. ``signoff run signoff/frw_top.toml --only slack,clocks`` (3
+threads, its own output folder):
+
+=========================  ====================================  =====================================
+Check                      Trial TP2                             Run T21
+=========================  ====================================  =====================================
+Setup, SS                  -16.9 ps, ``u_config.value_q[9]`` to  -59.5 ps, ``u_config.value_q[5]`` to
+                           ``u_config.cfg_height[100]``, 2       ``u_config.cfg_height[96]``, 13
+                           endpoints                             endpoints
+Hold, FF                   -4.5 ps, ``out_ready`` to             -4.1 ps, ``out_ready`` to
+                           ``u_output.fifo_count_q[0]``; 3       ``u_output.port_q[172]``
+                           endpoints (-9.3 ps in all)
+Port register skew, SS     fails: 60.5 ps against 50 ps,         37.1 ps
+                           ``u_config.width_write_q[4]`` at
+                           543.3 ps against the mean 603.8 ps,
+                           23 of 223 port registers
+Port register skew, TT/FF  42.3 / 32.0 ps                        26.7 / 22.5 ps
+Clock pin slew, TT         45.9 ps                               44.0 ps
+=========================  ====================================  =====================================
+
+The configuration write's capture clock now arrives 9 ps after its launch
+(588.3 against 578.8 ps at SS, the four delay cells and the copy's buffer
+adding 64 ps) over a data path of 955 ps, so the setup miss falls from
+-59.5 to -16.9 ps; ``TOP_COPY_SKEW_PS`` is now 100 ps, about one more
+delay cell. The tree stage's balance of the top's units ended 27.7 ps
+from its target after its second round, and the north band's decode
+registers, port registers of core 0's inputs, arrive up to 60 ps before
+the registers' mean at SS; this was not traced further in this session.
+
+The hold misses are on inputs. The ECO stage loads SS and FF together, so
+its input budgets count from the register nearest the mean clock arrival
+at both corners (``at_mean_arrival``), while sign-off, one corner a
+session, counts them at FF from the register nearest the FF mean
+(``u_output.port_q[100]``). On TP2's final database the stage's view read
++8.0 ps on ``out_ready`` to ``u_output.fifo_count_q[0]``, and with every
+minimum input delay given again from the FF reference
+(``flow/common/eco_fast_hold.tcl``) -4.5, -3.5 (``rst_n``) and -1.3 ps
+(``scan_in[32]``), sign-off's three endpoints and their sum of -9.3 ps.
+The top's ECO stage now sources it, so that its hold repair sees these
+paths; the slice's stage does not, since on slice run S28's routed
+database the same step moved the worst input hold by 0.2 ps.

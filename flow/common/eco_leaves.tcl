@@ -107,8 +107,19 @@ proc eco_split_slow_leaves {limit_ps} {
     }
     $copy setLocation [expr {$cx - [$master getWidth] / 2}] $cy
     $copy setPlacementStatus PLACED
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    # The input nets that the copy joins lose their wires too: kept, they
+    # missed the copy's pins, and slice run S28's six split gates had their
+    # clock inputs open at sign-off (lvs opens on the clkpad_ nets).
+    set wired [list $net]
+    foreach iterm [$copy getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend wired [$iterm getNet]
+      }
+    }
+    foreach wired_net $wired {
+      if {![$wired_net isSpecial] && [$wired_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$wired_net getWire]
+      }
     }
     incr count
   }
