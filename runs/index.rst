@@ -139,6 +139,16 @@ S25    slice  rebuilt from synthesis;   ECO        -77.0     --         +3.7    
 TP1    top    pending copies clocked    tree       -100.2    -612.5     --           --        --   --
               late, on run S25's tree-
               stage views (trial)
+S26    slice  S25 with the fillers      ECO        --        --         --           --        --   --
+              removed first             (stopped)
+S27    slice  rebuilt; two ECO rounds   ECO        -76.9     --         +4.9         --        2    --
+              ran through
+TP2    top    copies clocked late       GDS        -16.9     -20.7      -4.5         --        0    --
+              (80 ps), on S27's routed  (partial
+              views (trial)             sign-off)
+S28    slice  no leaf across an SRAM,   GDS        -10.2     -39.4      +3.8         --        4    5,264
+              six leaves split in the
+              ECO stage
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -189,3 +199,10 @@ Run S25 gives its first ECO round's extraction after fill, and trial TP1
 its tree stage's setup repair on placement estimates (6 threads). They
 are recorded in ``closure_slice.rst`` (section 15) and ``closure_top.rst``
 (section 10).
+Run S26 was stopped by a shutdown of the machine. Run S27 gives its
+second ECO round's extraction after fill (setup at SS under the flow's own
+budgets, hold at FF, the router's markers). Trial TP2 (4 threads) gives a
+sign-off run of slack and clocks alone, and run S28 (4 threads to the
+routed database, 8 for the ECO stage) the whole sign-off run with
+``--record``. They are recorded in ``closure_slice.rst`` (sections 16 to
+18) and ``closure_top.rst`` (section 11).

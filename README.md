@@ -149,29 +149,47 @@ The commits after the tag change the flow for the next closure runs. None
 of it has been through a release run; the figures above remain release
 1.0's, and the ones below name their runs.
 
-The latest figures, each from the run named (slice run S20 at commit
-a08adbe, the recorded slice; top run T21 at commit 274632f on run S20's
-slice views; slice runs S23 and S24, the ECO stage of commits 274632f and
-f2f2d31 on the same routed slice as run S20, judged in part):
+The latest figures, each from the run named (slice run S28 at commit
+69131db, the recorded slice; top run T22 at commit 69131db on run S28's
+slice views):
 
 | Target | Limit | Latest | Run |
 |---|---|---|---|
-| Slice setup and hold, routed, SS and FF | signoff | **not met**: -1.9 ps setup at SS (2 endpoints), -19.4 ps hold at FF (191 endpoints); run S24: -59.0 ps and -5.8 ps | S20 sign-off, `--record`; S24 partial |
-| Slice slew and clock slew | signoff | **not met**: 72 pins over 0.32 ns at SS (run S24: 16); clock pin slew 218.7 ps at TT on 204 registers (run S24: 219.5 ps, 190) | S20 sign-off; S24 partial |
-| Slice routing, LVS, DRC, IR | signoff | pass (run S24: 2 M3 spacing markers) | S20 sign-off |
-| Slice verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 checks passed; open slack, clocks, electrical | S20 sign-off, `--record` |
-| Top setup and hold, routed, SS and FF | signoff | **not met**: -59.5 ps setup at SS (13 endpoints, the configuration write to column 7's copy), -4.1 ps hold at FF (1 endpoint) | T21 sign-off, `--record` |
-| Top slew, clocks | signoff | slew **not met**: 1 pin at 0.3213 ns; clocks pass (port register skew 37.1 ps at SS, clock pin slew 44.0 ps at TT) | T21 sign-off |
-| Top routing, LVS, DRC | signoff | pass | T21 sign-off |
-| Static IR drop at the top | 2% | 0.91% on VDD, 1.08% on VSS | T21 sign-off |
-| Top verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 checks passed; open slack, electrical, levels | T21 sign-off, `--record` |
-| Flat timing, SS and FF | own script | **not met**: -59.8 ps setup at SS (configuration write), release -18.9 ps; hold -1.1 ps at SS and -12.2 ps at FF on `out_ready`; seam, status, spine and configuration to the `cfg_` pins meet | `make flat`, T21 with S20 |
-| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 644.9 ps and 162.1 ps at SS; 486.3 ps and 134.7 ps at FF | `make flat`, T21 with S20 |
-| Tap window, read flat | 20 ps | 15.8 ps at SS, 12.8 ps at FF | `make flat`, T21 with S20 |
-| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 |
-| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 |
-| Own targets | `make targets` | 10 of 14 pass: SLVT 10.57%, flat utilization 52.21%, channels 11.664 um, links flop to flop, release latency 7, floorplan, IR sum 1.75%, tap window at SS and FF, insertion at FF; **not met**: hold buffers 11.07% of the top's cell area, insertion at SS, skew at SS and FF | `make targets`, T21 with S20 |
+| Slice setup and hold, routed, SS and FF | signoff | **not met**: -10.2 ps setup at SS (8 endpoints, the gather-to-merge paths, launched 54 ps after capture by the routed tree); hold met (run S20: -19.4 ps) | S28 sign-off, `--record` |
+| Slice slew and clock slew | signoff | slew met (run S20: 72 pins); clock pin slew **not met**: 60.04 ps at TT on 1 register (run S20: 218.7 ps on 204) | S28 sign-off |
+| Slice routing, LVS, DRC, IR | signoff | **not met**: 4 router markers at bank 2's SRAM edge and 6 open nets (the clock inputs of the ECO stage's split gates, now avoided by the flow; run S29); DRC and IR pass | S28 sign-off |
+| Slice verdict | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; failed lvs, parasitics (the 6 open nets); open slack, clocks, routing | S28 sign-off, `--record` |
+| Top setup and hold, routed, SS and FF | signoff | **not met**: -9.4 ps setup at SS (4 endpoints, the sequencer's reset to column 7); hold met (run T21: -4.1 ps); the configuration write meets (run T21: -59.5 ps) | T22 sign-off, `--record` |
+| Top slew, clocks | signoff | slew met; clocks **not met**: port register skew 57.4 ps at SS against 50 ps (the configuration decode's 23 registers; run T21: 37.1 ps), clock pin slew 45.9 ps at TT | T22 sign-off |
+| Top routing, LVS | signoff | pass | T22 sign-off |
+| Static IR drop at the top | 2% | passes | T22 sign-off |
+| Flat timing, SS and FF | own script | **not met**: -33.2 ps setup at SS (release to column 7); configuration +56.5 ps; hold +11.7 ps at SS and -7.1 ps at FF on `out_ready`; seam, status and spine meet | `make flat`, T22 with S28 |
+| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 667.9 ps and 198.5 ps at SS; 463.5 ps (met) and 132.2 ps at FF | `make flat`, T22 with S28 |
+| Tap window, read flat | 20 ps | **not met**: 23.7 ps at SS, 20.2 ps at FF (run T21: 15.8 and 12.8 ps) | `make flat`, T22 with S28 |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 (not run on T22 and S28) |
+| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 (not run on T22 and S28) |
+| Own targets | `make targets` | hold buffers 7.84% (run T21: 11.07%), SLVT 11.18%, flat utilization 51.43%, channels 11.664 um, links flop to flop, release latency 7, floorplan pass; IR sum: see below | `make targets`, T22 with S28 |
 
+- The slice's clock gate copies and leaf buffers are grouped so that no
+  leaf spans an SRAM (`flow/slice/cts_pre.tcl`): in run S27, 34 of the 37
+  leaves over the 60 ps clock slew limit at TT held registers on both
+  sides of a narrow SRAM and were routed round it (worst 217.2 ps, 5.2
+  kohm from gate to register). Run S28 reads 70.3 ps on 6 leaves after
+  routing, its latest register at global route comes 93 ps earlier and
+  its skew halves; the tree balance no longer slows a gate of more than
+  16 registers (`flow/slice/post_cts.tcl`), and the ECO stage splits the
+  leaves over 80 ps at SS and runs two rounds. Signed off whole
+  (`--record`), run S28 has hold met, no slew pin, setup -10.2 ps at SS
+  and clock pin slew 60.04 ps on one register, but six split gates'
+  clock inputs open, which the split now avoids (run S29)
+  (`runs/closure_slice.rst`, sections 17 and 18).
+- The top's ECO stage also times the inputs' minimum budgets from the
+  register nearest the mean clock arrival at FF, as sign-off does one
+  corner at a time (`flow/common/eco_fast_hold.tcl`): with both corners
+  loaded the stage had read +8.0 ps on `out_ready` where sign-off read
+  -4.5 ps. The pending configuration copies are clocked up to 100 ps late
+  (`TOP_COPY_SKEW_PS`; trial TP2 at 80 ps: setup -16.9 ps at SS against
+  run T21's -59.5 ps) (`runs/closure_top.rst`, section 11).
 - The mesh's via stacks over the slices get one M6 rectangle over both
   vias' M6 boxes, as pdngen draws at its own stacks; the 2,908 markers of
   M6.AUX.3 stood at the inner corners of the cross that the boxes formed
