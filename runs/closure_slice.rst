@@ -818,3 +818,14 @@ register is clocked at 304.4 ps through ``clktree_3_1`` (107.6 ps for its
 
 .. image:: images/slice_s28_routed.png
    :width: 40%
+
+19. Run S29: the ECO stage with the split's input wires removed
+===============================================================
+
+Run S29 (4 threads) runs the ECO stage of commit ab37a95, in which the
+leaf split removes the wires of every input net that a copy joins, on run
+S28's routed database. Its first round split the same six leaves and
+changed 746 nets (run S28: 749); its router stopped on a pin without
+access point (DRT-1231) after 33 minutes and was in its second attempt at
+the end of the session, so the run has no result yet. Run S28 stays the
+recorded slice, with its six open nets in ``signoff/pending``.

@@ -149,6 +149,12 @@ TP2    top    copies clocked late       GDS        -16.9     -20.7      -4.5    
 S28    slice  no leaf across an SRAM,   GDS        -10.2     -39.4      +3.8         --        4    5,264
               six leaves split in the
               ECO stage
+T22    top    on S28's views; copies    GDS        -9.4      -23.9      +0.6         --        0    3,342
+              100 ps late, input hold
+              at the FF reference
+S29    slice  S28's ECO stage with the  ECO        --        --         --           --        --   --
+              split's input wires       (running)
+              removed
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -205,4 +211,8 @@ budgets, hold at FF, the router's markers). Trial TP2 (4 threads) gives a
 sign-off run of slack and clocks alone, and run S28 (4 threads to the
 routed database, 8 for the ECO stage) the whole sign-off run with
 ``--record``. They are recorded in ``closure_slice.rst`` (sections 16 to
-18) and ``closure_top.rst`` (section 11).
+18) and ``closure_top.rst`` (section 11). Run T22 (8 threads) gives its
+whole sign-off run with ``--record`` (hold met at FF in both modes), and
+run S29 (4 threads) was still in its ECO stage at the end of the session;
+they are recorded in ``closure_top.rst`` (section 12) and
+``closure_slice.rst`` (section 19).

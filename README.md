@@ -91,8 +91,10 @@ mutants, takes the slice through global placement with the flow's own checks,
 runs `signoff --early` on the placed slice and on the synthesized top, holds
 the placed slice to its floorplan and scan targets, and runs the project's
 own tests (`tests/`). It ends with one line, `N passed, N failed`. On this
-machine it took 15.5 minutes from a fresh clone with an empty HOME
-(commit 0339461: 8 passed, 0 failed).
+machine it took 17.0 minutes from a fresh clone with an empty HOME
+(commit 848aba3: 8 passed, 0 failed), beside a sign-off run and a slice
+ECO stage on the same machine; alone it took 12.1 minutes (commit
+8096848).
 
 Other targets: `make sim` (every testbench run), `make model` (the Murphi
 models, outside CI), `make slice-final` and `make top-final` (each level to
@@ -162,13 +164,15 @@ slice views):
 | Top setup and hold, routed, SS and FF | signoff | **not met**: -9.4 ps setup at SS (4 endpoints, the sequencer's reset to column 7); hold met (run T21: -4.1 ps); the configuration write meets (run T21: -59.5 ps) | T22 sign-off, `--record` |
 | Top slew, clocks | signoff | slew met; clocks **not met**: port register skew 57.4 ps at SS against 50 ps (the configuration decode's 23 registers; run T21: 37.1 ps), clock pin slew 45.9 ps at TT | T22 sign-off |
 | Top routing, LVS | signoff | pass | T22 sign-off |
-| Static IR drop at the top | 2% | passes | T22 sign-off |
+| Top DRC | signoff | pass | T22 sign-off |
+| Static IR drop at the top | 2% | 0.77% on VDD, 1.16% on VSS | T22 sign-off |
+| Top verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed clocks (port register skew) and electrical (only its pending row, since removed); open slack, levels | T22 sign-off, `--record` |
 | Flat timing, SS and FF | own script | **not met**: -33.2 ps setup at SS (release to column 7); configuration +56.5 ps; hold +11.7 ps at SS and -7.1 ps at FF on `out_ready`; seam, status and spine meet | `make flat`, T22 with S28 |
 | Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 667.9 ps and 198.5 ps at SS; 463.5 ps (met) and 132.2 ps at FF | `make flat`, T22 with S28 |
 | Tap window, read flat | 20 ps | **not met**: 23.7 ps at SS, 20.2 ps at FF (run T21: 15.8 and 12.8 ps) | `make flat`, T22 with S28 |
 | Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 (not run on T22 and S28) |
 | Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 (not run on T22 and S28) |
-| Own targets | `make targets` | hold buffers 7.84% (run T21: 11.07%), SLVT 11.18%, flat utilization 51.43%, channels 11.664 um, links flop to flop, release latency 7, floorplan pass; IR sum: see below | `make targets`, T22 with S28 |
+| Own targets | `make targets` | hold buffers 7.84% (run T21: 11.07%), SLVT 11.18%, flat utilization 51.43%, channels 11.664 um, links flop to flop, release latency 7, floorplan pass; IR sum 1.815% on VSS and 1.330% on VDD passes (read once the top's sign-off had ended) | `make targets` and `scripts/check_report_targets.py ir_sum`, T22 with S28 |
 
 - The slice's clock gate copies and leaf buffers are grouped so that no
   leaf spans an SRAM (`flow/slice/cts_pre.tcl`): in run S27, 34 of the 37
