@@ -96,17 +96,24 @@ SLICE_ECO      ?= 1
 # 60 ps clock slew limit at TT (64.2 to 70.3 ps) are SLVT gates of 24 to
 # 26 registers whose own edge is slow (Elmore delay of their wire under
 # 5 ps); they read 81.4 to 87.7 ps at SS, and every other leaf at most
-# 79.2 ps. Halving their load brings them under the limit.
-SLICE_ECO_CLOCK_SLEW_PS = 80
+# 79.2 ps. Halving their load brings them under the limit. Split at 80 ps,
+# run S28 was left with one register pin at 60.04 ps at TT (a 23-register
+# gate copy in the seam receiver), which read 76.4 ps at SS; over the
+# register pins above 45 ps at TT the SS figure is 1.22 to 1.46 times the
+# TT one, so a pin at 72 ps at SS reads at most 59.2 ps at TT.
+SLICE_ECO_CLOCK_SLEW_PS = 72
 # Hold margin of the slice's ECO repair (ps). The flat run read a slice's
 # hold up to 9 ps worse than the slice alone (flat run of runs T18 and S20),
 # but at 10 ps (run S23) the repair changed the nets of 2,964 cells (run
 # S20, at 5 ps: 1,487), 16,027 neighbouring nets were laid again (9,770),
 # and setup at SS went from the repair's +3.4 ps to -96.0 ps once routed.
 SLICE_ECO_HOLD_MARGIN_PS = 5
-# Rounds of the ECO stage, 1 or 2 (eco_again below). The second round
-# repairs on the routed wires of the first (slice run S27).
-SLICE_ECO_ROUNDS = 2
+# Rounds of the ECO stage, 1 to 3 (eco_again below). Each later round
+# repairs on the routed wires of the one before (slice run S27). Run S28
+# read -35.2 ps of setup at SS before the first round, -27.3 ps after it
+# and -10.2 ps after the second, whose repair changed 88 nets (the first
+# 749); a third round repairs what the second's routing left.
+SLICE_ECO_ROUNDS = 3
 SLICE_ECO_ARGS  = ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
                   ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
                   ECO_EXTRA_SDC=$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc
@@ -205,7 +212,8 @@ slice-eco: slice-route
 	            { $(call eco_route,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS)); } && \
 	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1 \
-	            $(if $(filter 2,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),1))"
+	            $(if $(filter 2 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),1)) \
+	            $(if $(filter 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),2))"
 
 # Final database, netlist, parasitics, reports and GDS
 slice-final: slice-$(SLICE_BEFORE_FINAL)

@@ -774,7 +774,15 @@ each slice's clock pin, in three binary levels with equal wire and equal
 buffers on every branch. Each slice builds its own tree from its clock pin.
 The top's own registers hang on the tap of the slice column above them,
 through a branch delayed to that slice's mean register latency. The branch
-lengths follow from the slice positions.
+lengths follow from the slice positions. After global routing, a unit
+below a tap that holds registers on port paths and reads more than 15 ps
+ahead of the mean register arrival at SS takes further delay cells, while
+it stays within 15 ps of the mean at FF, since the specification holds the
+port registers within 5% of the period of that mean and the placement
+estimate of the tree stage under-reads the north band's lead. A cell in
+front of the configuration decode's unit also goes in front of the clock
+of each group of pending copies, so that the decoded write keeps the
+offset that the tree stage gave it.
 
 =====  ==============================================  ===========
 Level  Branch                                          Length (um)
@@ -919,6 +927,13 @@ the SRAM pins is 65.8 ps. The gated paths set it: the clock climbs 160 um
 on M5 from the south pin, passes two or three levels to each gate, the gate
 and three or four levels below it, and the free registers are then delayed
 to match.
+
+From run S30 the root at the clock pin drives a single trunk buffer, placed
+between the buffers of the slice's south and north halves, so that both
+hang on wires of about the same length. The root at the south edge had
+driven them directly, over 47 and 141 um in run S28, whose routed north
+half then read 48 ps later than the estimate that the delay cells were set
+on; the trunk adds one buffer to the insertion.
 
 8. Slice port budgets
 =====================

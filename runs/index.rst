@@ -152,9 +152,18 @@ S28    slice  no leaf across an SRAM,   GDS        -10.2     -39.4      +3.8    
 T22    top    on S28's views; copies    GDS        -9.4      -23.9      +0.6         --        0    3,342
               100 ps late, input hold
               at the FF reference
-S29    slice  S28's ECO stage with the  ECO        --        --         --           --        --   --
-              split's input wires       (running)
+S29    slice  S28's ECO stage with the  GDS        -3.7      -5.5       +4.7         --        5    5,263
+              split's input wires
               removed
+S30    slice  trunk buffer at the       ECO        -8.4      --         +4.9         --        --   --
+              root, leaves split from   (stopped)
+              72 ps, three ECO rounds
+TP3    top    north unit delayed after  GDS        -4.9      -15.2      +3.4         --        --   --
+              global routing, SLVT in   (partial
+              the ECO repair (trial)    sign-off)
+T23    top    on S29's views; TP3's     GDS        --        --         --           --        0    --
+              changes, copies follow    (sign-off
+              the decode                running)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -212,7 +221,11 @@ sign-off run of slack and clocks alone, and run S28 (4 threads to the
 routed database, 8 for the ECO stage) the whole sign-off run with
 ``--record``. They are recorded in ``closure_slice.rst`` (sections 16 to
 18) and ``closure_top.rst`` (section 11). Run T22 (8 threads) gives its
-whole sign-off run with ``--record`` (hold met at FF in both modes), and
-run S29 (4 threads) was still in its ECO stage at the end of the session;
-they are recorded in ``closure_top.rst`` (section 12) and
-``closure_slice.rst`` (section 19).
+whole sign-off run with ``--record`` (hold met at FF in both modes); it is
+recorded in ``closure_top.rst`` (section 12).
+Run S29 (4 threads) gives its whole sign-off run with ``--record``, run
+S30 (8 threads) its third ECO round's extraction before the repair at
+which OpenROAD stopped, and trial TP3 (4 threads) a sign-off run of slack
+and clocks alone; they are recorded in ``closure_slice.rst`` (sections 19
+and 20) and ``closure_top.rst`` (section 13). Run T23 (8 threads) is
+recorded in ``closure_top.rst`` (section 14).

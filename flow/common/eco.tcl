@@ -126,7 +126,14 @@ set hold_margin $::env(ECO_HOLD_MARGIN_PS)
 # 7f4593f on run S20's views), its last-gasp moves took the worst setup
 # from -14.1 to -83.6 ps at SS on u_config.cfg_height[96]. A level that
 # sets ECO_SKIP_LAST_GASP leaves that phase out.
-set setup_args {-setup -setup_margin 5 -verbose}
+# Pin swaps are left out. In slice run S30's third round, a pin swap of
+# the setup repair stopped OpenROAD on a segmentation fault
+# (rsz::SwapPinsMove::swapPins in dbITerm::disconnect), and in run S28's
+# second round the one pin swap on the worst path was estimated to take
+# it from -18.0 to +4.6 ps, where sign-off read -10.2 ps on the same
+# endpoint once routed: a swap changes the nets at both inputs, which are
+# then timed on the placement estimate.
+set setup_args {-setup -setup_margin 5 -skip_pin_swap -verbose}
 if {[env_var_exists_and_non_empty ECO_SKIP_LAST_GASP] && $::env(ECO_SKIP_LAST_GASP)} {
   lappend setup_args -skip_last_gasp
 }

@@ -253,15 +253,25 @@ set free_inputs [group_buffers clkfree_leaf [sink_groups [sink_items $free_pins]
 
 # Upper tree
 # The gates and the leaf buffers are grouped by location, level by level,
-# until the root drives two buffers. The tree builder is kept off this
+# until the root drives one trunk buffer. The tree builder is kept off this
 # tree, because its H-tree starts at the centre of the slice and doubles
 # back to the sinks beside the clock pin, which cost 30 ps.
+# The trunk stands between the two halves' buffers, so that both hang on
+# wires of about the same length. In slice run S28 the root at the south
+# edge drove them directly, over 47 um to the south half and 141 um to the
+# north half; the tree stage balanced that with delay cells on placement
+# estimates, and once routed the north half's buffer read 107.6 ps after
+# the root against 59.3 ps for the south half's, which launched the worst
+# setup path (-10.2 ps at SS, u_gather.out_bank[5] to bank 2's merge) 54 ps
+# after its capture. The root's wire up to the trunk is common to every
+# register.
 set items [concat $gate_inputs $link_inputs $free_inputs]
 set level 0
 foreach {size span master} {
   16   45 BUFx12f_ASAP7_75t_SL
    9  120 BUFx16f_ASAP7_75t_SL
    4 1000 BUFx16f_ASAP7_75t_SL
+   2 1000 BUFx16f_ASAP7_75t_SL
 } {
   incr level
   set items [group_buffers clktree_$level [sink_groups $items $size $span] $clock_net $master]

@@ -13,183 +13,9 @@ set ::sample_sinks  16
 # scales with the slice's latency from SS to FF.
 set ::delay_cell    BUFx12f_ASAP7_75t_SL
 
-# ==========================================================================
-# Clock pins and arrivals
-# ==========================================================================
-
-proc clock_is_sink {iterm} {
-  set master [[$iterm getInst] getMaster]
-  if {[$master isBlock]} {
-    return 1
-  }
-  return [expr {[$master isSequential] && ![string match ICG* [$master getName]]}]
-}
-
-# Register and slice clock pins below a net, through buffers and gates
-proc clock_sinks {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[clock_is_sink $iterm]} {
-      lappend found $iterm
-      continue
-    }
-    set output [[$iterm getInst] getFirstOutput]
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend found {*}[clock_sinks [$output getNet]]
-    }
-  }
-  return $found
-}
-
-proc clock_pin {iterm} {
-  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-# Latest rising arrival over all corners, in ps
-proc clock_arrival {iterm} {
-  return [expr {[get_property [clock_pin $iterm] arrival_max_rise] * [sta::unit_scale time] / 1e-12}]
-}
-
-# Rising arrival at one corner, in ps, read from the hold check at a data
-# pin of the same cell, because pin arrivals are kept only as the worst
-# over all corners
-proc clock_arrival_at {iterm scene} {
-  set inst [$iterm getInst]
-  set clock [[$iterm getMTerm] getName]
-  foreach data [$inst getITerms] {
-    if {![$data isInputSignal] || [$data getNet] eq "NULL" || [[$data getMTerm] getName] eq $clock} {
-      continue
-    }
-    set ends [find_timing_paths -to [clock_pin $data] -scenes $scene -path_delay min]
-    foreach end $ends {
-      if {[$end is_check] && [get_full_name [[$end target_clk_path] pin]] eq [get_full_name [clock_pin $iterm]]} {
-        return [expr {[[$end target_clk_path] arrival] / 1e-12}]
-      }
-    }
-  }
-  return ""
-}
-
-proc clock_mean {values} {
-  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
-}
-
-# ==========================================================================
-# Slice clock latency from its timing views
-# ==========================================================================
-
-# The slice's view gives the earliest and latest register clock arrival
-# behind its clock pin as min and max clock tree paths, and their middle is
-# taken as the slice's mean latency. The copy that the top reads while the
-# slice has no tree of its own carries none, so the top's registers are
-# then matched to the tap.
-proc slice_latency {master pin corner} {
-  set variable [string toupper $corner]_LIB_FILES
-  if {![info exists ::env($variable)]} {
-    return 0.0
-  }
-  foreach file $::env($variable) {
-    if {![string match *.lib $file] || ![file exists $file]} {
-      continue
-    }
-    set stream [open $file]
-    set text [read $stream]
-    close $stream
-    if {![regexp -indices [format {cell\s*\(\s*"?%s"?\s*\)} $master] $text cell]} {
-      continue
-    }
-    set scale 1.0
-    if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
-      set scale 1000.0
-    }
-    if {![regexp -indices -start [lindex $cell 1] [format {pin\s*\(\s*"?%s"?\s*\)} $pin] $text start]} {
-      return 0.0
-    }
-    set next [string first "pin(" $text [lindex $start 1]]
-    set group [string range $text [lindex $start 1] [expr {$next < 0 ? "end" : $next}]]
-    set values {}
-    foreach kind {min max} {
-      set pattern [format {timing_type\s*:\s*%s_clock_tree_path\s*;\s*cell_rise\s*\(\w*\)\s*.\s*values\s*\(\s*"([-0-9.eE+]+)} $kind]
-      if {[regexp $pattern $group -> value]} {
-        lappend values [expr {$value * $scale}]
-      }
-    }
-    if {[llength $values] == 2} {
-      return [clock_mean $values]
-    }
-    return 0.0
-  }
-  return 0.0
-}
-
-# ==========================================================================
-# Delay cells
-# ==========================================================================
-
-# Delay cells form a chain in front of a unit's input, each placed on the
-# unit's input and spread by the legalizer.
-proc clock_pad {input} {
-  set driver [[$input getNet] getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkpad_* [[$driver getInst] getName]]} {
-    return ""
-  }
-  return [$driver getInst]
-}
-
-# Delay cells in front of an input, nearest first
-proc clock_chain {input} {
-  set chain {}
-  set net [$input getNet]
-  while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![string match clkpad_* [[$driver getInst] getName]]} {
-      return $chain
-    }
-    lappend chain [$driver getInst]
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-}
-
-proc clock_delay_add {input} {
-  set block [ord::get_db_block]
-  set name "clkpad_[incr ::clock_pad_count]"
-  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $::delay_cell] $name]
-  lassign [[$input getInst] getLocation] x y
-  $pad setLocation $x $y
-  $pad setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
-  $net setSigType CLOCK
-  # A tap net is dont-touch against repair, so it is released while the
-  # chain is hooked on and then held again.
-  set upstream [$input getNet]
-  set held [$upstream isDoNotTouch]
-  $upstream setDoNotTouch 0
-  $input disconnect
-  [$pad findITerm A] connect $upstream
-  [$pad findITerm Y] connect $net
-  $input connect $net
-  $upstream setDoNotTouch $held
-}
-
-proc clock_delay_remove {input} {
-  set pad [clock_pad $input]
-  if {$pad eq ""} {
-    return
-  }
-  set upstream [[$pad findITerm A] getNet]
-  set held [$upstream isDoNotTouch]
-  $upstream setDoNotTouch 0
-  set net [$input getNet]
-  $input disconnect
-  $input connect $upstream
-  odb::dbInst_destroy $pad
-  odb::dbNet_destroy $net
-  $upstream setDoNotTouch $held
-}
-set ::clock_pad_count 0
+# Clock pins and arrivals, the slice's latency from its views, delay cells
+# and the units below the taps
+source $::env(PROJECT_ROOT)/flow/top/clock_lib.tcl
 
 # ==========================================================================
 # Top register branches
@@ -216,70 +42,13 @@ unset_timing_derate
 set_wire_rc -signal -layer M6
 estimate_parasitics -placement
 
-proc clock_gate_inputs {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      lappend found $iterm
-    } elseif {![clock_is_sink $iterm]} {
-      set output [$inst getFirstOutput]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend found {*}[clock_gate_inputs [$output getNet]]
-      }
-    }
-  }
-  return $found
-}
-
-set ::slice_pins {}
-set branches {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set pin [$inst findITerm clk]
-    set tap_net [$pin getNet]
-    lappend ::slice_pins [list [[[$tap_net getFirstOutput] getInst] getName] $pin]
-  } elseif {[string match htree_branch_* [$inst getName]]} {
-    lappend branches [list [$inst getName] [$inst findITerm A] [clock_sinks [[$inst findITerm Y] getNet]]]
-  }
-}
-set ::slice_pins [lsort -dictionary -index 0 $::slice_pins]
+set units [top_units]
 set slice_master [[[[lindex $::slice_pins 0 1] getInst] getMaster] getName]
-
-set units {}
-foreach branch $branches {
-  lassign $branch name input sinks
-  set gates [clock_gate_inputs [[[$input getInst] findITerm Y] getNet]]
-  if {[llength $gates] == 0} {
-    lappend units [list $name $input $sinks]
-    continue
-  }
-  foreach gate $gates {
-    set output [[$gate getInst] getFirstOutput]
-    lappend units [list [[$gate getInst] getName] $gate [clock_sinks [$output getNet]]]
-  }
-}
 
 foreach corner {ss ff} {
   set ::latency($corner) [slice_latency $slice_master clk $corner]
 }
 puts [format "post_cts: slice mean latency %.1f ps at SS, %.1f ps at FF" $::latency(ss) $::latency(ff)]
-
-# Mean arrival of a unit's registers at one corner, from a sample of them
-proc unit_arrival {sinks corner} {
-  set step [expr {max(1, [llength $sinks] / $::sample_sinks)}]
-  set values {}
-  for {set index 0} {$index < [llength $sinks]} {incr index $step} {
-    set value [clock_arrival_at [lindex $sinks $index] $corner]
-    if {$value ne ""} {
-      lappend values $value
-    }
-  }
-  return [clock_mean $values]
-}
 
 # The slice clock pin on the tap that feeds a unit, through its branch
 # buffer, delay cells and any gate
@@ -385,7 +154,7 @@ set window_limit    20.0
 # Mean arrival at the top registers of each branch after its slice pin,
 # against the slice's latency, both on the placement estimates
 set branch_lines {}
-foreach branch $branches {
+foreach branch $::branches {
   lassign $branch name input sinks
   set slice_pin [unit_slice_pin $input]
   set line [format "%-22s %6d" $name [llength $sinks]]

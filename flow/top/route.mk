@@ -7,6 +7,10 @@
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
+# Units below the taps that global routing shows more than 30 ps ahead of
+# the register mean take delay cells (port register skew at sign-off)
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/top/grt_ports.tcl
+
 # M8 and M9 get their resistance before the final drop analysis
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/top/final_rc.tcl
 

@@ -9,12 +9,14 @@ TOP_LOGS        = $(TOP_WORK)/logs/asap7/frw_top/base
 TOP_STAMPS      = $(TOP_WORK)/stamps
 TOP_PLAN        = $(TOP_WORK)/plan
 TOP_CORES      ?= 4
-# SLVT serves only the clock tree at the top, which places its cells itself
+# SLVT serves the clock tree at the top, which places its cells itself,
+# and the ECO stage's repair (TOP_ECO_DONT_USE below), not the flow's
+# synthesis, placement and repair
 TOP_DONT_USE    = $(DONT_USE_CELLS) *_ASAP7_75t_SL
-TOP_ORFS        = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+TOP_ORFS_ARGS   = --no-print-directory -f $(FLOW_HOME)/Makefile \
                   DESIGN_CONFIG=$(TOP_CONFIG) NUM_CORES=$(TOP_CORES) \
-                  SLICE_LEF=$(PROJECT_ROOT)/$(SLICE_VIEWS)/frw_slice.lef \
-                  DONT_USE_CELLS='$(TOP_DONT_USE)'
+                  SLICE_LEF=$(PROJECT_ROOT)/$(SLICE_VIEWS)/frw_slice.lef
+TOP_ORFS        = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS='$(TOP_DONT_USE)'
 
 include flow/top/rtl.mk
 
@@ -76,8 +78,9 @@ top-clean:
 	rm -rf $(TOP_WORK)
 
 # Clock tree: the H-tree to one tap per slice, then trees below the taps
-TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/top/post_cts.tcl
-TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk
+TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/top/post_cts.tcl \
+                  flow/top/clock_lib.tcl
+TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk flow/top/grt_ports.tcl flow/top/clock_lib.tcl
 TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_fill.tcl \
                   flow/common/eco_route.tcl flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl \
                   flow/common/eco_fast_hold.tcl
@@ -106,6 +109,25 @@ TOP_ECO        ?= 1
 TOP_ECO_HOLD_MARGIN_PS = 5
 # The setup repair's last phase is left out at the top (flow/common/eco.tcl)
 TOP_ECO_SKIP_LAST_GASP = 1
+# The ECO stage's repair may swap cells on a failing path to SLVT. Run
+# T22 left -9.4 ps at SS on the sequencer's synchronised reset to column
+# 7's release registers (sequencer_reset_q to u_sequencer.rel_plane[14]),
+# through four RVT and LVT buffers that the repair could not make faster
+# without it; SLVT then stood at 11.18% of the flat design's cells against
+# the limit of 32%.
+TOP_ECO_DONT_USE = $(DONT_USE_CELLS)
+TOP_ECO_ORFS    = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS='$(TOP_ECO_DONT_USE)'
+TOP_ECO_ARGS    = ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SKIP_LAST_GASP=$(TOP_ECO_SKIP_LAST_GASP) \
+                  ECO_EXTRA_SDC=$(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl
+# Rounds of the top's ECO stage, 1 or 2 (eco_again in the Makefile). Trial
+# TP3 (run T22's flow with SLVT in the repair and the port units delayed
+# after global routing) read -36.8 ps at SS before its one round and
+# -4.9 ps at sign-off after it (7 endpoints, the sequencer's plane
+# registers to its release requests). A second round, as the slice's,
+# stopped OpenROAD on a segmentation fault in its setup repair in run T23
+# (rsz::UnbufferMove, in grt::GlobalRouter::getPinGridPositions, on the
+# database that the first round had routed), so the top runs one.
+TOP_ECO_ROUNDS  = 1
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 TOP_FINAL_IN    = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL) flow/top/final_rc.tcl \
                   flow/common/unique_net_names.tcl $(SLICE_STAMPS)/final
@@ -123,21 +145,20 @@ top-route: top-cts
 	  -- $(TOP_ORFS) do-route
 
 top-eco: top-route
-	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) --settings "hold_margin=$(TOP_ECO_HOLD_MARGIN_PS) last_gasp=$(TOP_ECO_SKIP_LAST_GASP)" \
+	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) --settings "hold_margin=$(TOP_ECO_HOLD_MARGIN_PS) last_gasp=$(TOP_ECO_SKIP_LAST_GASP)" "dont_use=$(TOP_ECO_DONT_USE)" "rounds=$(TOP_ECO_ROUNDS)" \
 	  --outputs $(TOP_RESULTS)/5_route.odb \
 	  -- sh -c "rm -f $(TOP_RESULTS)/5_4_eco_routed.odb && \
 	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_parasitics.log 2>&1 && \
 	            rm -f $(TOP_RESULTS)/5_4_eco_grt.odb && \
-	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) \
-	              ECO_SKIP_LAST_GASP=$(TOP_ECO_SKIP_LAST_GASP) \
-	              ECO_EXTRA_SDC=$(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl \
+	            $(TOP_ECO_ORFS) command ECO_SPEF=5_4_eco_before.spef $(TOP_ECO_ARGS) \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(TOP_LOGS)/5_4_eco.log 2>&1 && \
 	            { $(call eco_route,$(TOP_ORFS),$(TOP_LOGS),$(TOP_RESULTS)); } && \
 	            $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
-	            > $(TOP_LOGS)/5_4_eco_fill.log 2>&1"
+	            > $(TOP_LOGS)/5_4_eco_fill.log 2>&1 \
+	            $(if $(filter 2,$(TOP_ECO_ROUNDS)),&& $(call eco_again,$(TOP_ECO_ORFS),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_ECO_ARGS),1))"
 
 # Final database, netlist, parasitics, reports and the GDS with the slices
 top-final: top-$(TOP_BEFORE_FINAL)

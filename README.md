@@ -151,16 +151,16 @@ The commits after the tag change the flow for the next closure runs. None
 of it has been through a release run; the figures above remain release
 1.0's, and the ones below name their runs.
 
-The latest figures, each from the run named (slice run S28 at commit
-69131db, the recorded slice; top run T22 at commit 69131db on run S28's
-slice views):
+The latest figures, each from the run named (slice run S29, the ECO
+stage of commit ab37a95 on run S28's routed slice, the recorded slice;
+top run T22 at commit 69131db on run S28's slice views):
 
 | Target | Limit | Latest | Run |
 |---|---|---|---|
-| Slice setup and hold, routed, SS and FF | signoff | **not met**: -10.2 ps setup at SS (8 endpoints, the gather-to-merge paths, launched 54 ps after capture by the routed tree); hold met (run S20: -19.4 ps) | S28 sign-off, `--record` |
-| Slice slew and clock slew | signoff | slew met (run S20: 72 pins); clock pin slew **not met**: 60.04 ps at TT on 1 register (run S20: 218.7 ps on 204) | S28 sign-off |
-| Slice routing, LVS, DRC, IR | signoff | **not met**: 4 router markers at bank 2's SRAM edge and 6 open nets (the clock inputs of the ECO stage's split gates, now avoided by the flow; run S29); DRC and IR pass | S28 sign-off |
-| Slice verdict | SIGNOFF PASS | SIGNOFF FAIL, 21 checks passed; failed lvs, parasitics (the 6 open nets); open slack, clocks, routing | S28 sign-off, `--record` |
+| Slice setup and hold, routed, SS and FF | signoff | **not met**: -3.7 ps setup at SS (2 endpoints, the gather-to-merge paths, launched 53 ps after capture by the routed tree; run S28: -10.2 ps); hold met (+4.7 ps at FF) | S29 sign-off, `--record` |
+| Slice slew and clock slew | signoff | slew **not met**: 2 pins at 0.3227 and 0.321 ns against 0.32 ns at SS (run S28: none); clock pin slew met: 59.49 ps at TT (run S28: 60.04 ps) | S29 sign-off |
+| Slice routing, LVS, DRC, IR | signoff | **not met**: 5 router markers and 2 LVS shorts at the east edge of bank 2's SRAMs; no open net (run S28: 6, the split gates' clock inputs); DRC and IR (0.66%) pass | S29 sign-off |
+| Slice verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed lvs (2 shorts) and clocks (only on its pending row, since removed: every clock item passes); open slack, routing, electrical under the pending list of its commit | S29 sign-off, `--record` |
 | Top setup and hold, routed, SS and FF | signoff | **not met**: -9.4 ps setup at SS (4 endpoints, the sequencer's reset to column 7); hold met (run T21: -4.1 ps); the configuration write meets (run T21: -59.5 ps) | T22 sign-off, `--record` |
 | Top slew, clocks | signoff | slew met; clocks **not met**: port register skew 57.4 ps at SS against 50 ps (the configuration decode's 23 registers; run T21: 37.1 ps), clock pin slew 45.9 ps at TT | T22 sign-off |
 | Top routing, LVS | signoff | pass | T22 sign-off |
