@@ -158,12 +158,15 @@ S29    slice  S28's ECO stage with the  GDS        -3.7      -5.5       +4.7    
 S30    slice  trunk buffer at the       ECO        -8.4      --         +4.9         --        --   --
               root, leaves split from   (stopped)
               72 ps, three ECO rounds
+S31    slice  S30's ECO stage without   GDS        +10.7     0          -4.0         --        3    --
+              pin swaps                 (partial
+                                        sign-off)
 TP3    top    north unit delayed after  GDS        -4.9      -15.2      +3.4         --        --   --
               global routing, SLVT in   (partial
               the ECO repair (trial)    sign-off)
-T23    top    on S29's views; TP3's     GDS        --        --         --           --        0    --
-              changes, copies follow    (sign-off
-              the decode                running)
+T23    top    on S29's views; TP3's     GDS        -9.6      -9.6       +3.4         --        0    3,347
+              changes, copies follow
+              the decode
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -225,7 +228,9 @@ whole sign-off run with ``--record`` (hold met at FF in both modes); it is
 recorded in ``closure_top.rst`` (section 12).
 Run S29 (4 threads) gives its whole sign-off run with ``--record``, run
 S30 (8 threads) its third ECO round's extraction before the repair at
-which OpenROAD stopped, and trial TP3 (4 threads) a sign-off run of slack
+which OpenROAD stopped, run S31 (6 threads) a sign-off run of slack,
+clocks, electrical, routing, LVS and parasitics alone, and trial TP3 (4 threads) a sign-off run of slack
 and clocks alone; they are recorded in ``closure_slice.rst`` (sections 19
-and 20) and ``closure_top.rst`` (section 13). Run T23 (8 threads) is
-recorded in ``closure_top.rst`` (section 14).
+to 21) and ``closure_top.rst`` (section 13). Run T23 (8 threads) gives its
+whole sign-off run with ``--record``; it is recorded in
+``closure_top.rst`` (section 14).

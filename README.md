@@ -153,7 +153,8 @@ of it has been through a release run; the figures above remain release
 
 The latest figures, each from the run named (slice run S29, the ECO
 stage of commit ab37a95 on run S28's routed slice, the recorded slice;
-top run T22 at commit 69131db on run S28's slice views):
+top run T23 at commit 72a4969 on run S29's slice views, with the ECO
+stage of commit 0c4a468 and one ECO round):
 
 | Target | Limit | Latest | Run |
 |---|---|---|---|
@@ -161,19 +162,33 @@ top run T22 at commit 69131db on run S28's slice views):
 | Slice slew and clock slew | signoff | slew **not met**: 2 pins at 0.3227 and 0.321 ns against 0.32 ns at SS (run S28: none); clock pin slew met: 59.49 ps at TT (run S28: 60.04 ps) | S29 sign-off |
 | Slice routing, LVS, DRC, IR | signoff | **not met**: 5 router markers and 2 LVS shorts at the east edge of bank 2's SRAMs; no open net (run S28: 6, the split gates' clock inputs); DRC and IR (0.66%) pass | S29 sign-off |
 | Slice verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed lvs (2 shorts) and clocks (only on its pending row, since removed: every clock item passes); open slack, routing, electrical under the pending list of its commit | S29 sign-off, `--record` |
-| Top setup and hold, routed, SS and FF | signoff | **not met**: -9.4 ps setup at SS (4 endpoints, the sequencer's reset to column 7); hold met (run T21: -4.1 ps); the configuration write meets (run T21: -59.5 ps) | T22 sign-off, `--record` |
-| Top slew, clocks | signoff | slew met; clocks **not met**: port register skew 57.4 ps at SS against 50 ps (the configuration decode's 23 registers; run T21: 37.1 ps), clock pin slew 45.9 ps at TT | T22 sign-off |
-| Top routing, LVS | signoff | pass | T22 sign-off |
-| Top DRC | signoff | pass | T22 sign-off |
-| Static IR drop at the top | 2% | 0.77% on VDD, 1.16% on VSS | T22 sign-off |
-| Top verdict | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed clocks (port register skew) and electrical (only its pending row, since removed); open slack, levels | T22 sign-off, `--record` |
-| Flat timing, SS and FF | own script | **not met**: -33.2 ps setup at SS (release to column 7); configuration +56.5 ps; hold +11.7 ps at SS and -7.1 ps at FF on `out_ready`; seam, status and spine meet | `make flat`, T22 with S28 |
-| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 667.9 ps and 198.5 ps at SS; 463.5 ps (met) and 132.2 ps at FF | `make flat`, T22 with S28 |
-| Tap window, read flat | 20 ps | **not met**: 23.7 ps at SS, 20.2 ps at FF (run T21: 15.8 and 12.8 ps) | `make flat`, T22 with S28 |
-| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 (not run on T22 and S28) |
-| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 (not run on T22 and S28) |
-| Own targets | `make targets` | hold buffers 7.84% (run T21: 11.07%), SLVT 11.18%, flat utilization 51.43%, channels 11.664 um, links flop to flop, release latency 7, floorplan pass; IR sum 1.815% on VSS and 1.330% on VDD passes (read once the top's sign-off had ended) | `make targets` and `scripts/check_report_targets.py ir_sum`, T22 with S28 |
+| Top setup and hold, routed, SS and FF | signoff | **not met**: -9.6 ps setup at SS (1 endpoint, the decoded write to column 7's pending copy; run T22: -9.4 ps on the reset path, which now meets); hold met (+3.4 ps at FF) | T23 sign-off, `--record` |
+| Top slew, clocks | signoff | slew met; clocks met: port register skew 16.2 ps at SS (run T22: 57.4 ps), clock pin slew 46.0 ps at TT | T23 sign-off |
+| Top routing, LVS | signoff | pass | T23 sign-off |
+| Top DRC | signoff | pass | T23 sign-off |
+| Static IR drop at the top | 2% | 0.74% on VDD, 1.28% on VSS | T23 sign-off |
+| Top verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed clocks (only on its pending row, since removed: every clock item passes); open slack, levels | T23 sign-off, `--record` |
+| Flat timing, SS and FF | own script | **not met**: -20.5 ps setup at SS (column 4's reset into slice 4); release +27.4 ps (run T22: -33.2 ps) and configuration +75.8 ps meet; hold +16.9 ps at SS and -8.2 ps at FF on `scan_in[32]` under the flat script's own input reference; seam, status and spine meet | `make flat`, T23 with S29 |
+| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 689.3 ps and 228.9 ps at SS; 474.2 ps (met) and 151.0 ps at FF | `make flat`, T23 with S29 |
+| Tap window, read flat | 20 ps | **not met**: 27.8 ps at SS, 23.6 ps at FF (run T22: 23.7 and 20.2 ps) | `make flat`, T23 with S29 |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 (not run on T23 and S29) |
+| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 (not run on T23 and S29) |
+| Own targets | `make targets` | hold buffers 7.95%, SLVT 11.18%, flat utilization 51.43%, channels 11.664 um, links flop to flop, release latency 7, floorplan, IR sum 1.935% pass | `make targets`, T23 with S29 |
 
+- The top's units that hold registers on port paths are held within
+  15 ps of the register mean on global route parasitics
+  (`flow/top/grt_ports.tcl`), and the pending copies follow the decode:
+  the tree stage's estimate had left the configuration decode 57.4 ps
+  ahead of the mean at sign-off (run T22); run T23 reads 16.2 ps and
+  passes every clock item. The top's ECO repair may use SLVT (run T22's
+  reset path meets). The slice's root drives a trunk buffer between its
+  two halves, its ECO stage splits leaves from 72 ps at SS and runs three
+  rounds without pin swaps (run S30 stopped on an OpenROAD fault in a pin
+  swap); run S31, the slice of the committed flow, meets setup (+10.7 ps)
+  and every clock item, with -4.0 ps of input hold at FF, one slew pin
+  and 3 markers at bank 2's SRAM edge in a partial sign-off run
+  (`runs/closure_slice.rst`, sections 19 to 21; `runs/closure_top.rst`,
+  sections 13 and 14).
 - The slice's clock gate copies and leaf buffers are grouped so that no
   leaf spans an SRAM (`flow/slice/cts_pre.tcl`): in run S27, 34 of the 37
   leaves over the 60 ps clock slew limit at TT held registers on both
