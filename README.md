@@ -91,8 +91,8 @@ mutants, takes the slice through global placement with the flow's own checks,
 runs `signoff --early` on the placed slice and on the synthesized top, holds
 the placed slice to its floorplan and scan targets, and runs the project's
 own tests (`tests/`). It ends with one line, `N passed, N failed`. On this
-machine it took 17.0 minutes from a fresh clone with an empty HOME
-(commit 848aba3: 8 passed, 0 failed), beside a sign-off run and a slice
+machine it took 14.3 minutes from a fresh clone with an empty HOME
+(commit 494ea4a: 8 passed, 0 failed), beside a sign-off run and a slice
 ECO stage on the same machine; alone it took 12.1 minutes (commit
 8096848).
 
@@ -171,8 +171,8 @@ stage of commit 0c4a468 and one ECO round):
 | Flat timing, SS and FF | own script | **not met**: -20.5 ps setup at SS (column 4's reset into slice 4); release +27.4 ps (run T22: -33.2 ps) and configuration +75.8 ps meet; hold +16.9 ps at SS and -8.2 ps at FF on `scan_in[32]` under the flat script's own input reference; seam, status and spine meet | `make flat`, T23 with S29 |
 | Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 689.3 ps and 228.9 ps at SS; 474.2 ps (met) and 151.0 ps at FF | `make flat`, T23 with S29 |
 | Tap window, read flat | 20 ps | **not met**: 27.8 ps at SS, 23.6 ps at FF (run T22: 23.7 and 20.2 ps) | `make flat`, T23 with S29 |
-| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T18 and S20 (not run on T23 and S29) |
-| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T18 and S20 (not run on T23 and S29) |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T23 and S29 |
+| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T23 and S29 |
 | Own targets | `make targets` | hold buffers 7.95%, SLVT 11.18%, flat utilization 51.43%, channels 11.664 um, links flop to flop, release latency 7, floorplan, IR sum 1.935% pass | `make targets`, T23 with S29 |
 
 - The top's units that hold registers on port paths are held within
