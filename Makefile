@@ -80,7 +80,7 @@ SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.
 SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_leaves.tcl \
                   flow/common/eco_fill.tcl flow/common/eco_parasitics.tcl flow/common/eco_route.tcl \
                   flow/slice/eco_routing.tcl constraints/frw_slice_budgets.sdc \
-                  flow/common/unique_net_names.tcl
+                  flow/common/eco_fast_hold.tcl flow/common/unique_net_names.tcl
 
 # The ECO stage is on for the slice, and the final database is the
 # stage's. Run S20 (runs/closure_slice.rst) took run S18's routed slice
@@ -114,9 +114,18 @@ SLICE_ECO_HOLD_MARGIN_PS = 5
 # and -10.2 ps after the second, whose repair changed 88 nets (the first
 # 749); a third round repairs what the second's routing left.
 SLICE_ECO_ROUNDS = 3
+# Slew and capacitance margin of the ECO stage's repair_design (percent).
+# Run S31's third round left one load pin at 0.3209 ns against the 0.320
+# ns limit.
+SLICE_ECO_SLEW_MARGIN = 5
+# The repair times the inputs' minimum delays from sign-off's FF reference
+# register too (flow/common/eco_fast_hold.tcl, as at the top): run S31,
+# without it, read -4.0 ps of hold at FF on 93 core_data inputs into the
+# ingress skid registers where its ECO stage saw them met.
 SLICE_ECO_ARGS  = ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
                   ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
-                  ECO_EXTRA_SDC=$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc
+                  ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
+                  ECO_EXTRA_SDC='$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc $(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl'
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
@@ -192,7 +201,7 @@ slice-route: slice-cts
 # is removed first.
 slice-eco: slice-route
 	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) \
-	  --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS) hold_margin=$(SLICE_ECO_HOLD_MARGIN_PS) rounds=$(SLICE_ECO_ROUNDS)" \
+	  --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS) hold_margin=$(SLICE_ECO_HOLD_MARGIN_PS) rounds=$(SLICE_ECO_ROUNDS) slew_margin=$(SLICE_ECO_SLEW_MARGIN)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
 	  -- sh -c "$(SLICE_ORFS) command ECO_SPEF=5_3_leaves_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \

@@ -167,6 +167,17 @@ TP3    top    north unit delayed after  GDS        -4.9      -15.2      +3.4    
 T23    top    on S29's views; TP3's     GDS        -9.6      -9.6       +3.4         --        0    3,347
               changes, copies follow
               the decode
+S32    slice  S31 with the FF input     GDS        +3.8      0          +5.0         --        0    5,290
+              reference, SRAM edge
+              bands, 5% slew margin
+TP4    top    on S31's views, no pin    ECO        -18.0     --         +1.6         --        0    --
+              swaps (trial)
+TP4b   top    TP4 with SLVT registers   ECO        -3.2      --         +3.5         --        0    --
+              before the repair
+              (trial)
+T24    top    on S32's views; SLVT      GDS        +14.2     0          +2.4         --        0    3,401
+              registers, 10 ps setup
+              margin in the ECO stage
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -234,3 +245,9 @@ and clocks alone; they are recorded in ``closure_slice.rst`` (sections 19
 to 21) and ``closure_top.rst`` (section 13). Run T23 (8 threads) gives its
 whole sign-off run with ``--record``; it is recorded in
 ``closure_top.rst`` (section 14).
+Run S32 (8 threads for its ECO stage, 6 for sign-off) and run T24 (8
+threads) give their whole sign-off runs with ``--record``, both SIGNOFF
+PASS; trials TP4 and TP4b (6 threads) give the ECO stage's extraction
+after fill (TP4) and a new session with the sign-off budgets on the
+stage's database (TP4b). They are recorded in ``closure_slice.rst``
+(section 22) and ``closure_top.rst`` (sections 15 and 16).

@@ -4,33 +4,33 @@ frw_slice,bench_cycles,26393
 frw_slice,bench_out_words_per_cycle,0.828
 frw_slice,bench_release_latency_cycles,15
 frw_slice,bench_seam_cycles_per_block,4
-frw_slice,cell_area_um2,5263.39
+frw_slice,cell_area_um2,5290.21
 frw_slice,core_area_um2,19588.1
 frw_slice,die_area_um2,20536.1
 frw_slice,excepted_endpoints,0
 frw_slice,exceptions,1
-frw_slice,hold_slack_ns,0.004719
+frw_slice,hold_slack_ns,0.004969
 frw_slice,period_ns,1
-frw_slice,power_mw,44.9185
-frw_slice,setup_slack_ns,-0.003744
+frw_slice,power_mw,45.4182
+frw_slice,setup_slack_ns,0.003849
 frw_slice,synth_cells,26807
-frw_slice,timed_endpoints,43343
-frw_slice,wire_length_um,316500
+frw_slice,timed_endpoints,43415
+frw_slice,wire_length_um,317548
 frw_top,bench_core_stall_cycles,0
 frw_top,bench_cycles,26393
 frw_top,bench_out_words_per_cycle,0.828
 frw_top,bench_release_latency_cycles,15
 frw_top,bench_seam_cycles_per_block,4
-frw_top,cell_area_um2,3346.56
+frw_top,cell_area_um2,3401.19
 frw_top,core_area_um2,199359
 frw_top,die_area_um2,202020
 frw_top,die_aspect,4.84868
 frw_top,excepted_endpoints,0
 frw_top,exceptions,1
-frw_top,hold_slack_ns,0.003375
+frw_top,hold_slack_ns,0.002377
 frw_top,period_ns,1
-frw_top,power_mw,373.042
-frw_top,setup_slack_ns,-0.009565
+frw_top,power_mw,373.468
+frw_top,setup_slack_ns,0.014197
 frw_top,synth_cells,14655
 frw_top,timed_endpoints,27461
-frw_top,wire_length_um,366893
+frw_top,wire_length_um,367644

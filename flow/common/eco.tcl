@@ -43,9 +43,13 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)
 }
 # Budgets that the level's sign-off takes and its flow does not
-# (ECO_EXTRA_SDC; the slice's constraints/frw_slice_budgets.sdc)
+# (ECO_EXTRA_SDC, a list of files sourced in order: the slice's
+# constraints/frw_slice_budgets.sdc, and for both levels the minimum input
+# delays from sign-off's FF reference, flow/common/eco_fast_hold.tcl)
 if {[env_var_exists_and_non_empty ECO_EXTRA_SDC]} {
-  source $::env(ECO_EXTRA_SDC)
+  foreach extra $::env(ECO_EXTRA_SDC) {
+    source $extra
+  }
 }
 eco_summary "routed"
 
@@ -138,7 +142,16 @@ if {[env_var_exists_and_non_empty ECO_SKIP_LAST_GASP] && $::env(ECO_SKIP_LAST_GA
   lappend setup_args -skip_last_gasp
 }
 
-repair_design -verbose
+# A level may repair slew and capacitance with a margin (ECO_SLEW_MARGIN,
+# percent of the limit): a net that the last round lays again is timed on
+# the placement estimate, and slice run S31 was left with one load pin at
+# 0.3209 ns against the 0.320 ns limit after its third round.
+foreach {name value} {ECO_SLEW_MARGIN 0} {
+  if {![env_var_exists_and_non_empty $name]} {
+    set ::env($name) $value
+  }
+}
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 eco_split_slow_nets BUFx4f_ASAP7_75t_R design
 repair_timing {*}$setup_args
 repair_timing -hold -hold_margin $hold_margin -verbose

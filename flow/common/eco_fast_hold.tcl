@@ -2,8 +2,9 @@
 # eco_fast_hold.tcl  Input hold budgets of the ECO stage at the fast corner
 # ==========================================================================
 
-# Sourced by the top's ECO stage (ECO_EXTRA_SDC in flow/top/top.mk) once
-# its constraints and parasitics are read. Sign-off times
+# Sourced by the ECO stage of both levels (ECO_EXTRA_SDC in flow/top/top.mk
+# and the Makefile) once its constraints and parasitics are read, at the
+# slice after its own budgets. Sign-off times
 # each corner in a session of its own, so at FF its input budgets count
 # from the register nearest the mean clock arrival at FF
 # (at_mean_arrival). The ECO stage has SS and FF loaded together, and

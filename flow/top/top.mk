@@ -83,7 +83,7 @@ TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/to
 TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk flow/top/grt_ports.tcl flow/top/clock_lib.tcl
 TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_fill.tcl \
                   flow/common/eco_route.tcl flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl \
-                  flow/common/eco_fast_hold.tcl
+                  flow/common/eco_fast_hold.tcl flow/common/eco_flop_vt.tcl flow/top/eco_setup_margin.sdc
 
 # Timing and electrical repair on the routed top, as on the slice. The
 # drawn H-tree keeps its wires, and so does every net that the repair does
@@ -103,9 +103,10 @@ TOP_ECO        ?= 1
 # +8.0 ps in the stage, -4.5 ps at sign-off). The stage therefore also
 # times the inputs' minimum budgets from sign-off's FF reference
 # (flow/common/eco_fast_hold.tcl), which reads -4.5, -3.5 and -1.3 ps on
-# TP2's three endpoints, as sign-off does. The slice's stage leaves it out:
-# on run S28's routed slice the worst input hold read the same within
-# 0.2 ps with it.
+# TP2's three endpoints, as sign-off does. The slice's stage does the same
+# since run S32: on run S28's routed slice the worst input hold had read
+# the same within 0.2 ps with it, but run S31 ended at -4.0 ps at FF on
+# core_data inputs at sign-off where its stage read +5.0 ps.
 TOP_ECO_HOLD_MARGIN_PS = 5
 # The setup repair's last phase is left out at the top (flow/common/eco.tcl)
 TOP_ECO_SKIP_LAST_GASP = 1
@@ -118,7 +119,7 @@ TOP_ECO_SKIP_LAST_GASP = 1
 TOP_ECO_DONT_USE = $(DONT_USE_CELLS)
 TOP_ECO_ORFS    = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS='$(TOP_ECO_DONT_USE)'
 TOP_ECO_ARGS    = ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SKIP_LAST_GASP=$(TOP_ECO_SKIP_LAST_GASP) \
-                  ECO_EXTRA_SDC=$(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl
+                  ECO_EXTRA_SDC='$(PROJECT_ROOT)/flow/top/eco_setup_margin.sdc $(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl'
 # Rounds of the top's ECO stage, 1 or 2 (eco_again in the Makefile). Trial
 # TP3 (run T22's flow with SLVT in the repair and the port units delayed
 # after global routing) read -36.8 ps at SS before its one round and
@@ -128,6 +129,17 @@ TOP_ECO_ARGS    = ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SKIP_LAST_GAS
 # (rsz::UnbufferMove, in grt::GlobalRouter::getPinGridPositions, on the
 # database that the first round had routed), so the top runs one.
 TOP_ECO_ROUNDS  = 1
+# Before the repair, flip-flops at either end of a path under this setup
+# slack at SS (ps) take their SLVT cell (flow/common/eco_flop_vt.tcl), and
+# the repair then mends the hold paths that start at them.
+# The scan flops are kept from the repair itself, and run T23's last miss
+# (-9.6 ps) ended on an RVT register whose SLVT twin, swapped on T23's
+# routed database after its repair, took the path to +13.6 ps.
+TOP_ECO_FLOP_VT_MARGIN_PS = 10
+# After the last round, each flip-flop that drives a load pin over its
+# slew limit takes its SLVT cell too, and a new session checks the swapped
+# registers' hold and the slew (the same script): run T24's one slew pin
+# (0.3201 ns against 0.32 ns) hung on a spine register's 68 um net.
 TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
 TOP_FINAL_IN    = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL) flow/top/final_rc.tcl \
                   flow/common/unique_net_names.tcl $(SLICE_STAMPS)/final
@@ -145,20 +157,34 @@ top-route: top-cts
 	  -- $(TOP_ORFS) do-route
 
 top-eco: top-route
-	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) --settings "hold_margin=$(TOP_ECO_HOLD_MARGIN_PS) last_gasp=$(TOP_ECO_SKIP_LAST_GASP)" "dont_use=$(TOP_ECO_DONT_USE)" "rounds=$(TOP_ECO_ROUNDS)" \
+	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) --settings "hold_margin=$(TOP_ECO_HOLD_MARGIN_PS) last_gasp=$(TOP_ECO_SKIP_LAST_GASP)" "dont_use=$(TOP_ECO_DONT_USE)" "rounds=$(TOP_ECO_ROUNDS)" "flop_vt=$(TOP_ECO_FLOP_VT_MARGIN_PS)" \
 	  --outputs $(TOP_RESULTS)/5_route.odb \
 	  -- sh -c "rm -f $(TOP_RESULTS)/5_4_eco_routed.odb && \
 	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_parasitics.log 2>&1 && \
-	            rm -f $(TOP_RESULTS)/5_4_eco_grt.odb && \
+	            rm -f $(TOP_RESULTS)/5_4_eco_grt.odb $(TOP_RESULTS)/5_3_flop_vt.odb && \
 	            $(TOP_ECO_ORFS) command ECO_SPEF=5_4_eco_before.spef $(TOP_ECO_ARGS) \
+	              ECO_FLOP_VT_MARGIN_PS=$(TOP_ECO_FLOP_VT_MARGIN_PS) \
+	              ECO_FLOP_VT_INPUT=5_3_fillcell.odb ECO_FLOP_VT_OUTPUT=5_3_flop_vt.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_flop_vt.tcl' \
+	            > $(TOP_LOGS)/5_4_eco_flop_vt.log 2>&1 && \
+	            $(TOP_ECO_ORFS) command ECO_SPEF=5_4_eco_before.spef $(TOP_ECO_ARGS) \
+	              ECO_INPUT_DB=5_3_flop_vt.odb \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
 	            > $(TOP_LOGS)/5_4_eco.log 2>&1 && \
 	            { $(call eco_route,$(TOP_ORFS),$(TOP_LOGS),$(TOP_RESULTS)); } && \
 	            $(TOP_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_fill.log 2>&1 \
-	            $(if $(filter 2,$(TOP_ECO_ROUNDS)),&& $(call eco_again,$(TOP_ECO_ORFS),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_ECO_ARGS),1))"
+	            $(if $(filter 2,$(TOP_ECO_ROUNDS)),&& $(call eco_again,$(TOP_ECO_ORFS),$(TOP_LOGS),$(TOP_RESULTS),$(TOP_ECO_ARGS),1)) && \
+	            $(TOP_ECO_ORFS) command ECO_SPEF=5_4_eco.spef $(TOP_ECO_ARGS) ECO_FLOP_VT_SELECT=slew \
+	              ECO_FLOP_VT_STEP=swap ECO_FLOP_VT_INPUT=5_route.odb ECO_FLOP_VT_OUTPUT=5_route.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_flop_vt.tcl' \
+	            > $(TOP_LOGS)/5_4_eco_flop_vt_slew.log 2>&1 && \
+	            $(TOP_ECO_ORFS) command ECO_SPEF=5_4_eco.spef $(TOP_ECO_ARGS) ECO_FLOP_VT_SELECT=slew \
+	              ECO_FLOP_VT_STEP=check ECO_FLOP_VT_OUTPUT=5_route.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_flop_vt.tcl' \
+	            > $(TOP_LOGS)/5_4_eco_flop_vt_check.log 2>&1"
 
 # Final database, netlist, parasitics, reports and the GDS with the slices
 top-final: top-$(TOP_BEFORE_FINAL)

@@ -151,30 +151,56 @@ The commits after the tag change the flow for the next closure runs. None
 of it has been through a release run; the figures above remain release
 1.0's, and the ones below name their runs.
 
-The latest figures, each from the run named (slice run S29, the ECO
-stage of commit ab37a95 on run S28's routed slice, the recorded slice;
-top run T23 at commit 72a4969 on run S29's slice views, with the ECO
-stage of commit 0c4a468 and one ECO round):
+The latest figures, each from the run named (slice run S32, the ECO
+stage of commit 0d5a358 with the FF input reference, the SRAM edge bands
+and a 5% slew margin, on run S30's routed slice, the recorded slice; top
+run T24 on run S32's slice views, with SLVT registers and a 10 ps setup
+margin in its ECO stage):
 
 | Target | Limit | Latest | Run |
 |---|---|---|---|
-| Slice setup and hold, routed, SS and FF | signoff | **not met**: -3.7 ps setup at SS (2 endpoints, the gather-to-merge paths, launched 53 ps after capture by the routed tree; run S28: -10.2 ps); hold met (+4.7 ps at FF) | S29 sign-off, `--record` |
-| Slice slew and clock slew | signoff | slew **not met**: 2 pins at 0.3227 and 0.321 ns against 0.32 ns at SS (run S28: none); clock pin slew met: 59.49 ps at TT (run S28: 60.04 ps) | S29 sign-off |
-| Slice routing, LVS, DRC, IR | signoff | **not met**: 5 router markers and 2 LVS shorts at the east edge of bank 2's SRAMs; no open net (run S28: 6, the split gates' clock inputs); DRC and IR (0.66%) pass | S29 sign-off |
-| Slice verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 checks passed; failed lvs (2 shorts) and clocks (only on its pending row, since removed: every clock item passes); open slack, routing, electrical under the pending list of its commit | S29 sign-off, `--record` |
-| Top setup and hold, routed, SS and FF | signoff | **not met**: -9.6 ps setup at SS (1 endpoint, the decoded write to column 7's pending copy; run T22: -9.4 ps on the reset path, which now meets); hold met (+3.4 ps at FF) | T23 sign-off, `--record` |
-| Top slew, clocks | signoff | slew met; clocks met: port register skew 16.2 ps at SS (run T22: 57.4 ps), clock pin slew 46.0 ps at TT | T23 sign-off |
-| Top routing, LVS | signoff | pass | T23 sign-off |
-| Top DRC | signoff | pass | T23 sign-off |
-| Static IR drop at the top | 2% | 0.74% on VDD, 1.28% on VSS | T23 sign-off |
-| Top verdict | SIGNOFF PASS | SIGNOFF FAIL, 26 checks passed; failed clocks (only on its pending row, since removed: every clock item passes); open slack, levels | T23 sign-off, `--record` |
-| Flat timing, SS and FF | own script | **not met**: -20.5 ps setup at SS (column 4's reset into slice 4); release +27.4 ps (run T22: -33.2 ps) and configuration +75.8 ps meet; hold +16.9 ps at SS and -8.2 ps at FF on `scan_in[32]` under the flat script's own input reference; seam, status and spine meet | `make flat`, T23 with S29 |
-| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 689.3 ps and 228.9 ps at SS; 474.2 ps (met) and 151.0 ps at FF | `make flat`, T23 with S29 |
-| Tap window, read flat | 20 ps | **not met**: 27.8 ps at SS, 23.6 ps at FF (run T22: 23.7 and 20.2 ps) | `make flat`, T23 with S29 |
-| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T23 and S29 |
-| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T23 and S29 |
-| Own targets | `make targets` | hold buffers 7.95%, SLVT 11.18%, flat utilization 51.43%, channels 11.664 um, links flop to flop, release latency 7, floorplan, IR sum 1.935% pass | `make targets`, T23 with S29 |
+| Slice setup and hold, routed, SS and FF | signoff | met: +3.8 ps setup at SS (run S29: -3.7 ps), +5.0 ps hold at FF (run S31: -4.0 ps) | S32 sign-off, `--record` |
+| Slice slew and clock slew | signoff | met: no pin over its limit; clock pin slew 53.3 ps at TT | S32 sign-off |
+| Slice routing, LVS, DRC, IR | signoff | pass: 0 router markers (run S29: 5 at bank 2's SRAM edge), LVS clean, DRC and IR (0.77%) pass | S32 sign-off |
+| Slice verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (the run before it failed only on four pending rows under which nothing failed, since removed) | S32 sign-off, `--record` |
+| Top setup and hold, routed, SS and FF | signoff | met: +14.2 ps setup at SS (run T23: -9.6 ps), +2.4 ps hold at FF | T24 sign-off, `--record` |
+| Top slew, clocks | signoff | met: no slew pin; port register skew 27.9 ps at SS, clock pin slew 45.5 ps at TT | T24 sign-off |
+| Top routing, LVS, DRC | signoff | pass: 0 router markers | T24 sign-off |
+| Static IR drop at the top | 2% | 1.45% | T24 sign-off |
+| Top verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, levels included (the slice's own run passes) | T24 sign-off, `--record` |
+| Flat timing, SS and FF | own script | **not met**: setup met (+7.2 ps at SS; run T23: -20.5 ps), release +21.3 ps, configuration +72.9 ps; hold +8.5 ps at SS and -8.0 ps at FF on `out_ready` under the flat script's own input reference; seam, status and spine meet | `make flat`, T24 with S32 |
+| Slice budgets, read flat | budgets | **not met**: `core_data` -137.2 ps at SS and -8.5 ps at FF in copy 0 (the address bits that the configuration decode also takes); `rst_n` now meets | `make flat`, T24 with S32 |
+| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 705.1 ps and 231.3 ps at SS; 482.7 ps (met) and 144.3 ps at FF | `make flat`, T24 with S32 |
+| H-tree and slice tree | 240 ps, 260 ps | **not met**: taps at up to 286.9 ps, latest slice register 291.2 ps after its pin at SS | `make flat`, T24 with S32 |
+| Tap window, read flat | 20 ps | met: 10.9 ps at SS, 9.3 ps at FF (run T23: 27.8 and 23.6 ps) | `make flat`, T24 with S32 |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T24 and S32 |
+| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T24 and S32 |
+| Own targets | `make targets` | 11 of 14 pass: hold buffers 8.71%, SLVT 11.96%, flat utilization 51.56%, channels 11.664 um, links flop to flop, release latency 7, IR sum 2.200%, floorplan, tap window at SS and FF; clock insertion at SS and clock skew at SS and FF fail | `make targets`, T24 with S32 |
 
+- Both levels now pass `signoff run` with `--record` (runs S32 and
+  T24). The slice's ECO stage times the inputs' minimum budgets from
+  sign-off's FF reference register as the top's does, repairs slew with
+  a 5% margin, and blocks M5 over a band inside each SRAM's side edges
+  and M2 and M3 just outside them, clearing the nets there and those that
+  the last route left with markers (`flow/slice/eco_routing.tcl`): the
+  markers that every run from S28 to S31 left at bank 2's SRAM edge are
+  gone. The top's ECO stage swaps the flip-flops of its last setup misses
+  to their SLVT cells ahead of its repair, which the scan flops' place in
+  `DONT_USE_CELLS` keeps from sizing them, repairs against 10 ps more
+  setup uncertainty than sign-off's (the routed wires of changed nets
+  came out 4 to 19 ps slower than the repair's estimate in runs T23, TP4
+  and TP4b), and ends by swapping the driver of any pin left over its
+  slew limit, with a check in a new session of the swapped cells' hold
+  (`flow/common/eco_flop_vt.tcl`, `flow/top/eco_setup_margin.sdc`)
+  (`runs/closure_slice.rst`, section 22; `runs/closure_top.rst`,
+  sections 15 and 16).
+- Known weaknesses: the mutant runs at both levels pass their limit, but
+  survivors stand that no test of the bench kills yet (at the slice,
+  `frw_merge.sv:120`, `frw_gather.sv:161` and `frw_scoreboard.sv:183`; at
+  the top, `frw_seam_tx.sv:53`); the OpenSTA session that
+  swaps cells by `replace_cell` reads wrong timing afterwards (-1906.4 ps
+  on run T23's database, +11.6 ps in a new session), so the swap script
+  reads its timing only in a new session.
 - The top's units that hold registers on port paths are held within
   15 ps of the register mean on global route parasitics
   (`flow/top/grt_ports.tcl`), and the pending copies follow the decode:
