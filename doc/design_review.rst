@@ -124,9 +124,9 @@ S8    A sequencer that passed over a column         minor     Strict round-robin
       bursts at the output depend on                          holds 17 words, so the sequencer starts with  word's order against the reference model
       back-pressure, which the reference model                17 credits.
       could not predict.
-S9    The capturing registers of the seam and       minor     ``rst_n`` must be held low for at least two   ``+test=reset`` with resets of 3 to 6
-      status links have no reset, so a one-cycle              cycles, so the launching registers clear the  cycles; the two-cycle minimum itself is
-      reset could leave a stale beat or completion            capturing registers while the block is still  not run
+S9    The capturing registers of the seam and       minor     ``rst_n`` must be held low for at least two   ``+test=reset`` with resets of 2 to 9
+      status links have no reset, so a one-cycle              cycles, so the launching registers clear the  cycles, the two-cycle one with an access
+      reset could leave a stale beat or completion            capturing registers while the block is still  in the first cycle after it
       in them.                                                in reset.
 S10   The 103-bit beat carried its window and a     minor     The beat is 92 bits with no window or mask    ``signoff run --early`` and the
       sample mask, which follow from the plane.               field, and the window follows from the plane  placement run of the top
@@ -144,9 +144,9 @@ M2    A completion sent as soon as its beat was     serious   Completions leave 
       merge, and the beat landed in a complete
       slot.
 M3    Two masked writes to one word in consecutive  serious   The merge bypasses the write-back register's  pipeline model variant without the
-      cycles lost the first write's samples, when             word into the read-back of a newer request    bypass, and ``+test=directed_a``
-      the second read was clocked while the first             to the same word.                             (coding-unit order, collisions)
-      was moving into the write-back register.
+      cycles lost the first write's samples, when             word into the read-back of a newer request    bypass; no testbench run reaches the
+      the second read was clocked while the first             to the same word.                             bypass (function checks record,
+      was moving into the write-back register.                                                              section 3.2)
 P1    The slice's south band of 4.3 um overflowed   serious   The south band is 12.96 um, and a corridor    slice placement run
       with the reader, ``ret_`` and ``rel_``                  of 8.64 um separates the two SRAMs of each
       registers.                                              column; the slice is 181.44 um tall.

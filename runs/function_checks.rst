@@ -183,6 +183,60 @@ slot 1 superblock follows its last block by 18 cycles in the design and
 check at the ports can reject the mutant unless the specification gives
 that latency exactly, so it takes a check inside the slices (section 4).
 
+3.2 Survivors of runs S32 and T24
+---------------------------------
+
+The mutant runs of the signed-off slice and top (runs S32 and T24) drew
+three slice survivors and one top survivor, all among those above. The
+top draws none of the three slice mutants, since its draw names other
+lines. Each was read again from the RTL, and sign-off's own mutated
+netlists were simulated on all 11 bench runs from two start states with
+every output port of each slice and of the top compared on every clock
+edge (66 slice and 22 top comparisons, in scratch benches that are not
+kept). No output differed, and every run passed. The eviction choice of
+the age-bit mutant never changed, so the shorter run found above for it
+was not seen with this RTL. The table gives the reason for each.
+
+=========================================  ======================================================
+Mutant                                     Reason that no output changes
+=========================================  ======================================================
+``frw_gather.sv:161``, age bit of strip 1  Under any input. The age bits choose only the strip
+(slice mutant 25)                          to evict, with all four strips valid. The inverted
+                                           bit can make strip 1 look older than strip 0 only
+                                           when strip 0 is the oldest, and the eviction then
+                                           takes the lowest index, strip 0, as before. Over the
+                                           runs, 58,612 evictions saw the bit wrong and none
+                                           chose another strip.
+``frw_scoreboard.sv:183``, reset of        Under any input. ``right_merged`` is read only with
+``right_merged[1]`` (slice mutant 27)      ``occupied[1]``, which reset clears, and the edge
+                                           that opens slot 1 clears the flag in both designs.
+``frw_merge.sv:120``, bypass data bit 53   Under legal input. The bypass needs two writes of
+(slice mutant 13)                          one word in consecutive bank writes. Every strip
+                                           that leaves the gather writes one word to each bank,
+                                           seam writes start only after the slot's core writes
+                                           have landed, and the two slots use different
+                                           addresses. The bypass fired in none of the runs. A
+                                           scratch bench that sends a luma seam block twice
+                                           fires it and changes the output in 3 of 5 runs, but
+                                           the interface specification gives no outcome for
+                                           two seam blocks on one line word.
+``frw_seam_tx.sv:53`` in ``u_slice_0``     Under legal input. Slice 0's seam sender takes a
+(top mutant 3)                             block only if core 0 sends a seam block, which
+                                           section 4.3 of the interface specification excludes.
+=========================================  ======================================================
+
+Sign-off's proofs of mutants 25 and 27 stopped at ABC's limit of 8
+frames undecided, and for mutant 13 ABC found a difference at frame 106
+with unconstrained inputs, so all four stand as survivors. The reasoning
+above is no proof that sign-off accepts. The bench also never exercises
+the merge's read-back bypass (finding M3 of the design review), which
+only the Murphi pipeline model covers. With the bench unchanged, the
+mutant runs of these checks (``signoff run --only
+design,bench,coverage,mutants`` at 4 threads) caught 27 of 30 drawn
+mutants and 20 of 20 in control logic at the slice (one proved
+equivalent), and 29 of 30 and 20 of 20 at the top, with 13.1 s of bench
+simulation at each level.
+
 4. Slot completion check
 ========================
 

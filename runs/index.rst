@@ -178,6 +178,14 @@ TP4b   top    TP4 with SLVT registers   ECO        -3.2      --         +3.5    
 T24    top    on S32's views; SLVT      GDS        +14.2     0          +2.4         --        0    3,401
               registers, 10 ps setup
               margin in the ECO stage
+T25    top    T24's ECO again: input    GDS        +15.7     0          +2.2         --        1    --
+              trunks trimmed, flat      (partial
+              hold reference            sign-off)
+TP5    top    units and copies moved    GDS        -11.3     -13.6      +3.8         --        0    --
+              on global route (trial)   (partial
+                                        sign-off)
+T26    top    TP5 with copies moved     GDS        +10.1     0          +3.5         --        0    3,312
+              both ways
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -251,3 +259,8 @@ PASS; trials TP4 and TP4b (6 threads) give the ECO stage's extraction
 after fill (TP4) and a new session with the sign-off budgets on the
 stage's database (TP4b). They are recorded in ``closure_slice.rst``
 (section 22) and ``closure_top.rst`` (sections 15 and 16).
+Run T25 (8 threads, its second ECO stage) gives a sign-off run stopped
+after its routing, LVS and gate-level checks, whose DRC count is
+sign-off's one short; trial TP5 (8 threads) gives a sign-off run stopped
+after its mutant check; run T26 (8 threads) gives its whole sign-off run
+with ``--record``. They are recorded in ``closure_top.rst`` (section 17).

@@ -115,6 +115,167 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "grt_ports: [dict size $decode_inputs] decode units, [llength $skew_inputs] clocks of pending copies"
 
+# ==========================================================================
+# Units later than their slices
+# ==========================================================================
+
+# The tree stage balances each unit to its slice on the M6 figures, and
+# the output stage's gated units, each with a tree of up to four levels
+# below its gate on M2 to M5, came out later once routed: read flat with
+# run S32's slice, run T24's gated entries stood at up to 626.0 ps at SS,
+# where the slices' registers averaged 545.3 ps, and they made the top's
+# register mean that the port units follow. On global route parasitics,
+# each unit that stands later than its slice's registers (its tap's slice
+# pin plus the slice's latency from its view, with the SDC's late derate)
+# therefore gives up as many of its delay cells as bring it nearest at
+# both corners, before the port units are held to the mean.
+set cell_ss     12.3
+set late_derate 1.05
+set slice_master [[[[lindex $::slice_pins 0 1] getInst] getMaster] getName]
+foreach corner {ss ff} {
+  set slice_latency($corner) [slice_latency $slice_master clk $corner]
+}
+
+proc unit_slice_pin {input} {
+  set inst [[[$input getNet] getFirstOutput] getInst]
+  while {![string match htree_tap_* [$inst getName]]} {
+    set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+  }
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return $iterm
+    }
+  }
+  error "grt_ports: no slice clock pin on [$inst getName]"
+}
+
+estimate_parasitics -global_routing
+set early {}
+foreach unit $units {
+  lassign $unit name input sinks
+  set chain [llength [clock_chain $input]]
+  set registers [lsearch -all -inline -not -exact [lmap iterm $sinks {
+    expr {[[[$iterm getInst] getMaster] isBlock] ? "" : $iterm}}] ""]
+  if {$chain == 0 || [llength $registers] == 0} {
+    continue
+  }
+  set slice_pin [unit_slice_pin $input]
+  foreach corner {ss ff} {
+    set target [expr {[clock_arrival_at $slice_pin $corner] + $late_derate * $slice_latency($corner)}]
+    set lateness($corner) [expr {[unit_arrival $registers $corner] - $target}]
+  }
+  set best 0
+  set best_left [expr {max(abs($lateness(ss)), abs($lateness(ff)))}]
+  for {set count 1} {$count <= $chain} {incr count} {
+    set left [expr {max(abs($lateness(ss) - $count * $cell_ss), abs($lateness(ff) - $count * $cell_ff))}]
+    if {$left < $best_left - 0.5} {
+      set best $count
+      set best_left $left
+    }
+  }
+  puts [format "grt_ports:   %-40s %7.1f ps late at SS, %7.1f ps at FF, %d of %d delay cells off" \
+    $name $lateness(ss) $lateness(ff) $best $chain]
+  if {$best > 0} {
+    lappend early [list $input $best]
+  }
+}
+set removed 0
+if {[llength $early] > 0} {
+  global_route -start_incremental
+  foreach entry $early {
+    lassign $entry input count
+    for {set index 0} {$index < $count} {incr index} {
+      clock_delay_remove $input
+      incr removed
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+puts "grt_ports: $removed delay cells taken off units later than their slices"
+
+# ==========================================================================
+# Pending copies clocked as late as their setup needs
+# ==========================================================================
+
+# The tree stage clocks each column's pending copies late by its setup at
+# the placement estimate before repair (up to 8 delay cells, about 100 ps
+# at SS, for the columns from 2 to 7 in run T24), and the copies then set
+# the latest clock arrival of the flat design (705.1 ps at SS in run T24,
+# u_config.cfg_height[55] in column 4). Here, after the repair on global
+# route parasitics and once the units have moved, each group of copies
+# takes or gives up delay cells in front of its clock until its worst
+# setup slack stands nearest copy_margin, keeping copy_hold of hold slack.
+# The routed wires of changed nets came out 4 to 19 ps slower than the
+# repair's estimate in runs T23, TP4 and TP4b, and trial TP5, which only
+# took cells off, lost 20 to 30 ps on column 7's copies from global route
+# to sign-off (-11.3 ps at SS on u_config.cfg_height[95]).
+set copy_margin 40.0
+set copy_hold   20.0
+set copy_limit  8
+set copy_unit [expr {[sta::unit_scale time] / 1e-12}]
+set decode_starts [get_cells {u_config.value_q* u_config.*_write_q*}]
+estimate_parasitics -global_routing
+set trims {}
+foreach skew $skew_inputs {
+  set cell [$skew getInst]
+  set worst 1e9
+  set hold 1e9
+  set count 0
+  set inputs {}
+  foreach iterm [[[$cell findITerm Y] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![[$inst getMaster] isSequential]} {
+      continue
+    }
+    set pin [get_pins "[$inst getName]/D"]
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack * $copy_unit < $worst} {
+      set worst [expr {$slack * $copy_unit}]
+    }
+    lappend inputs $pin
+    incr count
+  }
+  # Hold counts only the decode's paths: a copy's own path through its
+  # enable loop moves with its clock.
+  foreach path [find_timing_paths -from $decode_starts -to $inputs -path_delay min \
+                  -group_path_count 1000 -endpoint_path_count 1] {
+    set hold [expr {min($hold, [get_property $path slack] * $copy_unit)}]
+  }
+  set chain [llength [clock_chain $skew]]
+  set change 0
+  while {$change > -$chain && $worst + ($change - 1) * $cell_ss >= $copy_margin} {
+    incr change -1
+  }
+  while {$change < $copy_limit - $chain && $worst + $change * $cell_ss < $copy_margin
+         && $hold - ($change + 1) * $cell_ff >= $copy_hold} {
+    incr change
+  }
+  puts [format "grt_ports:   %-40s %3d copies, setup %7.1f ps, hold %7.1f ps, %d delay cells, %+d" \
+    [$cell getName] $count $worst $hold $chain $change]
+  if {$change != 0} {
+    lappend trims [list $skew $change]
+  }
+}
+set moved 0
+if {[llength $trims] > 0} {
+  global_route -start_incremental
+  foreach entry $trims {
+    lassign $entry skew change
+    for {set index 0} {$index < abs($change)} {incr index} {
+      if {$change < 0} {
+        clock_delay_remove $skew
+      } else {
+        clock_delay_add $skew
+      }
+      incr moved
+    }
+  }
+  detailed_placement
+  global_route -end_incremental
+}
+puts "grt_ports: $moved delay cells moved on the clocks of pending copies"
+
 # Mean arrival of each unit and of all registers at one corner
 proc unit_means {units corner} {
   set total 0.0

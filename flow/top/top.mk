@@ -83,7 +83,8 @@ TOP_CTS_IN      = $(TOP_STAMPS)/place flow/top/cts.mk flow/top/htree.tcl flow/to
 TOP_ROUTE_IN    = $(TOP_STAMPS)/cts flow/top/route.mk flow/top/grt_ports.tcl flow/top/clock_lib.tcl
 TOP_ECO_IN      = $(TOP_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_fill.tcl \
                   flow/common/eco_route.tcl flow/common/eco_parasitics.tcl flow/common/unique_net_names.tcl \
-                  flow/common/eco_fast_hold.tcl flow/common/eco_flop_vt.tcl flow/top/eco_setup_margin.sdc
+                  flow/common/eco_fast_hold.tcl flow/common/eco_flop_vt.tcl flow/top/eco_setup_margin.sdc \
+                  flow/top/eco_input_trim.tcl flow/top/eco_flat_hold.tcl flow/top/clock_lib.tcl
 
 # Timing and electrical repair on the routed top, as on the slice. The
 # drawn H-tree keeps its wires, and so does every net that the repair does
@@ -118,8 +119,16 @@ TOP_ECO_SKIP_LAST_GASP = 1
 # the limit of 32%.
 TOP_ECO_DONT_USE = $(DONT_USE_CELLS)
 TOP_ECO_ORFS    = $(MAKE) $(TOP_ORFS_ARGS) DONT_USE_CELLS='$(TOP_ECO_DONT_USE)'
+# The inputs' minimum budgets also count from the slices' register mean at
+# FF (flow/top/eco_flat_hold.tcl), which the flat run takes as its
+# reference: run T24's flat run read -8.0 ps of hold on out_ready where
+# its sign-off read +6.2 ps. Before the extraction, the hold buffers on
+# input trunks shared by a slice pin and other loads are removed
+# (flow/top/eco_input_trim.tcl): they held copy 0's core_data 137.2 ps
+# over its budget in run T24.
 TOP_ECO_ARGS    = ECO_HOLD_MARGIN_PS=$(TOP_ECO_HOLD_MARGIN_PS) ECO_SKIP_LAST_GASP=$(TOP_ECO_SKIP_LAST_GASP) \
-                  ECO_EXTRA_SDC='$(PROJECT_ROOT)/flow/top/eco_setup_margin.sdc $(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl'
+                  ECO_EXTRA_SDC='$(PROJECT_ROOT)/flow/top/eco_setup_margin.sdc $(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl \
+                                 $(PROJECT_ROOT)/flow/top/eco_flat_hold.tcl'
 # Rounds of the top's ECO stage, 1 or 2 (eco_again in the Makefile). Trial
 # TP3 (run T22's flow with SLVT in the repair and the port units delayed
 # after global routing) read -36.8 ps at SS before its one round and
@@ -159,14 +168,17 @@ top-route: top-cts
 top-eco: top-route
 	@$(STAMP) $(TOP_STAMPS)/eco --inputs $(TOP_ECO_IN) --settings "hold_margin=$(TOP_ECO_HOLD_MARGIN_PS) last_gasp=$(TOP_ECO_SKIP_LAST_GASP)" "dont_use=$(TOP_ECO_DONT_USE)" "rounds=$(TOP_ECO_ROUNDS)" "flop_vt=$(TOP_ECO_FLOP_VT_MARGIN_PS)" \
 	  --outputs $(TOP_RESULTS)/5_route.odb \
-	  -- sh -c "rm -f $(TOP_RESULTS)/5_4_eco_routed.odb && \
-	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef \
+	  -- sh -c "rm -f $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_3_trim.odb && \
+	            $(TOP_ORFS) command ECO_TRIM_INPUT=5_3_fillcell.odb ECO_TRIM_OUTPUT=5_3_trim.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/top/eco_input_trim.tcl' \
+	            > $(TOP_LOGS)/5_4_eco_trim.log 2>&1 && \
+	            $(TOP_ORFS) command ECO_SPEF=5_4_eco_before.spef ECO_INPUT_DB=5_3_trim.odb \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_parasitics.log 2>&1 && \
 	            rm -f $(TOP_RESULTS)/5_4_eco_grt.odb $(TOP_RESULTS)/5_3_flop_vt.odb && \
 	            $(TOP_ECO_ORFS) command ECO_SPEF=5_4_eco_before.spef $(TOP_ECO_ARGS) \
 	              ECO_FLOP_VT_MARGIN_PS=$(TOP_ECO_FLOP_VT_MARGIN_PS) \
-	              ECO_FLOP_VT_INPUT=5_3_fillcell.odb ECO_FLOP_VT_OUTPUT=5_3_flop_vt.odb \
+	              ECO_FLOP_VT_INPUT=5_3_trim.odb ECO_FLOP_VT_OUTPUT=5_3_flop_vt.odb \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_flop_vt.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_flop_vt.log 2>&1 && \
 	            $(TOP_ECO_ORFS) command ECO_SPEF=5_4_eco_before.spef $(TOP_ECO_ARGS) \

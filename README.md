@@ -154,8 +154,10 @@ of it has been through a release run; the figures above remain release
 The latest figures, each from the run named (slice run S32, the ECO
 stage of commit 0d5a358 with the FF input reference, the SRAM edge bands
 and a 5% slew margin, on run S30's routed slice, the recorded slice; top
-run T24 on run S32's slice views, with SLVT registers and a 10 ps setup
-margin in its ECO stage):
+run T26 on run S32's slice views, with T24's SLVT registers and 10 ps
+setup margin, the input trunks' hold buffers trimmed, the inputs' hold
+timed from the slices' mean, and the units and pending copies moved on
+global route parasitics):
 
 | Target | Limit | Latest | Run |
 |---|---|---|---|
@@ -163,20 +165,37 @@ margin in its ECO stage):
 | Slice slew and clock slew | signoff | met: no pin over its limit; clock pin slew 53.3 ps at TT | S32 sign-off |
 | Slice routing, LVS, DRC, IR | signoff | pass: 0 router markers (run S29: 5 at bank 2's SRAM edge), LVS clean, DRC and IR (0.77%) pass | S32 sign-off |
 | Slice verdict | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed (the run before it failed only on four pending rows under which nothing failed, since removed) | S32 sign-off, `--record` |
-| Top setup and hold, routed, SS and FF | signoff | met: +14.2 ps setup at SS (run T23: -9.6 ps), +2.4 ps hold at FF | T24 sign-off, `--record` |
-| Top slew, clocks | signoff | met: no slew pin; port register skew 27.9 ps at SS, clock pin slew 45.5 ps at TT | T24 sign-off |
-| Top routing, LVS, DRC | signoff | pass: 0 router markers | T24 sign-off |
-| Static IR drop at the top | 2% | 1.45% | T24 sign-off |
-| Top verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, levels included (the slice's own run passes) | T24 sign-off, `--record` |
-| Flat timing, SS and FF | own script | **not met**: setup met (+7.2 ps at SS; run T23: -20.5 ps), release +21.3 ps, configuration +72.9 ps; hold +8.5 ps at SS and -8.0 ps at FF on `out_ready` under the flat script's own input reference; seam, status and spine meet | `make flat`, T24 with S32 |
-| Slice budgets, read flat | budgets | **not met**: `core_data` -137.2 ps at SS and -8.5 ps at FF in copy 0 (the address bits that the configuration decode also takes); `rst_n` now meets | `make flat`, T24 with S32 |
-| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 705.1 ps and 231.3 ps at SS; 482.7 ps (met) and 144.3 ps at FF | `make flat`, T24 with S32 |
-| H-tree and slice tree | 240 ps, 260 ps | **not met**: taps at up to 286.9 ps, latest slice register 291.2 ps after its pin at SS | `make flat`, T24 with S32 |
-| Tap window, read flat | 20 ps | met: 10.9 ps at SS, 9.3 ps at FF (run T23: 27.8 and 23.6 ps) | `make flat`, T24 with S32 |
-| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T24 and S32 |
-| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T24 and S32 |
-| Own targets | `make targets` | 11 of 14 pass: hold buffers 8.71%, SLVT 11.96%, flat utilization 51.56%, channels 11.664 um, links flop to flop, release latency 7, IR sum 2.200%, floorplan, tap window at SS and FF; clock insertion at SS and clock skew at SS and FF fail | `make targets`, T24 with S32 |
+| Top setup and hold, routed, SS and FF | signoff | met: +10.1 ps setup at SS (run T24: +14.2 ps), +3.5 ps hold at FF | T26 sign-off, `--record` |
+| Top slew, clocks | signoff | met: no slew pin; port register skew 19.6 ps at SS (run T24: 27.9 ps), clock pin slew 46.8 ps at TT | T26 sign-off |
+| Top routing, LVS, DRC | signoff | pass: 0 router markers, LVS clean, DRC passes (108,567 markers in 16 rules that stock blocks break too, not judged) | T26 sign-off |
+| Static IR drop at the top | 2% | 1.22% (VSS) | T26 sign-off |
+| Top verdict | SIGNOFF PASS | **SIGNOFF PASS**, 29 checks passed, levels included (the slice's own run passes) | T26 sign-off, `--record` |
+| Flat timing, SS and FF | own script | met: setup +5.6 ps at SS (the release), configuration +59.0 ps; hold +21.4 ps at SS and +3.4 ps at FF (run T24: -8.0 ps on `out_ready`); seam, status and spine meet | `make flat`, T26 with S32 |
+| Slice budgets, read flat | budgets | met in all eight copies at both corners, worst +25.4 ps (run T24: `core_data` -137.2 ps at SS in copy 0) | `make flat`, T26 with S32 |
+| Clock insertion and skew across both levels | 600 ps, 100 ps | **not met**: 659.1 ps and 186.4 ps at SS (run T24: 705.1 and 231.3 ps), set by a pending copy clocked late for the decoded write; 452.1 ps (met) and 115.5 ps at FF | `make flat`, T26 with S32 |
+| H-tree and slice tree | 240 ps, 260 ps | **not met**: taps at up to 287.0 ps, latest slice register 291.1 ps after its pin at SS | `make flat`, T26 with S32 |
+| Tap window, read flat | 20 ps | met: 11.9 ps at SS, 9.9 ps at FF | `make flat`, T26 with S32 |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists of T26 and S32 |
+| Four-state simulation after reset | no unknown control output | 57 control signals known after reset, RTL and final netlists | `scripts/sim_four_state.sh all` on T26 and S32 |
+| Own targets | `make targets` | 11 of 14 pass: hold buffers 7.19% (run T24: 8.71%), SLVT 11.96%, flat utilization 51.52%, channels 11.664 um, links flop to flop, release latency 7, IR sum 1.976%, floorplan, tap window at SS and FF; clock insertion at SS and clock skew at SS and FF fail | `make targets`, T26 with S32 |
 
+- The top's ECO stage now removes the hold buffers that stood on the
+  trunk of an input port shared by a slice pin and the configuration
+  decode, and keeps the port's own net from the repair, so that only the
+  decode's loads are buffered (`flow/top/eco_input_trim.tcl`); it also
+  times the inputs' minimum budgets from the slices' register mean at FF,
+  the flat run's reference (`flow/top/eco_flat_hold.tcl`). Global routing
+  takes delay cells off the top's units that stand later than their
+  slices' registers (the output stage's gated entries by about 60 ps) and
+  moves those in front of the pending copies to their setup
+  (`flow/top/grt_ports.tcl`). Run T26 is signed off with it, and the flat
+  run now meets setup, hold and the slice budgets at both corners; clock
+  insertion and skew improved (659.1 and 186.4 ps at SS) but still fail,
+  set by the copies of the decoded write and, for skew at SS, by the
+  slices' own 105.4 ps from their SRAM clock pins to their latest
+  register. Run T25, the trim and flat reference alone, failed sign-off on
+  one short that its router had not reported (`runs/closure_top.rst`,
+  section 17).
 - Both levels now pass `signoff run` with `--record` (runs S32 and
   T24). The slice's ECO stage times the inputs' minimum budgets from
   sign-off's FF reference register as the top's does, repairs slew with
@@ -195,9 +214,15 @@ margin in its ECO stage):
   (`runs/closure_slice.rst`, section 22; `runs/closure_top.rst`,
   sections 15 and 16).
 - Known weaknesses: the mutant runs at both levels pass their limit, but
-  survivors stand that no test of the bench kills yet (at the slice,
-  `frw_merge.sv:120`, `frw_gather.sv:161` and `frw_scoreboard.sv:183`; at
-  the top, `frw_seam_tx.sv:53`); the OpenSTA session that
+  four survivors stand (at the slice, `frw_merge.sv:120`,
+  `frw_gather.sv:161` and `frw_scoreboard.sv:183`; at the top,
+  `frw_seam_tx.sv:53`). Reasoned from the RTL, two change no output under
+  any input and two only under inputs that the interface excludes, and
+  cycle-by-cycle comparisons of every output in all bench runs found no
+  difference; sign-off's own proofs did not decide them, so they stay
+  survivors (`runs/function_checks.rst`, section 3.2). The merge's
+  read-back bypass (design review finding M3) is covered only by the
+  Murphi model, since no bench run reaches it. The OpenSTA session that
   swaps cells by `replace_cell` reads wrong timing afterwards (-1906.4 ps
   on run T23's database, +11.6 ps in a new session), so the swap script
   reads its timing only in a new session.
