@@ -74,13 +74,14 @@ slice-report:
 
 # Clock tree, then repair on the built tree
 SLICE_CTS_IN    = $(SLICE_STAMPS)/place flow/slice/cts.mk $(wildcard flow/slice/cts_*.tcl) \
-                  flow/slice/post_cts.tcl flow/slice/clock_report.tcl
+                  flow/slice/post_cts.tcl flow/slice/clock_pads.tcl flow/slice/clock_report.tcl
 SLICE_ROUTE_IN  = $(SLICE_STAMPS)/cts flow/slice/route.mk flow/slice/grt_layers.tcl \
                   flow/slice/grt_clock.tcl
 SLICE_ECO_IN    = $(SLICE_STAMPS)/route flow/common/eco.tcl flow/common/eco_lib.tcl flow/common/eco_leaves.tcl \
                   flow/common/eco_fill.tcl flow/common/eco_parasitics.tcl flow/common/eco_route.tcl \
                   flow/slice/eco_routing.tcl constraints/frw_slice_budgets.sdc \
-                  flow/common/eco_fast_hold.tcl flow/common/unique_net_names.tcl
+                  flow/common/eco_fast_hold.tcl flow/common/unique_net_names.tcl \
+                  flow/slice/eco_clock.tcl flow/slice/clock_pads.tcl flow/slice/clock_report.tcl
 
 # The ECO stage is on for the slice, and the final database is the
 # stage's. Run S20 (runs/closure_slice.rst) took run S18's routed slice
@@ -126,6 +127,22 @@ SLICE_ECO_ARGS  = ECO_ROUTING_TCL=$(PROJECT_ROOT)/flow/slice/eco_routing.tcl \
                   ECO_HOLD_MARGIN_PS=$(SLICE_ECO_HOLD_MARGIN_PS) \
                   ECO_SLEW_MARGIN=$(SLICE_ECO_SLEW_MARGIN) \
                   ECO_EXTRA_SDC='$(PROJECT_ROOT)/constraints/frw_slice_budgets.sdc $(PROJECT_ROOT)/flow/common/eco_fast_hold.tcl'
+# Clock branches set again on the routed parasitics before each round
+# (flow/slice/eco_clock.tcl): the SRAM clock pins this lead before the
+# routed register mean at SS, and leaves more than the given figure after
+# it brought back (-1 leaves them), within the margin; all in ps. Hold at
+# the SRAM inputs at FF sets the lead. On run S33's routed tree, with the
+# SRAM pins 51.6 ps ahead of the mean, the read paths had 284.7 ps of setup
+# slack at SS and the write paths 135.0 ps, while the writeback data had
+# 8.3 ps of hold at FF; at 40 ps only a few inputs need hold cells.
+SLICE_ECO_SRAM_LEAD_PS  = 40
+SLICE_ECO_LEAF_LATE_PS  = 8
+SLICE_ECO_CLOCK_MARGIN_PS = 3
+slice_eco_clock = $(SLICE_ORFS) command ECO_INPUT_DB=$(1) ECO_SPEF=$(2) \
+	    ECO_SRAM_LEAD_PS=$(SLICE_ECO_SRAM_LEAD_PS) ECO_LEAF_LATE_PS=$(SLICE_ECO_LEAF_LATE_PS) \
+	    ECO_CLOCK_MARGIN_PS=$(SLICE_ECO_CLOCK_MARGIN_PS) \
+	    OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/eco_clock.tcl' \
+	    > $(SLICE_LOGS)/5_4_eco_clock.log 2>&1
 SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
@@ -163,7 +180,10 @@ eco_route = attempt=1; \
 # at SS and its routed result -77.0 ps on the nets laid again. The next
 # round repairs what is left on the routed wires of the first, which
 # changes far fewer nets. The logs of the round before go to a folder of
-# their own, $(5) the number of the round before. The round's parasitics
+# their own, $(5) the number of the round before. $(6), where given, names
+# a function of the database and its parasitics that runs a session of the
+# level's own between the extraction and the repair (the slice's clock
+# branches, eco_clock below). The round's parasitics
 # are extracted in a session of their own, as for the first. In slice run
 # S25 the second round's repair_design stopped on EST-0104 (inconsistent
 # parasitics state) right after remove_fillers: the first round's fill is
@@ -175,6 +195,7 @@ eco_again = rm -rf $(2)/eco_round$(5) && mkdir -p $(2)/eco_round$(5) && mv $(2)/
 	    $(1) command ECO_INPUT_DB=5_5_eco_input.odb ECO_SPEF=5_5_eco_input.spef \
 	      OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	    > $(2)/5_4_eco_parasitics.log 2>&1 && \
+	    $(if $(6),$(call $(6),5_5_eco_input.odb,5_5_eco_input.spef) && )\
 	    rm -f $(3)/5_4_eco_grt.odb $(3)/5_4_eco_routed.odb && \
 	    $(1) command ECO_INPUT_DB=5_5_eco_input.odb ECO_SPEF=5_5_eco_input.spef $(4) \
 	      OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco.tcl' \
@@ -202,6 +223,7 @@ slice-route: slice-cts
 slice-eco: slice-route
 	@$(STAMP) $(SLICE_STAMPS)/eco --inputs $(SLICE_ECO_IN) \
 	  --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS) hold_margin=$(SLICE_ECO_HOLD_MARGIN_PS) rounds=$(SLICE_ECO_ROUNDS) slew_margin=$(SLICE_ECO_SLEW_MARGIN)" \
+	             "sram_lead=$(SLICE_ECO_SRAM_LEAD_PS) leaf_late=$(SLICE_ECO_LEAF_LATE_PS) clock_margin=$(SLICE_ECO_CLOCK_MARGIN_PS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
 	  -- sh -c "$(SLICE_ORFS) command ECO_SPEF=5_3_leaves_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
@@ -213,6 +235,7 @@ slice-eco: slice-route
 	            $(SLICE_ORFS) command ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_parasitics.log 2>&1 && \
+	            $(call slice_eco_clock,5_3_leaves.odb,5_4_eco_before.spef) && \
 	            rm -f $(SLICE_RESULTS)/5_4_eco_grt.odb && \
 	            $(SLICE_ORFS) command $(SLICE_ECO_ARGS) \
 	              ECO_INPUT_DB=5_3_leaves.odb ECO_SPEF=5_4_eco_before.spef \
@@ -221,8 +244,8 @@ slice-eco: slice-route
 	            { $(call eco_route,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS)); } && \
 	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1 \
-	            $(if $(filter 2 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),1)) \
-	            $(if $(filter 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),2))"
+	            $(if $(filter 2 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),1,slice_eco_clock)) \
+	            $(if $(filter 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),2,slice_eco_clock))"
 
 # Final database, netlist, parasitics, reports and GDS
 slice-final: slice-$(SLICE_BEFORE_FINAL)

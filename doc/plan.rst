@@ -850,12 +850,15 @@ into the slice at its link input registers.
 7.4 SRAM clock branch
 ---------------------
 
-The SRAM clock pins hang on a branch of the slice tree about 40 ps early at
-SS and count in the skew. The early edge gives the read path 40 ps, which
-the 218 ps SRAM clock-to-output needs, and takes 40 ps from the write path,
-which keeps 880 ps. At FF the offset shrinks to about 24 ps while the
-SRAM's 50 ps hold does not, so hold at the SRAM inputs is derived at FF as
-below.
+The SRAM clock pins hang on a branch of the slice tree 40 ps before the
+register mean at SS and count in the skew. The early edge was first meant
+for the read path, whose SRAM clock-to-output is 218 ps. Measured on the
+routed slice, that path does not need it: with the pins 51.6 ps early, run
+S33's route stage read 284.7 ps of setup slack at SS on the SRAM reads
+(bank 0's 256x32 to ``u_reader.ret_data[155]``) and 135.0 ps on the writes
+(``addr_in[1]`` of bank 1's 256x128). Hold at the SRAM inputs is what the
+lead serves. At FF the offset shrinks to about 24 ps while the SRAM's
+50 ps hold does not, so hold at the SRAM inputs is derived at FF as below.
 
 =========================================  ===
 Term at FF                                 ps
@@ -868,11 +871,19 @@ Clock to Q of the launching register       -35
 Delay still needed                         31
 =========================================  ===
 
-Two or three ``HB1xp67`` cells (about 15 ps each at FF) are budgeted on each
-of the 720 SRAM inputs of a slice, about 3% of the slice cell area. The
-count that the slice clock tree run places is not yet measured. A branch
-60 to 100 ps early would need fewer at SS, but its offset alone would take
-most of the 100 ps skew limit.
+The writeback data reach the 256x32 SRAMs through a single inverter and
+read 8.3 ps of hold at FF with the pins 51.6 ps early (run S33, route
+stage). Each ps by which the pins come later at SS takes about 0.6 ps of
+that, so at 40 ps only a few of the 720 inputs need hold cells, which the
+ECO stage adds. A smaller lead would trade hold cells at the SRAM pin
+edges for skew that the 100 ps limit does not need, and a branch 60 to
+100 ps early would take most of that limit.
+
+The tree stage sets the lead on placement estimates, and the routed tree
+drifts from it (run S32: 51.5 ps on average, 72 ps at the earliest, read
+flat). The slice's ECO stage therefore sets each SRAM branch again, 40 ps
+before the routed register mean within 3 ps, before each of its rounds
+(section 7.5).
 
 7.5 Slice tree as built
 -----------------------
@@ -934,6 +945,16 @@ hang on wires of about the same length. The root at the south edge had
 driven them directly, over 47 and 141 um in run S28, whose routed north
 half then read 48 ps later than the estimate that the delay cells were set
 on; the trunk adds one buffer to the insertion.
+
+From run S33 the ECO stage sets the branches again on the routed
+parasitics, in a session before each of its three rounds. Every SRAM
+branch is set 40 ps before the routed register mean, within 3 ps, and every
+leaf whose mean stands more than 8 ps after that mean is brought back as
+far as its delay cells allow. The stage swaps the delay cell nearest the
+branch to the next flavour of ``BUFx2``, which keeps every wire, or adds
+or removes one, whose nets it then routes. On run S33's routed tree, 76
+of 522 leaves (1,309 registers) were late by that measure, all with delay
+cells in front of them, and the SRAM pins stood 51.6 ps early.
 
 8. Slice port budgets
 =====================
@@ -1060,8 +1081,16 @@ The slice's own flow places, builds its tree and routes with the earlier
 figures, 0.70 ns on ``cfg_*`` and 0.50 ns on ``scan_in``: with 0.40 and
 0.62 ns in the flow's constraints (run S21), the timing-driven placement
 moved and global routing overflowed after the route stage's repair
-(GRT-0232). Sign-off and the slice's ECO stage, which repairs on the
-routed slice, take 0.40 and 0.62 ns (``constraints/frw_slice_budgets.sdc``).
+(GRT-0232). Trial SF1 took the same step again on the flow of run S33.
+Placement was as good as with the flow's figures, but the route stage's
+global route needed 108 congestion iterations over the SRAMs of columns 1
+and 2 (run S33: under 30), dropped the spacing rule of three tree nets,
+and its hold repair stopped at -39.0 ps (run S33: met). So the flow keeps
+its own figures for those two groups. Sign-off and the slice's ECO stage,
+which repairs on the routed slice, take 0.40 and 0.62 ns
+(``constraints/frw_slice_budgets.sdc``). The flow's ``cfg_*`` figure is the
+tighter of the two, and ``scan_in`` is timed at the sign-off figure on the
+routed wires.
 The top placement run shows that the ``sb_ready`` path needs more than the
 0.47 ns estimated here (section 4.1).
 
