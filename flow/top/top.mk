@@ -149,11 +149,20 @@ TOP_ECO_FLOP_VT_MARGIN_PS = 10
 # slew limit takes its SLVT cell too, and a new session checks the swapped
 # registers' hold and the slew (the same script): run T24's one slew pin
 # (0.3201 ns against 0.32 ns) hung on a spine register's 68 um net.
-TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),eco,route)
+# Then each cell on a path under this setup slack at SS (ps), read with
+# the ECO stage's 40 ps of setup uncertainty, takes its SLVT cell of the
+# same footprint (flow/top/eco_path_vt.tcl), and a new session checks the
+# swapped cells' hold. The flat run of runs T29 and S33 read -3.6 ps on
+# u_slice_6's sb_ready to u_sequencer.granted_q, 4.5 ps under the top's
+# sign-off on its views (+0.9 ps). The 10 ps past sign-off's uncertainty
+# covers that difference twice, and no wire changes to need more.
+TOP_PATH_VT_MARGIN_PS = 0
+TOP_PATH_VT_IN  = $(TOP_STAMPS)/eco flow/top/eco_path_vt.tcl
+TOP_BEFORE_FINAL = $(if $(filter 1,$(TOP_ECO)),path-vt,route)
 TOP_FINAL_IN    = $(TOP_STAMPS)/$(TOP_BEFORE_FINAL) flow/top/final_rc.tcl \
                   flow/common/unique_net_names.tcl $(SLICE_STAMPS)/final
 
-.PHONY: top-cts top-route top-eco top-final top-signoff
+.PHONY: top-cts top-route top-eco top-path-vt top-final top-signoff
 
 top-cts: top-place
 	@$(STAMP) $(TOP_STAMPS)/cts --inputs $(TOP_CTS_IN) \
@@ -197,6 +206,32 @@ top-eco: top-route
 	              ECO_FLOP_VT_STEP=check ECO_FLOP_VT_OUTPUT=5_route.odb \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_flop_vt.tcl' \
 	            > $(TOP_LOGS)/5_4_eco_flop_vt_check.log 2>&1"
+
+# The stage swaps on a copy of the ECO stage's database, taken with the
+# ECO's stamp and kept until that stamp changes, because 5_route.odb is
+# this stage's own output after a run: run again alone, the stage would
+# otherwise swap on the cells that it swapped before. The swapped database
+# is not extracted, and replaces 5_route.odb only after its check.
+top-path-vt: top-eco
+	@$(STAMP) $(TOP_STAMPS)/path-vt --inputs $(TOP_PATH_VT_IN) --settings "margin=$(TOP_PATH_VT_MARGIN_PS)" \
+	  --outputs $(TOP_RESULTS)/5_route.odb \
+	  -- sh -c "{ cmp -s $(TOP_STAMPS)/eco $(TOP_RESULTS)/5_5_path_vt_input.stamp || \
+	              { cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_5_path_vt_input.odb && \
+	                cp $(TOP_STAMPS)/eco $(TOP_RESULTS)/5_5_path_vt_input.stamp; }; } && \
+	            rm -f $(TOP_RESULTS)/5_5_path_vt.odb && \
+	            $(TOP_ORFS) command ECO_INPUT_DB=5_5_path_vt_input.odb ECO_SPEF=5_5_path_vt.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
+	            > $(TOP_LOGS)/5_5_path_vt_parasitics.log 2>&1 && \
+	            $(TOP_ECO_ORFS) command ECO_SPEF=5_5_path_vt.spef $(TOP_ECO_ARGS) \
+	              ECO_PATH_VT_MARGIN_PS=$(TOP_PATH_VT_MARGIN_PS) ECO_PATH_VT_STEP=swap \
+	              ECO_PATH_VT_INPUT=5_5_path_vt_input.odb ECO_PATH_VT_OUTPUT=5_5_path_vt.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/top/eco_path_vt.tcl' \
+	            > $(TOP_LOGS)/5_5_path_vt.log 2>&1 && \
+	            $(TOP_ECO_ORFS) command ECO_SPEF=5_5_path_vt.spef $(TOP_ECO_ARGS) \
+	              ECO_PATH_VT_STEP=check ECO_PATH_VT_OUTPUT=5_5_path_vt.odb \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/top/eco_path_vt.tcl' \
+	            > $(TOP_LOGS)/5_5_path_vt_check.log 2>&1 && \
+	            cp $(TOP_RESULTS)/5_5_path_vt.odb $(TOP_RESULTS)/5_route.odb"
 
 # Final database, netlist, parasitics, reports and the GDS with the slices
 top-final: top-$(TOP_BEFORE_FINAL)
