@@ -73,20 +73,20 @@ R11   A frame of 4320 lines is 67.5 superblock      minor     The height is set 
       rows. With the height counted in rows, the              the frame are not sent.                       row, heights not multiples of 64)
       unused lines of the last row were sent
       holding an older superblock's data.
-R12   An SRAM clock branch 60 to 100 ps early       serious   The SRAM clock pins count in the skew, the    slice run S32 (hold met at FF, SRAM
-      could not meet SRAM hold at FF, where the               branch is about 40 ps early at SS, and two    pins in) and flat run T28 (SRAM pins
-      offset shrinks to about 0.6 while the 50 ps             or three delay cells are budgeted on each     51.5 ps before the slice's register
-      hold does not, and 100 ps of skew at SS at              SRAM input.                                   mean at SS, counted in the skew)
-      the same time.
+R12   An SRAM clock branch 60 to 100 ps early       serious   The SRAM clock pins count in the skew, the    slice run S33 (hold +5.1 ps at FF, SRAM
+      could not meet SRAM hold at FF, where the               branch is about 40 ps early at SS, and two    inputs +6.2 ps; the ECO stage sets the
+      offset shrinks to about 0.6 while the 50 ps             or three delay cells are budgeted on each     SRAM pins 39.6 ps before the register
+      hold does not, and 100 ps of skew at SS at              SRAM input.                                   mean on the routed wires) and flat run
+      the same time.                                                                                        of V2 (skew 77.7 ps at SS, SRAMs in)
 R13   The 30 um north band of a slice held about    serious   The receive FIFO and the scoreboard are       slice placement run (47.7% of the rows,
       4,000 flops, nearly half its area before any            placed in the middle pocket between the       setup WNS +38.4 ps at SS); the band's
       logic, and all the east-west wiring, 410 to             256x32 SRAMs, and the north band is 31.68     overflow waits for the slice's global
       600 signals against 625 M4 tracks.                      um.                                           route
 R14   Slices 3 and 4 share only the clock root, so  minor     Insertion is held near 500 ps, at most 240    H-tree per-tap arrival report and flat
-      their skew is about a tenth of the insertion            ps in the H-tree and 260 ps in the slice      run T28: skew 106.3 ps at SS, 74.3 ps at
-      delay plus the tap window and the spread                tree at SS, and the link registers sit        FF, insertion 548.6 ps at SS; H-tree
-      inside the slices, about 110 ps at 600 ps of            within 5 ps of the slice mean.                256.7 ps and slice tree 291.8 ps open
-      insertion.
+      their skew is about a tenth of the insertion            ps in the H-tree and 260 ps in the slice      run of V2 (T29, S33): skew 77.7 ps at SS,
+      delay plus the tap window and the spread                tree at SS, and the link registers sit        57.6 ps at FF, insertion 540.8 ps at SS;
+      inside the slices, about 110 ps at 600 ps of            within 5 ps of the slice mean.                H-tree 250.9 ps and slice tree 283.9 ps
+      insertion.                                                                                            open
 R15   The output FIFO added a cycle unless an       minor     An empty FIFO bypasses into the port          ``+test=latency`` and the first-word
       empty FIFO passed the word straight on,                 register.                                     latency assertion of ``frw_top``
       which left no spare cycle against the limit.

@@ -18,13 +18,18 @@ edge, and the frame-store compressor connects to the middle of the south
 edge. The block has one clock, ``clk``, and one synchronous reset,
 ``rst_n``.
 
-The block is not signed off. The views of this hand-off are those of
-release 1.0, built by the release run V1 (``make signoff`` on a fresh
-clone of commit 3bdf8f6), whose slice and top are runs S8 and T12 bit for
-bit. Both levels still miss timing, clock, IR and routing targets, as
-listed in section 12. Every figure below names the run that made it; a
-figure of the first full pass (runs S7 and T8) is kept only beside the
-release figure, for comparison.
+The release run V2 (``make signoff NUM_CORES=8 TOP_CORES=8`` on commit
+7a257a1) built the slice as run S33 and the top as run T29. Both levels
+give SIGNOFF PASS, and its flat run missed setup at SS by 3.6 ps on one
+release path. Run T30 is run T29 taken again from its ECO stage's
+database with a stage that swaps the cells of its last setup paths to
+SLVT (commit 2f91d22). With it the flat run meets setup and hold at both
+corners, and two clock allocations stay open, which section 12 lists. Sections
+2 to 4 give the figures of release 1.0, built by the release run V1
+(``make signoff`` on a fresh clone of commit 3bdf8f6), whose slice and top
+are runs S8 and T12 bit for bit. Every figure below names the run that
+made it. A figure of run V1 or of the first full pass (runs S7 and T8) is
+kept beside a later one only for comparison.
 
 Ports, formats, registers and ordering rules are given in the Nyasa-FRW
 interface specification. The floorplan, clock and budget derivations are
@@ -213,29 +218,31 @@ sources of the top's sign-off IR analysis (``signoff/frw_top.toml``).
 
 The static IR-drop limit of 3% per rail is shared as 1% inside a slice and
 2% on the top grid, at the typical supply of 0.70 V. The figures below are
-those of the release run V1, with the first full pass beside them.
+those of the release run V2, with the release run V1 beside them.
 
 =======================================  ===========================  ===========================  ======
-Figure                                   Run V1 (S8, T12), sign-off   First full pass (S7, T8)     Limit
+Figure                                   Run V2 (S33, T29), sign-off  Run V1 (S8, T12), sign-off   Limit
 =======================================  ===========================  ===========================  ======
-Slice power, workload                    45.49 mW, of which 38.66 mW  44.44 mW, of which 38.65 mW  none
+Slice power, workload                    45.40 mW, of which 38.66 mW  45.49 mW, of which 38.66 mW  none
                                          in the SRAMs                 in the SRAMs
-Top power, workload, slices included     371.9 mW                     362.4 mW                     none
-Slice static drop                        0.76% VDD, 0.67% VSS         0.69%                        1%
-Top static drop                          3.06% VDD, 4.26% VSS         6.98% VDD, 7.51% VSS         2%
+Top power, workload, slices included     372.1 mW                     371.9 mW                     none
+Slice static drop                        0.77% VDD, 0.72% VSS         0.76% VDD, 0.67% VSS         1%
+Top static drop                          0.71% VDD, 1.14% VSS         3.06% VDD, 4.26% VSS         2%
+Slice and top together                   1.48% VDD, 1.86% VSS         3.83% VDD, 4.93% VSS         3%
+                                         (``make targets``)           (``make targets``)
 =======================================  ===========================  ===========================  ======
 
-The top's worst drop in run V1 lies at the middle of each slice (21.4 mV
-on VDD and 29.8 mV on VSS in ``u_slice_0``, alike in all eight). The
-sign-off analysis draws each slice's power at the middle of each of its
-M5 supply straps (the nodes of every slice lie at y = 108.0 um, the slice's
-mid-height), so the via stacks beside that point carry each strap's whole
-share (1.7 to 1.8 mA on the M5 segments beside it), where the slice's
-cells draw it along the strap's 177 um. The figure is therefore an upper
-bound on the drop of the real current pattern. The top's own cells drop
-at most 15.6 mV (2.2%) with the slices' power left out, all of it in the
-first row of the north band above slice 0, whose VSS rail reaches the
-grid only in the channels, an open item of release 1.0.
+The top's worst drop in run T29 lies in the south band, at a leaf buffer
+of the top's own clock tree (``clkbuf_leaf_4_clk_top_2`` at x = 328.5 um,
+4.93 mV on VDD and 7.96 mV on VSS). The slice's worst lies at two of its
+clock tree's buffers near x = 38 um and y = 142 um (5.40 mV on VDD at
+``clktree_2_3`` and 5.06 mV on VSS at ``clksram_0``, run S33). The top's
+analysis draws each slice's current at the centre of each of its supply
+pin shapes, and the slice abstract gives each M5 strap as abutting pieces
+of about 5.4 um, so the current enters the top grid along the strap, as
+section 9 of the specification describes. The abstract of run V1 gave
+each strap whole, so its share was drawn at the strap's middle, and the
+figures of run V1 are upper bounds.
 Both levels take each SRAM at its model power plus the specification's
 3.0 mW (256x128) or 1.0 mW (256x32), so the SRAM power in these figures
 exceeds the specification's assumption of 16 mW a slice, and the drops are
@@ -257,53 +264,81 @@ hang on the tap of the slice column above them, through branch buffers
 delayed to the slice's latency at SS and FF. The branch lengths follow from
 the slice pitch as below.
 
-=============================  ================  =========  =========
-Branch                         Length            Run T7     Run V1
-=============================  ================  =========  =========
+=============================  ================  =========  ================
+Branch                         Length            Run T7     Runs V1 and T29
+=============================  ================  =========  ================
 Root to half                   2 x pitch         234.1 um   249.7 um
 Half to pair                   pitch             117.1 um   124.8 um
 Pair to tap                    pitch / 2         58.5 um    62.4 um
-=============================  ================  =========  =========
+=============================  ================  =========  ================
 
-The per-tap arrival report of run V1 (``reports/.../htree_arrivals.rpt``),
-from ``clk`` to each tap without derates on the extracted drawn wires, is
-given below.
+The per-tap arrivals are given below. The first pair of columns is the
+per-tap arrival report of run T29 (``reports/.../htree_arrivals.rpt``),
+from ``clk`` to each tap on the extracted drawn wires of the tree stage.
+The second pair is read at each slice's clock pin on the routed layout of
+both levels by the flat run of the release run V2 (``make flat``). Both
+are without derates.
 
-===========  ===========  ========  ========
-Tap          Slice        SS (ps)   FF (ps)
-===========  ===========  ========  ========
-0            u_slice_0    193.1     134.2
-1            u_slice_1    193.0     134.1
-2            u_slice_2    193.0     134.0
-3            u_slice_3    192.8     133.9
-4            u_slice_4    193.6     134.4
-5            u_slice_5    192.7     133.8
-6            u_slice_6    192.6     133.7
-7            u_slice_7    192.5     133.6
-Window                    1.1       0.8
-===========  ===========  ========  ========
+===========  ===========  ==========  ==========  ==========  ==========
+Tap          Slice        T29 SS      T29 FF      V2 SS       V2 FF
+                          (ps)        (ps)        (ps)        (ps)
+===========  ===========  ==========  ==========  ==========  ==========
+0            u_slice_0    195.5       132.3       249.6       174.0
+1            u_slice_1    194.6       131.6       243.6       170.0
+2            u_slice_2    194.6       131.6       245.7       171.4
+3            u_slice_3    194.4       131.5       244.3       170.4
+4            u_slice_4    195.1       131.9       250.9       175.1
+5            u_slice_5    194.2       131.3       246.2       172.3
+6            u_slice_6    194.1       131.2       244.8       171.3
+7            u_slice_7    194.0       131.1       243.9       170.6
+Window                    1.5         1.2         7.2         5.1
+===========  ===========  ==========  ==========  ==========  ==========
+
+On the routed top the taps arrive 49 to 56 ps later at SS than on the
+drawn wires alone, because of the coupling to the signal wires and the
+load on the level repeaters.
 
 6.2 Latencies
 -------------
 
-The latencies of each level are listed below with their runs. The slice
-figures count from the slice's clock pin, the top's from ``clk``.
+The latencies of both levels are listed below. They were read by the flat
+run of the release run V2 on the routed layout of both levels (runs S33
+and T29), without derates, unless another run is named. The slice tree
+counts from the slice's clock pin and the other figures from ``clk``. A
+range gives the eight slice copies.
 
-=================================================  ================  ================  ======  ==================
-Figure                                             SS (ps)           FF (ps)           Limit   Run
-=================================================  ================  ================  ======  ==================
-H-tree, ``clk`` to tap                             193.6             134.4             240     V1, tree stage
-Tap window                                         1.1               0.8               20      V1, tree stage
-Slice registers, mean and latest, derated          312.9, 401.2      not run           260     S8 (V1), extracted
-Slice port registers in the views, span            215.6 to 309.3    157.4 to 242.0    none    views of run V1
-=================================================  ================  ================  ======  ==================
+====================================================  ================  ================  ========  ======================
+Figure                                                SS (ps)           FF (ps)           Limit     Run
+====================================================  ================  ================  ========  ======================
+H-tree, ``clk`` to the slice clock pin, latest        250.9             175.1             240       V2, flat
+H-tree, ``clk`` to tap, drawn wires                   195.5             132.3             240       T29, tree stage
+Tap window                                            7.2               5.1               20        V2, flat
+Slice registers after the clock pin, mean             262.9 to 265.3    183.8 to 184.8    none      V2, flat
+Slice registers after the clock pin, latest           281.4 to 283.9    203.7 to 204.8    260       V2, flat
+Slice registers, mean, slice alone                    288.0             193.6             none      S33, sign-off
+SRAM clock pins before the slice's register mean      39.5 to 39.6      29.6 to 29.7      about 40  V2, flat
+Slice, earliest SRAM pin to latest register           61.9 to 62.0      51.7 to 51.8      none      V2, flat
+Mean arrival, top registers                           519.6             346.5             none      V2, flat
+Mean arrival, slice registers                         509.7             356.0             none      V2, flat
+Insertion, ``clk`` to the latest register             540.8             379.7             600       V2, flat
+Skew across both levels, SRAM clock pins in           77.7              57.6              100       V2, flat
+Slice port registers in the views, span               228.1 to 288.9    157.6 to 207.1    none      views of run S33
+====================================================  ================  ================  ========  ======================
 
-The specification allows at most 600 ps from ``clk`` to any register and
-100 ps of skew across both levels, and the flat run (``make flat``) judges
-both on the extracted layout of both levels. The Liberty views are written
-with the clock propagated and a source latency of 0. Their clock tree path
-is the span of the slice registers at the ports, so an integrator times
-the slice from the arrival at its ``clk`` pin plus that span.
+The latest clock at SS is a pending copy of the configuration
+(``u_config.cfg_height[91]``) and the earliest is the clock pin of a
+256x32 SRAM in ``u_slice_1``. At FF the latest is a register of
+``u_slice_4``. The SRAM lead at SS is the 40 ps of section 7.4 of the
+specification, which the slice's ECO stage sets on the routed wires. With
+the 5% derates the latest late arrival is 567.9 ps at SS and 398.7 ps at
+FF. The H-tree and the latest slice register miss their allocations of
+240 and 260 ps (section 12), while insertion and skew across both levels
+meet the specification's limits at both corners.
+
+The Liberty views are written with the clock propagated and a source
+latency of 0. Their clock tree path is the span of the slice registers at
+the ports, so an integrator times the slice from the arrival at its
+``clk`` pin plus that span.
 
 7. Port budgets
 ===============
@@ -328,14 +363,15 @@ all            shift  0 and 2.0 ns              0 and 2.0 ns
 7.2 Slice ports
 ---------------
 
-One set of slice budgets holds in all eight placements. The budgets count
-from the mean clock arrival at the slice's registers and are those of the
-slice's sign-off configuration from commit 4e0834e on. The first full pass
-used 0.60 ns at both ends of the links, so the views of run S7 were timed
-with that split. From run S21 on, sign-off gives ``cfg_*`` 0.40 ns (0.70
-before) and ``scan_in`` 0.62 ns (0.50 before), for the reasons given in
-section 8.2 of the specification, where the slice's own flow keeps the
-earlier figures; the flat tables below are of earlier runs.
+One set of slice budgets holds in all eight placements. The budgets below
+count from the mean clock arrival at the slice's registers and are those
+of the slice's sign-off configuration, which its ECO stage also repairs
+against (``constraints/frw_slice_budgets.sdc``). The slice's flow places,
+builds its tree and routes with 0.70 ns on ``cfg_*`` and 0.50 ns on
+``scan_in`` instead of the 0.40 and 0.62 ns below, for the reasons given
+in section 8.2 of the specification. The first full pass used 0.60 ns at
+both ends of the links, so the views of run S7 were timed with that
+split.
 
 ====================================  =====  ========  ========  ======================
 Ports                                 Dir    Max (ns)  Min (ns)  Mode
@@ -357,47 +393,58 @@ every port                            both   2.0       0         shift
 
 The flat run (``make flat``) times both final netlists with the
 parasitics of every slice copy. Its worst slack for each group of paths
-between the levels, over the eight copies, was as below in the release run
-V1 (figures in ps, positive where met), with the first full pass beside it.
+between the levels, over the eight copies, is given below for runs S33 and
+T30, in ps and positive where met, with the release run V1 beside it.
 
 =======================================  ==========  =========  ==================
-Paths                                    Setup, SS   Hold, FF   First full pass
-                                                                (S7, T8)
+Paths                                    Setup, SS   Hold, FF   Run V1 (S8, T12)
 =======================================  ==========  =========  ==================
-Seam links, slice to slice               +411.4      +100.5     +358.5, +88.3
-Status links, slice to slice             +469.6      +79.6      +443.5, +53.4
-Spine, ``ret_`` to the pair stations     +157.4      -20.1      +35.8, -32.9
-Release, ``sb_`` and ``rel_``            -38.4       +50.0      -140.7, -112.5
-Configuration, decoder to ``cfg_``       -34.1       +28.9      -176.8, -61.2
+Seam links, slice to slice               +435.1      +120.8     +411.4, +100.5
+Status links, slice to slice             +460.1      +101.4     +469.6, +79.6
+Spine, ``ret_`` to the pair stations     +146.0      +5.9       +157.4, -20.1
+Release, ``sb_`` and ``rel_``            +39.6       +51.1      -38.4, +50.0
+Configuration, decoder to ``cfg_``       +41.0       +15.5      -34.1, +28.9
 =======================================  ==========  =========  ==================
 
-The slice's boundary arrivals in each copy against the budgets above, the
-worst over the eight copies for each group (ps, with the copy), from the
-same flat run (``scripts/budget_table.py``):
+In the release run V2 (top run T29) the release paths read -3.6 ps, on
+one path from ``u_slice_6/u_scoreboard.sb_ready`` to
+``u_sequencer.granted_q`` (section 12); every other figure of the table
+was the same. Over the whole design the flat run of runs S33 and T30
+reads +12.6 ps of setup at SS, +21.3 ps of hold at SS, +213.3 ps of setup
+at FF and +3.1 ps of hold at FF.
+
+The slice's boundary arrivals in each copy against its sign-off budgets,
+the worst over the eight copies for each group (ps, with the copy), were
+printed by ``scripts/budget_table.py`` from the same flat run (the
+boundary arrivals of the slice copies are those of V2, since run T30
+changed no slice and no wire).
 
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 Ports             Side        Dir  Max (ns)   Min (ns)   SS max, copy     SS min, copy     FF max, copy     FF min, copy
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
-``cfg_*``         south, M5   in   0.70       -0.02      -6.7, 6          +130.5, 1        +306.2, 6        +54.3, 1
-``core_data*``    north, M5   in   0.55       -0.02      -2.3, 0          +53.0, 0         +56.9, 0         +32.6, 0
-``core_ready``    north, M5   out  0.55       0.00       +285.4, 0        +126.8, 1        +362.6, 0        +69.5, 1
-``core_tag*``     north, M5   in   0.55       -0.02      +6.9, 0          +62.3, 4         +61.8, 0         +36.3, 1
-``core_valid``    north, M5   in   0.55       -0.02      +13.4, 0         +68.4, 4         +59.0, 7         +39.0, 1
-``rel_*``         south, M5   in   0.60       -0.02      -7.0, 7          +152.9, 7        +210.7, 7        +69.2, 5
-``ret_*``         south, M5   out  0.70       0.00       -9.4, 4          +101.5, 6        +131.8, 4        +41.9, 6
-``rst_n``         south, M5   in   0.40       -0.02      +31.0, 7         +174.7, 6        +216.9, 7        +76.3, 6
-``sb_*``          south, M5   out  0.70       0.00       +91.4, 5         +141.0, 0        +179.7, 5        +85.1, 0
-``scan_in*``      south, M5   in   0.50       -0.02      -85.3, 3         +70.4, 0         -39.2, 7         +38.9, 1
-``scan_out*``     south, M5   out  0.50       0.00       +191.3, 3        +160.7, 0        +344.4, 3        +68.8, 0
-``seam_in_*``     east, M4    in   0.45       -0.07      +268.5, 3        +176.6, 5        +352.1, 3        +121.7, 5
-``seam_out_*``    west, M4    out  0.75       0.00       +82.7, 1         +118.3, 1        +162.6, 1        +62.4, 1
-``stat_in_*``     west, M4    in   0.45       -0.07      +280.0, 6        +175.9, 4        +363.4, 6        +118.1, 4
-``stat_out_*``    east, M4    out  0.75       0.00       +92.8, 0         +118.8, 0        +175.3, 0        +57.7, 0
+``cfg_*``         south, M5   in   0.40       -0.02      +209.5, 7        +103.4, 7        +314.8, 7        +56.9, 7
+``core_data*``    north, M5   in   0.55       -0.02      +26.7, 1         +63.6, 4         +67.4, 1         +38.8, 4
+``core_ready``    north, M5   out  0.55       0.00       +293.4, 0        +120.9, 3        +372.2, 0        +61.9, 3
+``core_tag*``     north, M5   in   0.55       -0.02      +33.8, 1         +63.6, 4         +70.8, 1         +38.8, 4
+``core_valid``    north, M5   in   0.55       -0.02      +32.1, 1         +65.7, 4         +69.9, 1         +39.8, 4
+``rel_*``         south, M5   in   0.60       -0.02      +101.1, 6        +98.5, 6         +310.9, 6        +54.6, 6
+``ret_*``         south, M5   out  0.70       0.00       +26.4, 5         +104.8, 6        +159.2, 5        +50.1, 1
+``rst_n``         south, M5   in   0.40       -0.02      +104.7, 7        +137.3, 1        +248.5, 7        +67.5, 1
+``sb_*``          south, M5   out  0.70       0.00       +131.9, 5        +119.6, 1        +209.4, 5        +66.5, 0
+``scan_in*``      south, M5   in   0.62       -0.02      +45.0, 3         +69.5, 0         +86.7, 3         +42.0, 0
+``scan_out*``     south, M5   out  0.50       0.00       +185.1, 3        +159.4, 7        +333.6, 3        +73.7, 7
+``seam_in_*``     east, M4    in   0.45       -0.07      +270.5, 3        +181.6, 0        +358.8, 3        +127.2, 0
+``seam_out_*``    west, M4    out  0.75       0.00       +79.8, 1         +119.4, 1        +164.6, 1        +61.9, 1
+``stat_in_*``     west, M4    in   0.45       -0.07      +289.3, 1        +178.6, 4        +379.3, 1        +116.5, 4
+``stat_out_*``    east, M4    out  0.75       0.00       +98.0, 0         +116.9, 0        +184.5, 0        +51.7, 0
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 
-Every group meets its budgets at FF but ``scan_in``, and at SS ``scan_in``
-misses in all copies and ``core_data``, ``ret_``, ``cfg_`` and ``rel_``
-miss by under 10 ps in one copy each (section 8.5 of the specification).
+Every group meets its budgets in all eight copies at both corners. The
+worst figures are +26.4 ps at SS (``ret_*`` in copy 5, setup) and
++38.8 ps at FF (``core_data`` and ``core_tag`` in copy 4, hold). In the
+flat run of V1, ``scan_in`` missed in every copy (-85.3 ps at SS) under
+its earlier 0.50 ns budget, and four other groups missed by under 10 ps
+at SS.
 
 8. Scan
 =======
@@ -495,49 +542,91 @@ Liberty views at every corner                       serves SS, TT and FF with a 
                                                     the cells' 5% OCV), and its 50 ps hold does not
                                                     scale with the corner.
 Top timing of the top's own run                     The slices are their Liberty views, which leave
-                                                    out the paths inside them, and the views of run
-                                                    T8 were those of the slice with its tree, before
-                                                    routing. The flat run reads both netlists.
+                                                    out the paths inside them and rest on the SRAM
+                                                    model. The flat run reads both netlists, and its
+                                                    slice paths rest on the same model.
 Top routing over the slices                         The abstract blocks M1 to M5 over the whole
                                                     outline, so congestion at the slice edges is not
                                                     seen from the top.
-Power and IR drop of both levels                    SRAM power is the model's plus 3.0 or 1.0 mW; the
-                                                    top takes each slice at the 44.44 mW of its own
-                                                    run (S7), not a power map.
+Power and IR drop of both levels                    SRAM power is the model's plus 3.0 or 1.0 mW. The
+                                                    top takes each slice at the 45.49 mW of run S8's
+                                                    sign-off (45.40 mW in run S33), drawn along its
+                                                    supply straps, not from a power map.
 DRC and LVS inside the SRAMs                        The SRAMs have no layout and are black boxes.
 ==================================================  ===============================================
 
 12. State at hand-off
 =====================
 
-The misses of release 1.0 that affect integration are listed below, with
-the first full pass beside them. Each stands in ``signoff/pending`` with
-its figure and cause.
+The release run V2 signs off the slice (run S33, SIGNOFF PASS, 27 checks)
+and the top (run T29, SIGNOFF PASS, 29 checks, the slice's level
+included). Its flat run missed setup at SS by 3.6 ps on one release path,
+from ``u_slice_6/u_scoreboard.sb_ready`` through 752 ps of top logic and
+wire to ``u_sequencer.granted_q``, which the top's sign-off on the slice
+views read at +0.9 ps. Run T30 swaps the 20 cells of the top's setup paths
+under its ECO stage's margin to SLVT, which changes no wire, and reads
++12.6 ps flat. The two items below stay open. Each stands in
+``signoff/pending`` with its figure and cause, and is listed here with
+release 1.0's figure (release run V1, runs S8 and T12) beside it.
+
+======================================  ====================================  ======  ================================
+Item (row of ``signoff/pending``)       Runs S33 and T30, read flat           Limit   Release run V1 (S8, T12)
+======================================  ====================================  ======  ================================
+H-tree, ``clk`` to the slice clock      250.9 ps at SS and 175.1 ps at FF     240 ps  193.6 ps at the tree stage,
+pin (``htree_insertion``)               read flat, 195.5 ps at SS on the              about 332 ps with derates on
+                                        drawn wires (tree stage of T29)               the routed top
+Latest slice register after its         283.9 ps at SS (copy 0, mean          260 ps  401.2 ps latest and 312.9 ps
+clock pin (``slice_clock_insertion``)   265.3 ps), read flat                          mean, derated, slice alone
+======================================  ====================================  ======  ================================
+
+The H-tree reaches its taps at 195.5 ps on its drawn wires alone. The
+rest is the coupling to the signal wires and the load on the level
+repeaters across the die at SS. Blocking the tracks beside the tree's M6
+and M7 wires for signals brought it from 306.2 ps (run T27) to 256.7 ps
+(run T28) and 250.9 ps (run T29).
+
+What remains of the slice tree's miss is its depth. The trunk buffer at
+the slice root (from run S30) alone takes the mean register arrival of the
+slice's sign-off from 273.0 to 288.0 ps, while the ECO stage of run S33
+brings the latest register from 25.4 to 18.5 ps after the register mean.
+
+The 240 and 260 ps figures are the specification's allocations within the
+insertion limit (section 7.2 of the specification). Clock insertion and
+skew across both levels meet their limits at both corners in the flat run
+of V2 (section 6.2).
+
+The items below pass in the release run V2, again with release 1.0's
+figure beside them. The project's own target scripts (``make targets``)
+pass all 14 of their targets in V2.
 
 =======================================  ==========================================  ==============================
-Item                                     Release run V1 (S8, T12)                    First full pass (S7, T8)
+Item                                     Release run V2 (S33, T29)                   Release run V1 (S8, T12)
 =======================================  ==========================================  ==============================
-Slice setup at SS, hold at FF            -55.0 ps (7 endpoints), -43.1 ps (477)      -409.6 ps, -371.6 ps
-Slice slew at SS, clock slew at TT       120 pins, worst 0.599 ns; 217.2 ps on 201   886 pins; 273 ps
-                                         register clock pins against 60 ps
-Slice routing and LVS                    1 router marker at bank 2's 256x128 SRAM    17 markers, 2 shorts
-                                         pin edge; LVS clean
-Top setup at SS, hold at FF              -40.0 ps (47 endpoints), -35.1 ps (411)     -147.9 ps, -71.5 ps
-Top slew at SS                           14 pins, worst 0.76 ns                      16 pins
-Top routing, LVS and DRC                 1 M4 short, VSS to net7824, near the        47 M6 shorts, 5 LVS shorts,
-                                         clock root; 2,908 M6.AUX.3 markers at the   1,385 DRC markers
-                                         mesh's via stacks over the slices
-Top IR drop                              3.06% VDD, 4.26% VSS against 2% (upper      6.98% VDD, 7.51% VSS
-                                         bound, section 5.3)
-Slice tree at SS                         401.2 ps latest, 312.9 ps mean, against     554 ps routed mean
-                                         260 ps
-H-tree insertion at SS                   193.6 ps at the tree stage; about 332 ps    290.8 ps (T7)
-                                         with derates on the routed top
-Clock insertion and skew, both levels    685.6 ps and 164.2 ps at SS against 600     not measured
-                                         and 100 ps
-Flat paths between the levels            release -38.4 ps and configuration          -140.7 and -176.8 ps
-                                         -34.1 ps setup at SS; spine -20.1 ps
-                                         hold at FF
-Hold buffers at the top                  4.87% of the top's cell area                11.00%
-Outline                                  989.712 x 204.12 um, within the goals       927.504 x 204.12 um
+Slice setup at SS, hold at FF            +6.6 ps, +5.1 ps (S33)                      -55.0 ps (7 endpoints),
+                                                                                     -43.1 ps (477)
+Slice slew at SS, clock slew at TT       0 pins over 0.32 ns (worst 0.3177 ns),      120 pins, worst 0.599 ns,
+                                         clock pins 53.7 ps against 60 ps (S33)      217.2 ps on 201 pins
+Slice clock skew, port register skew     48.4 ps, 31.2 ps at SS (S33)
+Slice routing and LVS                    0 router markers, LVS clean (S33)           1 router marker at bank 2's
+                                                                                     256x128 SRAM pin edge
+Slice static drop                        0.77% VDD, 0.72% VSS against 1% (S33)       0.76% VDD, 0.67% VSS
+Top setup at SS, hold at FF              +0.9 ps, +3.2 ps (T29)                      -40.0 ps (47 endpoints),
+                                                                                     -35.1 ps (411)
+Top slew, routing, LVS and DRC           0 pins over 0.32 ns, 0 router markers,      14 pins over 0.32 ns, 1 M4
+                                         LVS and DRC pass (T29)                      short, 2,908 M6.AUX.3 markers
+Top clock slew at TT, port register      30.0 ps against 60 ps, 17.9 ps against
+skew at SS                               50 ps (T29)
+Top static drop                          0.71% VDD, 1.14% VSS against 2% (T29)       3.06% VDD, 4.26% VSS
+Flat hold at SS and FF                   +21.3 ps, +3.1 ps (V2)                      -43.1 ps at FF
+Slice budgets, eight placements          worst +26.4 ps at SS, +38.8 ps at FF (V2)   ``scan_in`` -85.3 ps at SS
+Tap window, read flat, SS and FF         7.2 ps, 5.1 ps (V2)                         18.0 ps, 15.9 ps
+Clock insertion, both levels, SS, FF     540.8 ps, 379.7 ps (V2)                     685.6 ps, 528.1 ps
+Clock skew, both levels, SS, FF          77.7 ps, 57.6 ps (V2)                       164.2 ps, 136.6 ps
+Hold buffers at the top                  7.05% of the top's cell area against 10%    4.87%
+                                         (V2, ``make targets``)
+SLVT share of cells                      12.03% against 32% (V2, ``make targets``)   10.79%
+Flat utilization                         51.50%, within 51 to 53% (V2,               51.83%
+                                         ``make targets``)
+Outline                                  989.712 x 204.12 um, within the goals       989.712 x 204.12 um
+                                         (T29)
 =======================================  ==========================================  ==============================

@@ -1136,47 +1136,43 @@ all            shift  0 and 2.0 ns              0 and 2.0 ns
 8.5 Budgets as built, in all eight placements
 ---------------------------------------------
 
-One set of slice budgets serves all eight placements. The table gives, for
-each port group of the ``func`` mode, its side and layer in the abstract,
-its budgets (inputs: latest and earliest arrival at the pin; outputs: the
-time left outside the slice, max, and the earliest hold requirement, min)
-and the worst slack of the flat run over the eight slice copies, in ps,
-with the copy that gave it, at SS and FF. The budgets count from the mean
-clock arrival at the slice's registers, which the slice views take as
-their clock latency: the span of the port registers' arrivals after the
-``clk`` pin, 215.6 to 309.3 ps at SS and 157.4 to 242.0 ps at FF (views
-of run S8, the release run V1). The table was printed by
-``scripts/budget_table.py`` from the flat run (``make flat``) of the
-release run V1; it is generated, and is printed again from any later flat
-run.
+One set of slice budgets serves all eight placements. For each port group
+of the ``func`` mode, the table gives its side and layer in the abstract,
+its budgets and the worst slack over the eight slice copies in ps, with
+the copy that gave it, at SS and FF. For an input the budgets are the
+latest and earliest arrival at the pin, and for an output the time left
+outside the slice (max) and the earliest hold requirement (min). They
+count from the mean clock arrival at the slice's registers, which the
+slice views take as their clock latency (the port registers' arrivals
+after the ``clk`` pin span 228.1 to 288.9 ps at SS and 157.6 to 207.1 ps
+at FF in the views of run S33).
+
+The table below was printed by ``scripts/budget_table.py`` from the flat
+run (``make flat``) of the release run V2, on runs S33 and T29.
 
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 Ports             Side        Dir  Max (ns)   Min (ns)   SS max, copy     SS min, copy     FF max, copy     FF min, copy
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
-``cfg_*``         south, M5   in   0.70       -0.02      -6.7, 6          +130.5, 1        +306.2, 6        +54.3, 1
-``core_data*``    north, M5   in   0.55       -0.02      -2.3, 0          +53.0, 0         +56.9, 0         +32.6, 0
-``core_ready``    north, M5   out  0.55       0.00       +285.4, 0        +126.8, 1        +362.6, 0        +69.5, 1
-``core_tag*``     north, M5   in   0.55       -0.02      +6.9, 0          +62.3, 4         +61.8, 0         +36.3, 1
-``core_valid``    north, M5   in   0.55       -0.02      +13.4, 0         +68.4, 4         +59.0, 7         +39.0, 1
-``rel_*``         south, M5   in   0.60       -0.02      -7.0, 7          +152.9, 7        +210.7, 7        +69.2, 5
-``ret_*``         south, M5   out  0.70       0.00       -9.4, 4          +101.5, 6        +131.8, 4        +41.9, 6
-``rst_n``         south, M5   in   0.40       -0.02      +31.0, 7         +174.7, 6        +216.9, 7        +76.3, 6
-``sb_*``          south, M5   out  0.70       0.00       +91.4, 5         +141.0, 0        +179.7, 5        +85.1, 0
-``scan_in*``      south, M5   in   0.50       -0.02      -85.3, 3         +70.4, 0         -39.2, 7         +38.9, 1
-``scan_out*``     south, M5   out  0.50       0.00       +191.3, 3        +160.7, 0        +344.4, 3        +68.8, 0
-``seam_in_*``     east, M4    in   0.45       -0.07      +268.5, 3        +176.6, 5        +352.1, 3        +121.7, 5
-``seam_out_*``    west, M4    out  0.75       0.00       +82.7, 1         +118.3, 1        +162.6, 1        +62.4, 1
-``stat_in_*``     west, M4    in   0.45       -0.07      +280.0, 6        +175.9, 4        +363.4, 6        +118.1, 4
-``stat_out_*``    east, M4    out  0.75       0.00       +92.8, 0         +118.8, 0        +175.3, 0        +57.7, 0
+``cfg_*``         south, M5   in   0.40       -0.02      +209.5, 7        +103.4, 7        +314.8, 7        +56.9, 7
+``core_data*``    north, M5   in   0.55       -0.02      +26.7, 1         +63.6, 4         +67.4, 1         +38.8, 4
+``core_ready``    north, M5   out  0.55       0.00       +293.4, 0        +120.9, 3        +372.2, 0        +61.9, 3
+``core_tag*``     north, M5   in   0.55       -0.02      +33.8, 1         +63.6, 4         +70.8, 1         +38.8, 4
+``core_valid``    north, M5   in   0.55       -0.02      +32.1, 1         +65.7, 4         +69.9, 1         +39.8, 4
+``rel_*``         south, M5   in   0.60       -0.02      +101.1, 6        +98.5, 6         +310.9, 6        +54.6, 6
+``ret_*``         south, M5   out  0.70       0.00       +26.4, 5         +104.8, 6        +159.2, 5        +50.1, 1
+``rst_n``         south, M5   in   0.40       -0.02      +104.7, 7        +137.3, 1        +248.5, 7        +67.5, 1
+``sb_*``          south, M5   out  0.70       0.00       +131.9, 5        +119.6, 1        +209.4, 5        +66.5, 0
+``scan_in*``      south, M5   in   0.62       -0.02      +45.0, 3         +69.5, 0         +86.7, 3         +42.0, 0
+``scan_out*``     south, M5   out  0.50       0.00       +185.1, 3        +159.4, 7        +333.6, 3        +73.7, 7
+``seam_in_*``     east, M4    in   0.45       -0.07      +270.5, 3        +181.6, 0        +358.8, 3        +127.2, 0
+``seam_out_*``    west, M4    out  0.75       0.00       +79.8, 1         +119.4, 1        +164.6, 1        +61.9, 1
+``stat_in_*``     west, M4    in   0.45       -0.07      +289.3, 1        +178.6, 4        +379.3, 1        +116.5, 4
+``stat_out_*``    east, M4    out  0.75       0.00       +98.0, 0         +116.9, 0        +184.5, 0        +51.7, 0
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 
-At SS, ``scan_in`` misses its 0.50 ns in all eight copies: each slice's
-``scan_in`` comes straight from a top pin whose own input budget in
-``func`` is also 0.50 ns, so the pin buffer and wire between them (63 to
-85 ps) exceed the slice's budget; only ``shift`` uses the path. Four groups miss
-by under 10 ps in one copy each: ``core_data`` in copy 0, ``ret_`` in copy
-4, ``cfg_`` in copy 6 and ``rel_`` in copy 7. At FF only ``scan_in``
-misses. These stand in ``signoff/pending`` (``slice_budgets``).
+Every group meets its budgets in all eight copies at both corners, the
+worst by 26.4 ps at SS (``ret_*`` in copy 5) and by 38.8 ps at FF
+(the hold of ``core_data`` and ``core_tag`` in copy 4).
 
 9. Power
 ========
@@ -1466,35 +1462,63 @@ Scan chains       4 whole chains                             34 whole chains
 ====================
 
 The figures measured so far are listed below with the run that made each.
-The release run V1 (``make signoff`` on a fresh clone of commit 3bdf8f6)
-rebuilt runs S8 (slice) and T12 (top) bit for bit, so their figures are
-the release figures. Every figure that rests on the SRAM models is an
-estimate, because they have a typical view only. Timing figures of the
-routed levels are sign-off's, on the extracted layout with 5% OCV.
+The release run V2 (``make signoff NUM_CORES=8 TOP_CORES=8`` on commit
+7a257a1) built the slice as run S33 and the top as run T29, ran sign-off
+on each with ``--record`` and then the flat run (``make flat``) and the
+project's own target scripts (``make targets``) on both. Every figure that
+rests on the SRAM models is an estimate, because they have a typical view
+only. Timing figures of the routed levels are sign-off's, on the extracted
+layout with 5% OCV. The clock figures of the flat run are without derates.
 
-=========================================  ===============================  =================================
-Figure                                     Value                            Run
-=========================================  ===============================  =================================
-Output words a cycle                       0.828                            testbench ``+test=workload``,
-                                                                            V1 sign-off
-Core stall cycles                          0                                testbench ``+test=workload``
-Last pixel block to first output word      15 cycles (8 to ``sb_ready``,    testbench ``+test=latency``
-                                           7 from it)
-Slice cells after synthesis                26,807 (8 SRAMs, 8,012 flops,    V1 (S8), sign-off
+=========================================  ===================================  =================================
+Figure                                     Value                                Run
+=========================================  ===================================  =================================
+Output words a cycle                       0.828                                testbench ``+test=workload``,
+                                                                                S33 sign-off
+Core stall cycles                          0                                    testbench ``+test=workload``,
+                                                                                S33 sign-off
+Last pixel block to first output word      15 cycles (8 to ``sb_ready``,        testbench ``+test=latency``,
+                                           7 from it)                           S33 sign-off
+Slice cells after synthesis                26,807 (8 SRAMs, 8,012 flops,        S33 sign-off
                                            46 clock gates)
-Slice standard cell area after routing     5,385.1 um2                      V1 (S8), sign-off
-Top standard cell area after routing       3,176.4 um2                      V1 (T12), sign-off
-Slice tree, registers at SS, derated       312.9 ps mean, 401.2 ps latest   S8, extracted
-H-tree tap window, insertion at SS         1.1 ps, 193.6 ps (tree stage)    V1 (T12)
-Slice setup and hold, routed               -55.0 ps at SS, -43.1 ps at FF   V1 (S8), sign-off
-Top setup and hold, routed                 -40.0 ps at SS, -35.1 ps at FF   V1 (T12), sign-off
-Static IR drop, slice and top              0.76% / 0.67%; 3.06% / 4.26%     V1, sign-off
-Clock insertion and skew, both levels, SS  685.6 ps, 164.2 ps               V1, ``make flat``
-=========================================  ===============================  =================================
+Slice standard cell area after routing     5,287.9 um2                          S33 sign-off
+Top standard cell area after routing       3,290.6 um2                          T29 sign-off
+Slice setup and hold, routed               +6.6 ps at SS, +5.1 ps at FF         S33 sign-off
+Slice clock skew, port register skew, SS   48.4 ps, 31.2 ps                     S33 sign-off
+Slice mean register arrival at SS          288.0 ps                             S33 sign-off
+Top setup and hold, routed                 +0.9 ps at SS, +3.2 ps at FF         T29 sign-off
+Power of the workload, slice and top       45.4 mW, 372.1 mW                    S33 and T29 sign-off
+Static IR drop, slice                      0.77% VDD, 0.72% VSS                 S33 sign-off
+Static IR drop, top                        0.71% VDD, 1.14% VSS                 T29 sign-off
+H-tree tap window, insertion at SS         1.5 ps, 195.5 ps (drawn wires)       T29, tree stage
+H-tree tap window, insertion, read flat    7.2 and 250.9 ps at SS,              V2, ``make flat``
+                                           5.1 and 175.1 ps at FF
+Latest slice register after its pin, SS    283.9 ps (copy 0)                    V2, ``make flat``
+SRAM clock pins before the register mean   39.6 ps at SS                        V2, ``make flat``
+Clock insertion and skew, both levels      540.8 and 77.7 ps at SS,             V2, ``make flat``
+                                           379.7 and 57.6 ps at FF
+Flat setup and hold, SS                    -3.6 ps (one release path),          V2, ``make flat``
+                                           +21.3 ps
+Flat setup and hold, FF                    +213.3 ps, +3.1 ps                   V2, ``make flat``
+Slice budgets, worst over eight copies     +26.4 ps at SS, +38.8 ps at FF       V2, ``make flat``
+Static IR drop, slice and top together     1.48% VDD, 1.86% VSS                 V2, ``make targets``
+Hold buffers, share of the top's cells     7.05%                                V2, ``make targets``
+SLVT share of cells                        12.03%                               V2, ``make targets``
+Flat utilization                           51.50%                               V2, ``make targets``
+=========================================  ===================================  =================================
 
-The first full pass (runs S5, S7, T7 and T8) had 5,571.2 and 3,402.8 um2
-of routed cells, -409.6 and -371.6 ps at the slice and -147.9 and -71.5 ps
-at the top.
+Both levels give SIGNOFF PASS in V2, and ``make targets`` passes all 14
+of its targets. The flat run leaves three items open, which stand in
+``signoff/pending``: setup at SS on one release path (-3.6 ps), the
+H-tree's arrival at the slice clock pins (250.9 ps at SS against the
+240 ps of section 7.2) and the latest slice register after its clock pin
+(283.9 ps at SS against 260 ps).
+
+The release run V1 (runs S8 and T12) had -55.0 and -43.1 ps at the slice,
+-40.0 and -35.1 ps at the top, and 685.6 ps of insertion and 164.2 ps of
+skew at SS. The first full pass (runs S5, S7, T7 and T8) had 5,571.2 and
+3,402.8 um2 of routed cells, -409.6 and -371.6 ps at the slice and
+-147.9 and -71.5 ps at the top.
 
 Synthesis uses the Yosys of OpenROAD-flow-scripts with the RVT, LVT and
 SLVT libraries and ``SYNTH_ARGS`` of ``-noabc``.

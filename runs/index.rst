@@ -196,6 +196,17 @@ T28    top    T27 with the H-tree's     GDS        +15.7     0          +3.8    
               neighbour tracks
               blocked, 20 ps copy
               margin
+S33    slice  clock branches set on     GDS        +6.6      0          +5.1         --        0    5,288
+              the routed wires before
+              each ECO round (release
+              run V2)
+SF1    slice  S33 with the sign-off     route      +0.5      0          -39.0        5         --   --
+              port budgets (trial)      (stopped)
+T29    top    on S33's views (release   GDS        +0.9      0          +3.2         --        0    3,291
+              run V2)
+T30    top    T29 from its ECO          GDS        +12.8     0          +3.2         --        0    3,291
+              database, last setup
+              paths in SLVT
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -279,3 +290,11 @@ on run T26's tree stage database, before any repair, with the copies on
 time and 10% of the nets resistance-aware; runs T27 and T28 (8 threads)
 give their whole sign-off runs with ``--record``. They are recorded in
 ``closure_top.rst`` (section 18).
+Runs S33 and T29 are the release run V2 of release 1.1 (``make signoff
+NUM_CORES=8 TOP_CORES=8`` on commit 7a257a1, 8 threads a build and 4 for
+the slice's sign-off beside the top's build); trial SF1 (8 threads) ran
+beside run S33 and was stopped in its detailed routing. They are recorded
+in ``closure_slice.rst`` (sections 23 and 24), ``closure_top.rst``
+(section 19) and ``release_1_1.rst``. Run T30 (8 threads) is commit
+2f91d22's ``make top-final`` on that build, with its sign-off, flat run
+and targets run step by step; it is recorded in the same places.
