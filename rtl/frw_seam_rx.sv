@@ -4,7 +4,9 @@
 
 module frw_seam_rx #(
   parameter  int BANKS     = 4,
-  localparam int BANK_BITS = $clog2(BANKS)
+  parameter  int ENTRIES   = 32,
+  localparam int BANK_BITS = $clog2(BANKS),
+  localparam int INDEX     = $clog2(ENTRIES)
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -33,8 +35,6 @@ module frw_seam_rx #(
   input  logic [BANKS-1:0]     write_done
 );
 
-  localparam int ENTRIES = 16;
-
   // Link capture
   // No reset, so that nothing stands between the pin and the register. The
   // sending slice clears its link register in the first reset cycle, and
@@ -50,8 +50,8 @@ module frw_seam_rx #(
   // Receive FIFO
   logic [ENTRIES-1:0][91:0]  entry;
   logic [ENTRIES-1:0]        entry_clk;
-  logic [4:0]                write_pointer;
-  logic [4:0]                read_pointer;
+  logic [INDEX:0]            write_pointer;
+  logic [INDEX:0]            read_pointer;
   logic                      head_valid;
   logic [91:0]               head;
   logic                      pop;
@@ -59,7 +59,7 @@ module frw_seam_rx #(
   for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
     frw_clock_gate u_gate (
       .clk       (clk),
-      .enable    (beat_valid & (write_pointer[3:0] == 4'(k))),
+      .enable    (beat_valid & (write_pointer[INDEX-1:0] == INDEX'(k))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[k])
     );
@@ -75,18 +75,18 @@ module frw_seam_rx #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_pointer <= 5'd0;
-      read_pointer  <= 5'd0;
+      write_pointer <= '0;
+      read_pointer  <= '0;
     end else begin
       if (beat_valid)
-        write_pointer <= write_pointer + 5'd1;
+        write_pointer <= write_pointer + 1'b1;
       if (pop)
-        read_pointer <= read_pointer + 5'd1;
+        read_pointer <= read_pointer + 1'b1;
     end
   end
 
   assign head_valid = write_pointer != read_pointer;
-  assign head       = entry[read_pointer[3:0]];
+  assign head       = entry[read_pointer[INDEX-1:0]];
 
   // Head beat fields
   logic       head_last;
@@ -227,7 +227,7 @@ module frw_seam_rx #(
   always @(posedge clk) begin
     if (rst_n && reset_seen_q) begin
       if (beat_valid)
-        no_fifo_overflow: assert ((write_pointer - read_pointer) != 5'd16);
+        no_fifo_overflow: assert ((write_pointer - read_pointer) != (INDEX+1)'(ENTRIES));
       if (pop)
         pop_oldest_row: assert (head_row == oldest_row);
       if (pop & ~quiet)

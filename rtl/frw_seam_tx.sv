@@ -2,7 +2,10 @@
 // frw_seam_tx.sv  Seam block to link beats, with credits
 // ==========================================================================
 
-module frw_seam_tx (
+module frw_seam_tx #(
+  parameter  int CREDITS = 32,
+  localparam int COUNT   = $clog2(CREDITS + 1)
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -23,8 +26,6 @@ module frw_seam_tx (
   output logic [3:0]   completion_data
 );
 
-  localparam int CREDITS = 16;
-
   logic         held_valid;
   logic [159:0] held_data;
   logic         held_luma;
@@ -35,7 +36,7 @@ module frw_seam_tx (
   logic [1:0]   beat;
   logic         final_beat;
   logic         launch;
-  logic [4:0]   credits;
+  logic [COUNT-1:0] credits;
 
   logic [5:0]   beat_line;
   logic [79:0]  beat_samples;
@@ -49,7 +50,7 @@ module frw_seam_tx (
 
   // Block held while its beats leave
   assign final_beat  = held_luma ? (beat == 2'd1) : (beat == 2'd3);
-  assign launch      = held_valid & (credits != 5'd0);
+  assign launch      = held_valid & (credits != '0);
   assign block_ready = ~held_valid | (launch & final_beat);
 
   always_ff @(posedge clk) begin
@@ -109,9 +110,9 @@ module frw_seam_tx (
   // Credits, one for each entry of the neighbour's receive FIFO
   always_ff @(posedge clk) begin
     if (!rst_n)
-      credits <= 5'(CREDITS);
+      credits <= COUNT'(CREDITS);
     else
-      credits <= credits - 5'(launch) + 5'(completion_valid);
+      credits <= credits - COUNT'(launch) + COUNT'(completion_valid);
   end
 
 endmodule

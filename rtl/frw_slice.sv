@@ -45,6 +45,12 @@ module frw_slice #(
   output logic [3:0]   scan_out
 );
 
+  // Seam receive FIFO entries, one credit each. At one beat a cycle a credit
+  // is out for the 9-cycle loop plus the head wait for the flush of the
+  // superblock (plan, section 3.4). The head wait grows with the flush,
+  // whose strips share banks at 3, 5 and 6 banks.
+  localparam int SEAM_ENTRIES = (BANKS == 4) ? 32 : 64;
+
   // Ingress
   logic         start_accepted;
   logic         open_valid;
@@ -141,7 +147,9 @@ module frw_slice #(
     .flush_slot    (flush_slot)
   );
 
-  frw_seam_tx u_seam_tx (
+  frw_seam_tx #(
+    .CREDITS (SEAM_ENTRIES)
+  ) u_seam_tx (
     .clk              (clk),
     .rst_n            (rst_n),
     .block_valid      (seam_block_valid),
@@ -157,7 +165,8 @@ module frw_slice #(
   );
 
   frw_seam_rx #(
-    .BANKS (BANKS)
+    .BANKS   (BANKS),
+    .ENTRIES (SEAM_ENTRIES)
   ) u_seam_rx (
     .clk             (clk),
     .rst_n           (rst_n),
