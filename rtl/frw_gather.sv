@@ -53,6 +53,17 @@ module frw_gather #(
   logic       slot;
   logic       flushing;
 
+  // Strips of the superblock being flushed, and the slot of the strip that
+  // leaves. Banks other than 4 take the next superblock's blocks during a flush.
+  localparam bit OVERLAP = BANKS != 4;
+
+  logic [3:0] flush_strips;
+  logic       flush_slot_held;
+  logic       leave_flush;
+  logic       leave_slot;
+  logic       out_flush;
+  logic       out_slot;
+
   logic [3:0] hit;
   logic [3:0] full;
   logic [3:0] oldest;
@@ -80,6 +91,7 @@ module frw_gather #(
   always_comb begin
     for (int i = 0; i < 4; i++) begin
       hit[i]  = strip_valid[i]
+              & ~(OVERLAP & flush_strips[i])
               & (strip_plane[i]  == block_plane)
               & (strip_column[i] == block_column)
               & (strip_row[i]    == block_row);
@@ -101,7 +113,7 @@ module frw_gather #(
   end
 
   assign target      = (|hit) ? hit : first_free;
-  assign block_ready = ~flushing & (|target);
+  assign block_ready = (OVERLAP | ~flushing) & (|target);
   assign take        = block_valid & block_ready;
   assign written     = take ? target : 4'b0000;
 
@@ -116,7 +128,7 @@ module frw_gather #(
   end
 
   always_comb begin
-    leave_candidates = full | (flushing ? strip_valid : 4'b0000) | (evict ? oldest : 4'b0000);
+    leave_candidates = full | (OVERLAP ? flush_strips : (flushing ? strip_valid : 4'b0000)) | (evict ? oldest : 4'b0000);
     leave_pick = 4'b0000;
     for (int i = 3; i >= 0; i--) begin
       if (leave_candidates[i])
@@ -187,7 +199,38 @@ module frw_gather #(
   end
 
   // Superblock slot and flush
-  assign flush_complete = flushing & ~(|strip_valid) & ~(|out_pending);
+  if (OVERLAP) begin : g_overlap
+    // Outside 4 banks two or more words of a strip can share a bank, and a
+    // flush can outlast the pixel block period, so the next superblock fills
+    // free strips meanwhile instead of holding the ingress.
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        flush_strips <= 4'b0000;
+      else if (take & block_last)
+        flush_strips <= (strip_valid & ~(leave ? leave_pick : 4'b0000)) | written;
+      else if (leave)
+        flush_strips <= flush_strips & ~leave_pick;
+    end
+
+    always_ff @(posedge clk) begin
+      if (take & block_last)
+        flush_slot_held <= block_slot;
+    end
+
+    assign leave_flush    = |(leave_pick & flush_strips);
+    assign leave_slot     = leave_flush ? flush_slot_held : slot;
+    assign flush_complete = flushing & ~(|flush_strips) & ~((|out_pending) & out_flush);
+    assign flush_slot     = flush_slot_held;
+    assign write_slot     = out_slot;
+  end else begin : g_serial
+    assign flush_strips    = 4'b0000;
+    assign flush_slot_held = 1'b0;
+    assign leave_flush     = 1'b0;
+    assign leave_slot      = slot;
+    assign flush_complete  = flushing & ~(|strip_valid) & ~(|out_pending);
+    assign flush_slot      = slot;
+    assign write_slot      = slot;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -204,9 +247,6 @@ module frw_gather #(
       flush_done <= flush_complete;
     end
   end
-
-  assign flush_slot = slot;
-  assign write_slot = slot;
 
   // Leaving strip: key, samples and word addresses
   logic [1:0]   leave_plane;
@@ -243,7 +283,7 @@ module frw_gather #(
     frw_word_map #(
       .BANKS (BANKS)
     ) u_map (
-      .slot    (slot),
+      .slot    (leave_slot),
       .plane   (leave_plane),
       .line    ({leave_row, 2'(j)}),
       .column  (leave_column),
@@ -306,6 +346,16 @@ module frw_gather #(
     out_data    <= leave_words;
     out_bank    <= leave_bank;
     out_address <= leave_address;
+  end
+
+  if (OVERLAP) begin : g_out_slot
+    always_ff @(posedge out_clk) begin
+      out_flush <= leave_flush;
+      out_slot  <= leave_slot;
+    end
+  end else begin : g_out_slot_tied
+    assign out_flush = 1'b0;
+    assign out_slot  = 1'b0;
   end
 
 endmodule

@@ -79,8 +79,9 @@ module frw_sequencer (
   end
 
   // Round-robin from the column after the last one served. A column whose
-  // burst does not fit the free room is waited for, never skipped, so the
-  // order at the output does not depend on back-pressure.
+  // burst does not fit the free room is waited for, never skipped. A column
+  // that becomes ready during that wait is served at another place in the
+  // order, so only each column's own order is fixed by the data.
   assign rotated_pick = lowest_set({column_ready, column_ready & after_last_q});
   assign pick = rotated_pick[15:8] | rotated_pick[7:0];
   assign pick_room = (pick & column_room) != 8'd0;

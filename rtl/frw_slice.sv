@@ -46,9 +46,8 @@ module frw_slice #(
 );
 
   // Seam receive FIFO entries, one credit each. At one beat a cycle a credit
-  // is out for the 9-cycle loop plus the head wait for the flush of the
-  // superblock (plan, section 3.4). The head wait grows with the flush,
-  // whose strips share banks at 3, 5 and 6 banks.
+  // is out for the 11-cycle loop plus the head wait for the superblock's
+  // flush, which is longer at 3, 5 and 6 banks, where strips share banks.
   localparam int SEAM_ENTRIES = (BANKS == 4) ? 32 : 64;
 
   // Ingress
