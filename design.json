@@ -51,6 +51,7 @@
       "+test=directed_c",
       "+test=directed_d",
       "+test=seams",
+      "+test=seam_orders",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -28,13 +28,14 @@ runs=(
   "+test=directed_c"
   "+test=directed_d"
   "+test=seams"
+  "+test=seam_orders"
   "+test=random +seed=1"
   "+test=random +seed=2"
 )
 
-# Build
+# Build, with the seam credit probes that the sign-off bench leaves out
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  --top-module frw_tb -Mdir "$build/obj" -o frw_tb \
+  -DFRW_SEAM_PROBE --top-module frw_tb -Mdir "$build/obj" -o frw_tb \
   tb/frw_tb.sv tb/frw_slot_check.sv "$rtl"/*.sv tb/models/*.sv > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   echo "bench build failed"

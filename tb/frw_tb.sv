@@ -951,6 +951,62 @@ module frw_tb;
   endtask
 
   // ==========================================================================
+  // Seam credit probes
+  // ==========================================================================
+
+  // Only the build of scripts/run_bench.sh defines FRW_SEAM_PROBE. The bench
+  // that sign-off runs on netlists may not reach into dut, and a netlist has
+  // no u_seam_tx to reach.
+`ifdef FRW_SEAM_PROBE
+  int         forwarder_limit   [CORES];
+  int         forwarder_credits [CORES];
+  logic [7:0] forwarder_held;
+  logic [7:0] forwarder_blocked;
+  int         credits_out_most  [CORES];
+
+  assign forwarder_limit[0] = dut.u_slice_0.u_seam_tx.CREDITS;
+  assign forwarder_limit[1] = dut.u_slice_1.u_seam_tx.CREDITS;
+  assign forwarder_limit[2] = dut.u_slice_2.u_seam_tx.CREDITS;
+  assign forwarder_limit[3] = dut.u_slice_3.u_seam_tx.CREDITS;
+  assign forwarder_limit[4] = dut.u_slice_4.u_seam_tx.CREDITS;
+  assign forwarder_limit[5] = dut.u_slice_5.u_seam_tx.CREDITS;
+  assign forwarder_limit[6] = dut.u_slice_6.u_seam_tx.CREDITS;
+  assign forwarder_limit[7] = dut.u_slice_7.u_seam_tx.CREDITS;
+
+  assign forwarder_credits[0] = int'(dut.u_slice_0.u_seam_tx.credits);
+  assign forwarder_credits[1] = int'(dut.u_slice_1.u_seam_tx.credits);
+  assign forwarder_credits[2] = int'(dut.u_slice_2.u_seam_tx.credits);
+  assign forwarder_credits[3] = int'(dut.u_slice_3.u_seam_tx.credits);
+  assign forwarder_credits[4] = int'(dut.u_slice_4.u_seam_tx.credits);
+  assign forwarder_credits[5] = int'(dut.u_slice_5.u_seam_tx.credits);
+  assign forwarder_credits[6] = int'(dut.u_slice_6.u_seam_tx.credits);
+  assign forwarder_credits[7] = int'(dut.u_slice_7.u_seam_tx.credits);
+
+  assign forwarder_held[0] = dut.u_slice_0.u_seam_tx.held_valid;
+  assign forwarder_held[1] = dut.u_slice_1.u_seam_tx.held_valid;
+  assign forwarder_held[2] = dut.u_slice_2.u_seam_tx.held_valid;
+  assign forwarder_held[3] = dut.u_slice_3.u_seam_tx.held_valid;
+  assign forwarder_held[4] = dut.u_slice_4.u_seam_tx.held_valid;
+  assign forwarder_held[5] = dut.u_slice_5.u_seam_tx.held_valid;
+  assign forwarder_held[6] = dut.u_slice_6.u_seam_tx.held_valid;
+  assign forwarder_held[7] = dut.u_slice_7.u_seam_tx.held_valid;
+
+  // One error for each time a forwarder runs dry with a beat in hand
+  task automatic check_seam_credits();
+    bit blocked;
+    for (int k = 0; k < core_count; k++) begin
+      if (forwarder_limit[k] - forwarder_credits[k] > credits_out_most[k])
+        credits_out_most[k] = forwarder_limit[k] - forwarder_credits[k];
+      blocked = forwarder_held[k] === 1'b1 && forwarder_credits[k] == 0;
+      if (blocked && !forwarder_blocked[k] && stall_free)
+        fail($sformatf("slice %0d: seam forwarder holds a beat with none of its %0d credits left",
+                       k, forwarder_limit[k]));
+      forwarder_blocked[k] = blocked;
+    end
+  endtask
+`endif
+
+  // ==========================================================================
   // Clock step: next offers, then the handshakes they meet
   // ==========================================================================
 
@@ -1044,6 +1100,9 @@ module frw_tb;
         end
       if (stalled)
         stall_cycles++;
+`ifdef FRW_SEAM_PROBE
+      check_seam_credits();
+`endif
     end
 
     if (cycle - last_progress > HANG_LIMIT && !phase_done()) begin
@@ -1250,6 +1309,18 @@ module frw_tb;
       add_frame(8'hFF, 63, 0);
       add_frame(8'hFF, 63, 0);
 
+    // R2: flushes against the reader. Columns 2 and 5 have no neighbour, so
+    // core done alone raises sb_ready, and they share the output, so a slot
+    // is still being read while the other slot flushes. Each flush ends with
+    // half-filled chroma strips right behind full luma strips. The last
+    // masked write waits in its merge for the write-back ahead of it and for
+    // a reader cycle, and is still there after the gather reports the flush.
+    end else if (name == "flush_reads") begin
+      order_mode = ORDER_UNITS;
+      for (int k = 0; k < core_count; k++)
+        period[k] = 1;
+      add_frame(8'b0010_0100, 63, 3);
+
     // R8: disabled inner columns
     end else if (name == "disabled_inner") begin
       order_mode = ORDER_UNITS;
@@ -1386,6 +1457,42 @@ module frw_tb;
       end
       add_frame(8'hFF, 127, 0);
 
+    // Seams at once on the schedule of the workload. Every superblock goes in
+    // random order, so its flush leaves many masked strips, and each core
+    // starts its seam in the cycle after rule 4 allows it, between its own
+    // pixel blocks. The first beats wait at the head of the receive FIFO for
+    // that flush and keep their credits meanwhile. After the first phase the
+    // frames are 65 lines high: the row 0 seams still go out between the
+    // pixel blocks of row 1, and row 1 drains in 8 words a superblock.
+    end else if (name == "seam_chroma_first") begin
+      order_mode    = ORDER_RANDOM;
+      deadline_kept = 1'b1;
+      stall_free    = 1'b1;
+      for (int k = 0; k < core_count; k++)
+        chroma_first[k] = 1'b1;
+      add_frame(8'hFF, 191, 0);
+    end else if (name == "seam_luma_first") begin
+      order_mode    = ORDER_RANDOM;
+      deadline_kept = 1'b1;
+      stall_free    = 1'b1;
+      add_frame(8'hFF, 64, 0);
+    end else if (name == "seam_shuffled") begin
+      order_mode    = ORDER_RANDOM;
+      seam_shuffle  = 1'b1;
+      deadline_kept = 1'b1;
+      stall_free    = 1'b1;
+      add_frame(8'hFF, 64, 0);
+    end else if (name == "seam_delayed") begin
+      seam_shuffle  = random_below(2);
+      deadline_kept = 1'b1;
+      stall_free    = 1'b1;
+      for (int k = 0; k < core_count; k++) begin
+        core_order[k]   = random_below(3);
+        chroma_first[k] = random_below(2);
+        seam_delay[k]   = 1 + random_below(40);
+      end
+      add_frame(8'hFF, 64, 0);
+
     end else if (name == "random") begin
       order_mode    = random_below(3);
       seam_shuffle  = random_below(2);
@@ -1514,6 +1621,11 @@ module frw_tb;
       offer_kind[k] = OFFER_NONE;
       taken[k]      = 1'b0;
     end
+`ifdef FRW_SEAM_PROBE
+    forwarder_blocked = '0;
+    for (int k = 0; k < core_count; k++)
+      credits_out_most[k] = 0;
+`endif
     clear_phase();
     engine_on = 1'b1;
     repeat (3) step();
@@ -1536,6 +1648,7 @@ module frw_tb;
       plan("reset_held_configuration", 9, 1'b1, 0, 0);
       plan("reset_seam_traffic", 7, 1'b0, 0, 700, 1'b1);
       plan("reset_minimum", 2, 1'b1, 0, 0);
+      plan("flush_reads", 7, 1'b0, 0, 0);
     end else if (test_name == "directed_a") begin
       plan("collisions", 7, 1'b0, 0, 0);
       plan("coding_units", 7, 1'b0, 0, 0);
@@ -1554,6 +1667,11 @@ module frw_tb;
       plan("one_row_lagging", 7, 1'b0, 0, 0);
       plan("seam_burst", 7, 1'b0, 0, 0);
       plan("seam_pacing", 7, 1'b0, 0, 0);
+    end else if (test_name == "seam_orders") begin
+      plan("seam_chroma_first", 7, 1'b0, 0, 0);
+      plan("seam_luma_first", 7, 1'b0, 0, 0);
+      plan("seam_shuffled", 7, 1'b0, 0, 0);
+      plan("seam_delayed", 7, 1'b0, 0, 0);
     end else if (test_name == "random") begin
       for (int round = 0; round < 3; round++)
         plan("random", 5 + round, 1'b0, 0, 0);
@@ -1578,6 +1696,25 @@ module frw_tb;
       if (seam_span_count == 0)
         fail("bench: no seam was sent at the pacing limit");
       $display("FIGURE seam_cycles_per_block %.2f", real'(seam_span_max) / real'(SEAM_BLOCKS - 1));
+    end
+    if (test_name == "seam_orders") begin
+      $display("FIGURE core_stall_cycles %0d", stall_cycles);
+`ifdef FRW_SEAM_PROBE
+      begin
+        int most;
+        most = 0;
+        for (int k = 0; k < core_count; k++) begin
+          $display("slice %0d: %0d of %0d seam credits out at most", k, credits_out_most[k], forwarder_limit[k]);
+          if (credits_out_most[k] > most)
+            most = credits_out_most[k];
+        end
+        if (most == 0)
+          fail("bench: no seam credit was ever taken");
+        $display("FIGURE seam_credits_out_max %0d", most);
+      end
+`else
+      $display("seam credits not probed: built without FRW_SEAM_PROBE");
+`endif
     end
     finish_run();
   end

@@ -93,6 +93,7 @@ def test_new_case_catches_fault(tmp_path, fault):
 # Core done of slot 1 ignores the writes still in the merges, so sb_ready
 # can rise while the last masked strip of a flush is on its way to a bank.
 # Only the slot completion check sees it: every output word stays right.
+# Phase flush_reads makes that strip wait in its merge on purpose.
 SLOT_BUSY = [(
     "frw_scoreboard.sv",
     "      busy = busy | bank_busy[b];\n",
@@ -120,8 +121,12 @@ def test_slot_check_catches_early_completion(tmp_path):
     assert result.returncode != 0, output
     assert re.search(r"test=reset\s+FAIL", output), output
 
-    # Every error is the slot check's
+    # The phases before flush_reads pass, and flush_reads fails
     log = (tmp_path / "bench" / "logs" / "test=reset.log").read_text()
+    assert re.search(r"^phase reset_minimum\s.*\b0 errors so far$", log, re.MULTILINE), log[-2000:]
+    assert re.search(r"^phase flush_reads\s.*\b[1-9]\d* errors so far$", log, re.MULTILINE), log[-2000:]
+
+    # Every error is the slot check's
     errors = re.findall(r"^ERROR cycle \d+: (.*)$", log, re.MULTILINE)
     assert errors, log[-2000:]
     assert all(re.fullmatch(r"slice \d: bank write into slot 1 after its sb_ready", e) for e in errors), errors
