@@ -342,21 +342,23 @@ test:
 targets:
 	FLAT_THREADS=$(FLAT_THREADS) scripts/check_targets.sh
 
-# Flat timing, slice budgets and clock arrivals of both levels at both
-# corners
+# Flat timing of both levels at both corners: functional paths, slice
+# budgets and clock arrivals, then the scan shift mode
 FLAT_WORK       = build/flat
 FLAT_THREADS   ?= 4
 
 .PHONY: flat
 flat:
-	@rm -f $(FLAT_WORK)/summary.txt $(FLAT_WORK)/clocks.txt; status=0; \
+	@rm -f $(FLAT_WORK)/summary.txt $(FLAT_WORK)/clocks.txt $(FLAT_WORK)/shift.txt; status=0; \
 	for corner in ss ff; do \
 	  for session in timing clocks; do \
 	    scripts/flat_timing.sh $$corner --session $$session --out $(FLAT_WORK)/$$corner \
 	      --threads $(FLAT_THREADS) || status=1; \
 	  done; \
+	  scripts/flat_timing.sh $$corner --mode shift --out $(FLAT_WORK)/shift_$$corner \
+	    --threads $(FLAT_THREADS) || status=1; \
 	done; \
-	cat $(FLAT_WORK)/summary.txt $(FLAT_WORK)/clocks.txt; exit $$status
+	cat $(FLAT_WORK)/summary.txt $(FLAT_WORK)/shift.txt $(FLAT_WORK)/clocks.txt; exit $$status
 
 # ------------------------------------------------------------------
 # Continuous integration

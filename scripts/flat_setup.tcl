@@ -3,19 +3,25 @@
 # ==========================================================================
 
 # Sourced by flat_timing.tcl and clock_levels.tcl, which scripts/flat_timing.sh
-# runs with the inputs in FLAT_* variables. One corner a session, because
-# with two loaded a clock's latency mixes them. Times are in ps.
+# runs with the inputs in FLAT_* variables. One mode and one corner a
+# session, because with two corners loaded a clock's latency mixes them.
+# Times are in ps.
 
 set start_ms [clock milliseconds]
 set corner   $::env(FLAT_CORNER)
+set mode     $::env(FLAT_MODE)
 set out_dir  $::env(FLAT_OUT)
 set slices   {0 1 2 3 4 5 6 7}
 set failures [dict create]
 set failed_targets 0
 file mkdir $out_dir
 
+# Lines and targets of the functional mode carry the corner alone, those of
+# another mode its name too (shift_ss)
+set label [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+
 proc flat {key value} {
-  puts [format "FLAT %s %-28s %s" $::corner $key $value]
+  puts [format "FLAT %s %-28s %s" $::label $key $value]
 }
 
 proc flat_error {message} {
@@ -24,8 +30,13 @@ proc flat_error {message} {
 }
 
 # Lower and upper limits: a figure must be at least or at most its limit.
-# A failed target counts against each summary line named in lines.
+# A failed target counts against each summary line named in lines. Times
+# are judged before they are rounded for the line, so that -0.04 ps fails.
 proc target {lines key figure limit sense} {
+  set shown $figure
+  if {$figure ne "none" && [string match *_ps $key]} {
+    set shown [ps $figure]
+  }
   if {$figure eq "none"} {
     set verdict FAIL
   } elseif {$sense eq "min"} {
@@ -39,7 +50,7 @@ proc target {lines key figure limit sense} {
       dict incr ::failures $line
     }
   }
-  puts "TARGET flat_${::corner}_$key $figure $limit $verdict"
+  puts "TARGET flat_${::label}_$key $shown $limit $verdict"
 }
 
 proc line_result {line} {
@@ -129,7 +140,7 @@ foreach k $slices {
 }
 flat slice_pins_open [llength $open_pins]
 foreach pin [lrange $open_pins 0 19] {
-  puts "FLAT $corner open_pin $pin"
+  puts "FLAT $label open_pin $pin"
 }
 
 # Leaf instances without a Liberty cell time as nothing
@@ -138,7 +149,7 @@ foreach instance [get_cells -hierarchical -quiet -filter "is_hierarchical == 0" 
   if {[get_property $instance liberty_cell] eq "NULL"} {
     incr black_boxes
     if {$black_boxes <= 20} {
-      puts "FLAT $corner black_box [get_full_name $instance] ([get_property $instance ref_name])"
+      puts "FLAT $label black_box [get_full_name $instance] ([get_property $instance ref_name])"
     }
   }
 }
@@ -165,10 +176,10 @@ if {$spef_read} {
   }
   elapsed spef
 } else {
-  puts "FLAT $corner ##########################################################"
-  puts "FLAT $corner NO SPEF READ: wires have no resistance or capacitance,"
-  puts "FLAT $corner so every figure below is an estimate without parasitics."
-  puts "FLAT $corner ##########################################################"
+  puts "FLAT $label ##########################################################"
+  puts "FLAT $label NO SPEF READ: wires have no resistance or capacitance,"
+  puts "FLAT $label so every figure below is an estimate without parasitics."
+  puts "FLAT $label ##########################################################"
   set unannotated none
 }
 
@@ -176,15 +187,15 @@ if {$spef_read} {
 # Constraints
 # --------------------------------------------------------------------------
 
-# The functional SDC places its port budgets at the mean clock arrival once
-# the tree is built.
+# The SDC of either mode places its port budgets at the mean clock arrival
+# once the tree is built.
 set ideal [expr {$::env(FLAT_IDEAL_CLOCKS) eq "1"}]
 set ::clock_tree_built [expr {!$ideal}]
 if {[catch {read_sdc $::env(FLAT_SDC)} message]} {
   flat_error "$::env(FLAT_SDC) does not read: $message"
 }
 if {$ideal} {
-  puts "FLAT $corner IDEAL CLOCKS: no clock tree is timed, so the clock figures are empty"
+  puts "FLAT $label IDEAL CLOCKS: no clock tree is timed, so the clock figures are empty"
 } else {
   set_propagated_clock [all_clocks]
 }
@@ -230,12 +241,12 @@ if {$spef_read} {
       continue
     }
     if {[loaded $driver] == 0} {
-      puts "FLAT $corner unannotated_unloaded $driver"
+      puts "FLAT $label unannotated_unloaded $driver"
       continue
     }
     incr unannotated
     if {$unannotated <= 10} {
-      puts "FLAT $corner unannotated $driver"
+      puts "FLAT $label unannotated $driver"
     }
   }
   flat unannotated_drivers $unannotated
@@ -243,7 +254,7 @@ if {$spef_read} {
   set shown 0
   foreach line [lrange $annotation [expr {$partial_line + 1}] end] {
     if {[string match " *" $line] && ![string match "  *" $line] && [incr shown] <= 10} {
-      puts "FLAT $corner partially_annotated_driver [string trim $line]"
+      puts "FLAT $label partially_annotated_driver [string trim $line]"
     }
   }
 }
@@ -258,7 +269,7 @@ proc signed {value} {
   if {$value eq "none" || !$::spef_read} {
     return none
   }
-  return [ps $value]
+  return $value
 }
 
 proc clocked {value} {

@@ -34,12 +34,12 @@ def judge(kind, status, log):
             return False, "no SIGNOFF line"
         return lines[-1].startswith("SIGNOFF PASS") and status == "0", lines[-1]
     if kind == "flat":
-        rows = [line for line in log.splitlines() if re.match(r"^(ss|ff)\s+(setup|hold)\s", line)]
-        results = [row.split()[-2] for row in rows]
-        if len(rows) != 4:
-            return False, "%d of the 4 corner and check rows" % len(rows)
-        return status == "0" and set(results) == {"PASS"}, \
-            ", ".join("%s %s %s" % (row.split()[0], row.split()[1], row.split()[-2]) for row in rows)
+        rows = [line.split() for line in log.splitlines()
+                if re.match(r"^(func|shift)\s+(ss|ff)\s+(setup|hold)\s", line)]
+        if len(rows) != 8:
+            return False, "%d of the 8 mode, corner and check rows" % len(rows)
+        return status == "0" and {row[-2] for row in rows} == {"PASS"}, \
+            ", ".join("%s %s %s %s" % (row[0], row[1], row[2], row[-2]) for row in rows)
     if kind == "targets":
         lines = re.findall(r"^\d+ passed, \d+ failed$", log, re.M)
         if not lines:

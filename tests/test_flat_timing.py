@@ -3,6 +3,7 @@
 # ==========================================================================
 
 import os
+import re
 import subprocess
 
 import pytest
@@ -85,8 +86,21 @@ def liberty_text():
             "    pin (ce_in) {\n      direction : input;\n      capacitance : 0.5;\n%s    }\n"
             "    pin (rd_out) {\n      direction : output;\n%s    }\n  }\n"
             % (CHECKS % ("clk", "clk"), DELAY % ("clk", "timing_type : rising_edge;", 200, 200)))
-    cells = (combinational("BUF", ["A"], "A", 20) + combinational("OR2", ["A", "B"], "A+B", 25)
-             + flop + sram)
+    scan_flop = ("  cell (SDFH) {\n    area : 5;\n"
+                 "    ff (IQ, IQN) { clocked_on : \"CLK\"; next_state : \"(D&!SE)+(SI&SE)\"; }\n"
+                 "    pin (CLK) { direction : input; clock : true; capacitance : 0.5; }\n%s"
+                 "    pin (QN) {\n      direction : output;\n      function : \"IQN\";\n%s    }\n  }\n"
+                 % ("".join("    pin (%s) {\n      direction : input;\n      capacitance : 0.5;\n%s    }\n"
+                            % (pin, CHECKS % ("CLK", "CLK")) for pin in ("D", "SI", "SE")),
+                    DELAY % ("CLK", "timing_type : rising_edge;", 40, 40)))
+    gate = ("  cell (ICGx1_ASAP7_75t_R) {\n    area : 3;\n"
+            "    pin (CLK) { direction : input; clock : true; capacitance : 0.5; }\n%s"
+            "    pin (GCLK) {\n      direction : output;\n      function : \"CLK\";\n%s    }\n  }\n"
+            % ("".join("    pin (%s) {\n      direction : input;\n      capacitance : 0.5;\n%s    }\n"
+                       % (pin, CHECKS % ("CLK", "CLK")) for pin in ("ENA", "SE")),
+               DELAY % ("CLK", "timing_sense : positive_unate;", 20, 20)))
+    cells = (combinational("BUF", ["A"], "A", 20) + combinational("BUFx2_ASAP7_75t_R", ["A"], "A", 20)
+             + combinational("OR2", ["A", "B"], "A+B", 25) + flop + scan_flop + gate + sram)
     return LIBERTY % cells
 
 
@@ -119,12 +133,13 @@ class Module:
         self.place("DFF", instance, {"CLK": clock, "D": data, "Q": output}, {"Q": "O"})
 
     def verilog(self):
-        lines = ["module %s (%s);" % (self.name, ", ".join(self.inputs + self.outputs))]
-        lines += ["  input %s;" % port for port in self.inputs]
-        lines += ["  output %s;" % port for port in self.outputs]
+        lines = ["module %s (%s);" % (self.name, ", ".join(buses(self.inputs + self.outputs)))]
+        for direction, ports in (("input", self.inputs), ("output", self.outputs)):
+            lines += ["  %s %s%s;" % (direction, "" if width is None else "[%d:0] " % width, port)
+                      for port, width in buses(ports).items()]
         lines += ["  wire %s;" % wire for wire in self.wires]
         for cell, instance, connections in self.instances:
-            pins = ", ".join(".%s(%s)" % (pin, net) for pin, net in connections.items())
+            pins = ", ".join(".%s(%s)" % (pin, net) for pin, net in buses(connections, joined=True).items())
             lines.append("  %s %s (%s);" % (cell, escape(instance), pins))
         lines.append("endmodule")
         return "\n".join(lines) + "\n"
@@ -146,6 +161,22 @@ class Module:
         return "\n".join(lines) + "\n"
 
 
+# Bits named NAME[i] make one bus NAME[n:0]. A bus of connections joins
+# its nets, MSB first; a name without a bit stands alone (width None).
+def buses(names, joined=False):
+    found = {}
+    for name in names:
+        match = re.match(r"^(\w+)\[(\d+)\]$", name)
+        if match:
+            found.setdefault(match.group(1), {})[int(match.group(2))] = names[name] if joined else name
+        else:
+            found[name] = names[name] if joined else None
+    if joined:
+        return {base: "{%s}" % ", ".join(bits[bit] for bit in sorted(bits, reverse=True))
+                if isinstance(bits, dict) else bits for base, bits in found.items()}
+    return {base: max(bits) if isinstance(bits, dict) else None for base, bits in found.items()}
+
+
 def escape(name):
     return "\\%s " % name if "." in name else name
 
@@ -163,11 +194,24 @@ def chain(module, name, source, sink, stages):
     return source
 
 
+# Scan chains of a slice, each of CHAIN_FLOPS scan flops, and the top's
+# own chain, numbered after the slices'
+CHAINS = 2
+CHAIN_FLOPS = 3
+TOP_CHAIN = SLICES * CHAINS
+SCAN_INPUTS = ["scan_in[%d]" % index for index in range(CHAINS)]
+SCAN_OUTPUTS = ["scan_out[%d]" % index for index in range(CHAINS)]
+
+
 # Eight SRAMs as a slice has, on a branch of their own that late_srams
-# buffers delay after the registers
-def slice_module(late_srams=0):
+# buffers delay after the registers. With scan, chain 1 runs on a clock
+# gate whose test pin scan_en drives.
+def slice_module(late_srams=0, scan=False):
     inputs = ["clk", "core_valid", "seam_in_valid", "stat_in_valid", "rel_req", "cfg_left"]
     outputs = ["core_ready", "seam_out_valid", "stat_out_valid", "sb_ready", "ret_valid"]
+    if scan:
+        inputs += ["scan_en"] + SCAN_INPUTS
+        outputs += SCAN_OUTPUTS
     module = Module("frw_slice", inputs, outputs)
     module.buffer("clock_root", "clk", "clock")
     sram_clock = chain(module, "sram_delay", "clock", "sram_clock", late_srams) if late_srams else "clock"
@@ -184,14 +228,38 @@ def slice_module(late_srams=0):
     module.flop("request_q", "clock", "rel_req", "request")
     module.flop("ret_q", "clock", "word", "ret_valid")
     module.flop("ready_q", "clock", "cfg_left", "sb_ready")
+    if scan:
+        module.buffer("scan_enable_root", "scan_en", "scan_enable")
+        module.place("ICGx1_ASAP7_75t_R", "u_gate.u_icg",
+                     {"CLK": "clock", "ENA": "request", "SE": "scan_enable", "GCLK": "gated_clock"}, {"GCLK": "O"})
+        for index in range(CHAINS):
+            scan_chain(module, index, "scan_in[%d]" % index, "scan_out[%d]" % index,
+                       "gated_clock" if index else "clock", "stat_next", "scan_enable", "scan_chain_%d" % index)
     return module
 
 
-# late_tap delays one tap, trunk the whole tree, and slow_link the seam
-# link into one slice, in buffers of 20 ps
-def top_module(copies, open_pin=None, late_tap=None, trunk=0, slow_link=None):
+# One chain from port to port, each flop's QN into the next one's SI
+def scan_chain(module, index, scan_in, scan_out, clock, data, enable, name, flops=CHAIN_FLOPS):
+    link = "scan_input_net_%d" % index
+    module.buffer("scan_input_%d" % index, scan_in, link)
+    for position in range(flops):
+        output = "%s_link_%d" % (name, position)
+        module.place("SDFH", "%s_q_%d" % (name, position),
+                     {"CLK": clock, "D": data, "SI": link, "SE": enable, "QN": output}, {"QN": "O"})
+        link = output
+    module.buffer("scan_output_%d" % index, link, scan_out)
+
+
+# late_tap delays one tap, trunk the whole tree, slow_link the seam link
+# into one slice and slow_scan the first chain into one, in buffers of
+# 20 ps
+def top_module(copies, open_pin=None, late_tap=None, trunk=0, slow_link=None, scan=False, slow_scan=None):
     inputs = ["clk", "core0_valid", "out_ready"] + ["core%d_valid" % k for k in range(1, SLICES)]
     outputs = ["core%d_ready" % k for k in range(SLICES)] + ["out_valid"]
+    if scan:
+        inputs += ["rst_n", "core0_data[0]", "core0_tag[0]", "scan_en"]
+        inputs += ["scan_in[%d]" % index for index in range(TOP_CHAIN + 1)]
+        outputs += ["out_data[0]", "out_tag[0]"] + ["scan_out[%d]" % index for index in range(TOP_CHAIN + 1)]
     module = Module("frw_top", inputs, outputs)
     if trunk:
         chain(module, "clock_trunk_delay", "clk", "clock_late", trunk)
@@ -222,33 +290,64 @@ def top_module(copies, open_pin=None, late_tap=None, trunk=0, slow_link=None):
         module.flop("u_spine.half_valid_q_%d" % half, "clock_units", "half_in_%d" % half, "half_%d" % half)
     module.place("OR2", "out_or", {"A": "half_0", "B": "half_1", "Y": "out_next"}, {"Y": "O"})
     module.flop("u_output.out_valid_q", "clock_units", "out_next", "out_valid")
+    if scan:
+        # Every port that the shift constraints name
+        module.flop("u_reset.sync_q", "clock_units", "rst_n", "reset_sync")
+        module.place("OR2", "tag_or", {"A": "core0_tag[0]", "B": "reset_sync", "Y": "tag_next"}, {"Y": "O"})
+        module.flop("u_output.tag_q", "clock_units", "tag_next", "out_tag[0]")
+        module.flop("u_output.data_q", "clock_units", "core0_data[0]", "out_data[0]")
+
+        chain(module, "scan_enable_top", "scan_en", "scan_enable", 2)
+        scan_chain(module, TOP_CHAIN, "scan_in[%d]" % TOP_CHAIN, "scan_out[%d]" % TOP_CHAIN, "clock_units",
+                   "core0_valid", "scan_enable", "u_test.chain", flops=2)
+
+    # The shift constraints time every input from the mean clock arrival,
+    # so the inputs into the slices pass two buffers, as much as their hold
+    # needs.
+    slice_inputs = {port: port for port in ["out_ready"] + ["core%d_valid" % k for k in range(SLICES)]}
+    if scan:
+        for port in slice_inputs:
+            slice_inputs[port] = chain(module, "%s_input" % port, port, "%s_buffered" % port, 2)
     for k in copies:
-        connections = {"clk": "tap_%d" % k, "core_valid": "core%d_valid" % k,
+        connections = {"clk": "tap_%d" % k, "core_valid": slice_inputs["core%d_valid" % k],
                        "core_ready": "core%d_ready" % k if k else "ready_0",
-                       "seam_in_valid": "seam_%d" % (k + 1) if k + 1 < SLICES else "out_ready",
-                       "stat_in_valid": "stat_%d" % (k - 1) if k else "out_ready",
-                       "rel_req": "grant_%d" % k, "cfg_left": "config_value",
+                       "seam_in_valid": "seam_%d" % (k + 1) if k + 1 < SLICES else slice_inputs["out_ready"],
+                       "stat_in_valid": "stat_%d" % (k - 1) if k else slice_inputs["out_ready"],
+                       "rel_req": "release_%d" % k, "cfg_left": "config_value",
                        "sb_ready": "sb_%d" % k, "ret_valid": "ret_%d" % k}
         if k:
             connections["seam_out_valid"] = "seam_%d" % k
         if k + 1 < SLICES:
             connections["stat_out_valid"] = "stat_%d" % k
+        # The grant leaves a top register, earlier than the slice's, so
+        # a buffer holds it
+        module.buffer("grant_buffer_%d" % k, "grant_%d" % k, "release_%d" % k)
         if open_pin and open_pin[0] == k:
             del connections[open_pin[1]]
         if slow_link == k:
             connections["seam_in_valid"] = chain(module, "seam_delay", "seam_%d" % (k + 1), "seam_slow", 25)
         directions = {pin: "O" for pin in ("core_ready", "seam_out_valid", "stat_out_valid", "sb_ready",
-                                           "ret_valid")}
+                                           "ret_valid") + tuple(SCAN_OUTPUTS)}
+        if scan:
+            connections["scan_en"] = "scan_enable"
+            for index in range(CHAINS):
+                number = CHAINS * k + index
+                entry = "scan_entry_%d" % number
+                stages = 400 if slow_scan == k and index == 0 else 2
+                chain(module, "scan_port_%d" % number, "scan_in[%d]" % number, entry, stages)
+                connections["scan_in[%d]" % index] = entry
+                connections["scan_out[%d]" % index] = "scan_exit_%d" % number
+                module.buffer("scan_exit_port_%d" % number, "scan_exit_%d" % number, "scan_out[%d]" % number)
         module.place("frw_slice", "u_slice_%d" % k, connections, directions)
     module.buffer("ready_0_port", "ready_0", "core0_ready")
     return module
 
 
 def write_case(folder, copies=range(SLICES), open_pin=None, late_tap=None, late_srams=0, trunk=0,
-               slow_link=None):
+               slow_link=None, scan=False, slow_scan=None):
     os.makedirs(folder, exist_ok=True)
-    slice_part = slice_module(late_srams)
-    top = top_module(list(copies), open_pin, late_tap, trunk, slow_link)
+    slice_part = slice_module(late_srams, scan)
+    top = top_module(list(copies), open_pin, late_tap, trunk, slow_link, scan, slow_scan)
     files = {"lib": "cells.lib", "slice_v": "slice.v", "slice_spef": "slice.spef", "top_v": "top.v",
              "top_spef": "top.spef", "sdc": "top.sdc"}
     paths = {key: os.path.join(folder, name) for key, name in files.items()}
@@ -276,23 +375,30 @@ def targets_of(stdout):
     return targets
 
 
-def summary_of(path):
+# Rows by corner and check, each of the one mode
+def summary_of(path, mode="func"):
     with open(path) as handle:
         rows = [line.split() for line in handle]
-    assert rows[0][:2] == ["corner", "check"]
-    return {(row[0], row[1]): dict(zip(rows[0], row)) for row in rows[1:]}
+    assert rows[0][:3] == ["mode", "corner", "check"]
+    assert {row[0] for row in rows[1:]} == {mode}
+    assert {len(row) for row in rows} == {len(rows[0])}
+    return {(row[1], row[2]): dict(zip(rows[0], row)) for row in rows[1:]}
 
 
-def run(paths, *extra, spef=True, session="timing", corner="ss"):
+# The shift mode reads the committed shift constraints unless sdc is given
+def run(paths, *extra, spef=True, session="timing", corner="ss", mode="func", sdc=None, env=None):
     folder = os.path.dirname(paths["lib"])
-    summary = "summary.txt" if session == "timing" else "clocks.txt"
-    command = [DRIVER, corner, "--session", session, "--libs", paths["lib"],
-               "--slice-netlist", paths["slice_v"], "--top-netlist", paths["top_v"], "--sdc", paths["sdc"],
-               "--out", os.path.join(folder, "out"), "--summary", os.path.join(folder, summary)]
+    summary = {"func": "summary.txt", "shift": "shift.txt"}[mode] if session == "timing" else "clocks.txt"
+    command = [DRIVER, corner, "--mode", mode, "--session", session, "--libs", paths["lib"],
+               "--slice-netlist", paths["slice_v"], "--top-netlist", paths["top_v"],
+               "--out", os.path.join(folder, "out" if mode == "func" else "out_" + mode),
+               "--summary", os.path.join(folder, summary), "--threads", "1"]
+    if sdc or mode == "func":
+        command += ["--sdc", sdc or paths["sdc"]]
     if spef:
         command += ["--slice-spef", paths["slice_spef"], "--top-spef", paths["top_spef"]]
     command += list(extra)
-    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120)
+    result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=120, env=env)
     return result, targets_of(result.stdout)
 
 
@@ -426,11 +532,11 @@ def test_clock_levels_need_every_sram(tmp_path):
     assert summary[("ss", "clocks")]["result"] == "ERROR"
 
 
-def stopped(result, tmp_path, message):
+def stopped(result, tmp_path, message, mode="func"):
     assert result.returncode == 2, result.stdout + result.stderr
     assert "FLAT ERROR " + message in result.stdout
     assert not targets_of(result.stdout)
-    summary = summary_of(str(tmp_path / "summary.txt"))
+    summary = summary_of(str(tmp_path / {"func": "summary.txt", "shift": "shift.txt"}[mode]), mode)
     assert {row["result"] for row in summary.values()} == {"ERROR"}
 
 
@@ -500,6 +606,125 @@ def test_open_slice_pin_fails(tmp_path):
 
 
 # --------------------------------------------------------------------------
+# Scan shift mode
+# --------------------------------------------------------------------------
+
+SHIFT_GROUPS = ["enable", "gate", "scan_in", "scan_out", "chain"]
+SHIFT_TARGETS = (["unannotated_drivers", "partially_annotated", "slice_pins_open", "black_boxes", "setup_wns_ps",
+                  "hold_wns_ps"]
+                 + ["%s_%s_ps" % (group, check) for group in SHIFT_GROUPS for check in ("setup", "hold")])
+
+
+def shift_failures(targets, corner="ss"):
+    prefix = "flat_shift_%s_" % corner
+    assert set(targets) == {prefix + key for key in SHIFT_TARGETS}
+    return {key[len(prefix):] for key, verdict in targets.items() if verdict == "FAIL"}
+
+
+def test_shift_mode_passes(tmp_path):
+    paths = write_case(str(tmp_path), scan=True)
+    for corner in ("ss", "ff"):
+        result, targets = run(paths, mode="shift", corner=corner)
+        assert result.returncode == 0, result.stdout + result.stderr
+        assert shift_failures(targets, corner) == set()
+        assert "FLAT shift_%s PASS" % corner in result.stdout
+    for k in range(SLICES):
+        for name in ("enable", "gate", "scan_in", "scan_out", "chain"):
+            assert "FLAT shift_ff %s_%d_hold_ps " % (name, k) in result.stdout
+    assert "FLAT shift_ff chain_top_hold_ps" in result.stdout
+    assert "scan_in[11] -> u_slice_5/scan_chain_1_q_0/SI" in result.stdout
+    assert "scan_en -> u_slice_2/u_gate.u_icg/SE" in result.stdout
+    summary = summary_of(str(tmp_path / "shift.txt"), "shift")
+    assert sorted(summary) == [("ff", "hold"), ("ff", "setup"), ("ss", "hold"), ("ss", "setup")]
+    assert {row["result"] for row in summary.values()} == {"PASS"}
+    assert {row["failing"] for row in summary.values()} == {"0"}
+    assert float(summary[("ss", "setup")]["wns_ps"]) > 7000
+    assert not (tmp_path / "summary.txt").exists()
+
+
+# The functional run of the same design keeps its own summary and targets
+def test_modes_keep_apart(tmp_path):
+    paths = write_case(str(tmp_path), scan=True)
+    result, targets = run(paths, mode="shift")
+    assert result.returncode == 0, result.stdout + result.stderr
+    result, targets = run(paths)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert all(key.startswith("flat_ss_") for key in targets)
+    assert "SUMMARY func ss setup " in result.stdout
+    assert sorted(summary_of(str(tmp_path / "summary.txt"))) == [("ss", "hold"), ("ss", "setup")]
+    assert summary_of(str(tmp_path / "shift.txt"), "shift")[("ss", "hold")]["result"] == "PASS"
+
+
+# A tap 100 ps late leaves the scan inputs and the scan enable of that
+# slice early for hold; the hops inside it and its scan outputs keep theirs
+def test_shift_late_tap_fails_hold(tmp_path):
+    paths = write_case(str(tmp_path), scan=True, late_tap=3)
+    result, targets = run(paths, mode="shift")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert {"hold_wns_ps", "enable_hold_ps", "gate_hold_ps", "scan_in_hold_ps"} <= shift_failures(targets)
+    assert not {"chain_hold_ps", "scan_out_hold_ps"} & shift_failures(targets)
+    assert not {key for key in shift_failures(targets) if "setup" in key}
+    assert re.search(r"^FLAT shift_ss scan_in_3_hold_ps +-\d", result.stdout, re.M)
+    assert re.search(r"^FLAT shift_ss scan_in_4_hold_ps +\d", result.stdout, re.M)
+    summary = summary_of(str(tmp_path / "shift.txt"), "shift")
+    assert summary[("ss", "hold")]["result"] == "FAIL"
+    assert int(summary[("ss", "hold")]["failing"]) >= 2 * CHAINS + 1
+    assert summary[("ss", "setup")]["failing"] == "0"
+
+
+# Four hundred buffers, 8 ns, on the first chain into slice 5
+def test_shift_slow_scan_input_fails_setup(tmp_path):
+    paths = write_case(str(tmp_path), scan=True, slow_scan=5)
+    result, targets = run(paths, mode="shift")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert shift_failures(targets) == {"setup_wns_ps", "scan_in_setup_ps"}
+    assert "scan_in[10] -> u_slice_5/scan_chain_0_q_0/SI" in result.stdout
+    summary = summary_of(str(tmp_path / "shift.txt"), "shift")
+    assert summary[("ss", "setup")]["failing"] == "1"
+    assert summary[("ss", "hold")]["result"] == "PASS"
+
+
+def test_shift_netlist_without_scan_stops(tmp_path):
+    paths = write_case(str(tmp_path))
+    result, _ = run(paths, mode="shift", sdc=paths["sdc"])
+    stopped(result, tmp_path, "the top has no port scan_en", mode="shift")
+
+
+def test_shift_error_replaces_earlier_result(tmp_path):
+    paths = write_case(str(tmp_path), scan=True)
+    result, _ = run(paths, mode="shift", corner="ff")
+    assert result.returncode == 0, result.stdout + result.stderr
+    result, _ = run(paths, "--slice-spef", str(tmp_path / "absent.spef"), mode="shift", corner="ff")
+    stopped(result, tmp_path, "FLAT_SLICE_SPEF: no file", mode="shift")
+
+
+# A session in place of sta that crashes, runs past its time limit or
+# leaves out the summary line of a check
+@pytest.mark.parametrize("body, message", [
+    ("kill -SEGV $$", "sta stopped with status 139 and no verdict"),
+    ("sleep 10", "sta ran past 1 s"),
+    ("echo 'FLAT shift_ss PASS'; echo 'SUMMARY ss setup 1 0 0 1 1 1 1 1 PASS spef,propagated'",
+     "the summary lines of"),
+])
+def test_shift_session_that_stops_fails(tmp_path, body, message):
+    paths = write_case(str(tmp_path), scan=True)
+    tool = tmp_path / "bin" / "sta"
+    tool.parent.mkdir()
+    tool.write_text("#!/bin/sh\n%s\n" % body)
+    tool.chmod(0o755)
+    env = dict(os.environ, PATH="%s:%s" % (tool.parent, os.environ["PATH"]))
+    result, _ = run(paths, "--time-limit", "1", mode="shift", env=env)
+    stopped(result, tmp_path, message, mode="shift")
+
+
+@pytest.mark.parametrize("arguments", [["--mode", "capture"], ["--mode", "shift", "--session", "clocks"]])
+def test_unknown_mode_stops(arguments):
+    result = subprocess.run([DRIVER, "ss"] + arguments, cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode == 2
+    assert "usage:" in result.stderr
+
+
+# --------------------------------------------------------------------------
 # Final databases
 # --------------------------------------------------------------------------
 
@@ -507,11 +732,12 @@ def test_open_slice_pin_fails(tmp_path):
 # the whole flow builds. A missing file stops the script, so this test then
 # fails.
 @pytest.mark.final_netlist
-@pytest.mark.parametrize("session", ["timing", "clocks"])
+@pytest.mark.parametrize("mode, session", [("func", "timing"), ("func", "clocks"), ("shift", "timing")])
 @pytest.mark.parametrize("corner", ["ss", "ff"])
-def test_final_databases_pass(tmp_path, corner, session):
-    command = [DRIVER, corner, "--session", session, "--out", str(tmp_path / corner),
+def test_final_databases_pass(tmp_path, corner, mode, session):
+    command = [DRIVER, corner, "--mode", mode, "--session", session, "--out", str(tmp_path / corner),
                "--summary", str(tmp_path / "summary.txt")]
     result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=3600)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "FLAT %s PASS" % corner in result.stdout
+    label = corner if mode == "func" else "%s_%s" % (mode, corner)
+    assert "FLAT %s PASS" % label in result.stdout
