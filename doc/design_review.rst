@@ -6,14 +6,14 @@
 Nyasa-FRW design review
 =========================
 
-The table below holds every case found by the design review of the plan
-(R1 to R15), by the work on the interface specification (S1 to S10), by the
-protocol models (M1 to M3), by the slice placement (P1 to P3) and by the
-review of the closure plan (C1 to C5). Each
-case has the fix that the design adopted and the test or run that covers
-it. The runs named ``+test=`` are runs of the top-level testbench, and the
-model variants are those of the Nyasa-FRW protocol model document. Where a
-covering run has not yet been made, the table says so.
+The table below holds every case found by the design review of the plan (R1
+to R15), by runs of the seam workload (R16 and R17), by the work on the
+interface specification (S1 to S10), by the protocol models (M1 to M3), by
+the slice placement (P1 to P3) and by the review of the closure plan (C1 to
+C5). Each case has the fix that the design adopted and the test or run that
+covers it. The runs named ``+test=`` are runs of the top-level testbench,
+and the model variants are those of the Nyasa-FRW protocol model document.
+Where a covering run has not yet been made, the table says so.
 
 ====  ============================================  ========  ============================================  ========================================
 Case  Failing case                                  Severity  Fix, or reason for none                       Covering test or run
@@ -38,9 +38,11 @@ R3    With all eight slots complete together, 3072  serious   The sequencer keep
       chroma burst.
 R4    Seam blocks sent in consecutive idle cycles   serious   Seams are paced at one block in four cycles   the core model's checks of pacing and
       filled the two-entry skid buffer and the                with a deadline of 700 cycles, and the        deadline in every run, ``+test=seams``
-      eight seam credits. Ready fell, the next                receive FIFO and the credits grow to 16.      (credits exhausted, and every seam at
-      pixel block waited about 20 cycles, and the                                                           the pacing limit with no stall) and
-      cores stalled.                                                                                        ``+test=workload`` with no stall
+      eight seam credits. Ready fell, the next                receive FIFO and the credits grow to 32 (64   (credits exhausted, and every seam at
+      pixel block waited about 20 cycles, and the             at ``BANKS`` of 3, 5 and 6).                  the pacing limit with no stall),
+      cores stalled.                                                                                        ``+test=seam_orders`` (seams that wait
+                                                                                                            for the flush) and
+                                                                                                            ``+test=workload`` with no stall
 R5    Counted from the slice's registered           serious   The grant is registered from ``sb_ready``     ``+test=latency`` (15 cycles from the
       ``sb_ready``, the release pipeline took 9               directly and the SRAM word goes straight      last pixel block, 7 from ``sb_ready``)
       cycles against the limit of 8.                          into the ``ret_`` register, which gives 7     and the first-word latency assertion of
@@ -90,6 +92,17 @@ R14   Slices 3 and 4 share only the clock root, so  minor     Insertion is held 
 R15   The output FIFO added a cycle unless an       minor     An empty FIFO bypasses into the port          ``+test=latency`` and the first-word
       empty FIFO passed the word straight on,                 register.                                     latency assertion of ``frw_top``
       which left no spare cycle against the limit.
+R16   A randomly ordered superblock left up to      serious   The receive FIFO and the credits grow to      ``+test=seam_orders``, with the seam
+      five masked strips to flush, and the first              32, which covers the 11-cycle loop and 21     credit check of ``scripts/run_bench.sh``
+      seam beats waited for that flush at the                 cycles of head wait at one beat a cycle.
+      head of the receive FIFO and kept their
+      credits. With 16 credits the forwarder ran
+      dry, and cores 1 to 7 saw ready low.
+R17   At 3, 5 and 6 banks a strip's words can       serious   With ``BANKS`` other than 4 the gather takes  ``+test=seam_orders``, ``+test=workload``,
+      share a bank, so the flush of the last                  the next superblock's blocks into free        ``+test=reset`` and ``+test=random`` at
+      block outlasted the block period. The                   strips during a flush, and the receive FIFO   ``BANKS`` of 3, 5 and 6 (``BENCH_BANKS``)
+      gather held the next superblock's first                 has 64 entries. At 4 the logic is unchanged.
+      block and the core saw ready low.
 S1    A core running ahead of its left neighbour    serious   Core rule 5 of the interface specification,   message model variants without rule 5
       hung the block. Both slots of slice 1 waited            section 4.5, has a core send its left seam    (deadlock at W = 1 and 2) and
       for left seams while a pixel block of the               for superblock n-2 before the first pixel     ``+test=directed_d`` (cores several
@@ -120,10 +133,11 @@ S7    A column that loaded its configuration when   serious   Each column loads 
       wait in the ingress for a busy slot while
       core 0 already sends that copy.
 S8    A sequencer that passed over a column         minor     Strict round-robin: a column without room is  ``+test=backpressure`` and
-      without room for its burst made the order of            waited for, never skipped. The output stage   ``+test=random``, which check every
-      bursts at the output depend on                          holds 17 words, so the sequencer starts with  word's order against the reference model
-      back-pressure, which the reference model                17 credits.
-      could not predict.
+      without room for its burst served the                   waited for, never skipped. The output stage   ``+test=random``, which check each
+      columns out of round-robin order under                  holds 17 words, so the sequencer starts with  column's words in order against the
+      back-pressure, which the reference model                17 credits. Each column's order is fixed,     reference model and the round-robin
+      could not predict.                                      and the order between columns can still       between columns
+                                                              depend on ``out_ready``.
 S9    The capturing registers of the seam and       minor     ``rst_n`` must be held low for at least two   ``+test=reset`` with resets of 2 to 9
       status links have no reset, so a one-cycle              cycles, so the launching registers clear the  cycles, the two-cycle one with an access
       reset could leave a stale beat or completion            capturing registers while the block is still  in the first cycle after it

@@ -73,13 +73,15 @@ own and are cleared by the launching side.
 The internal reset takes effect on the fourth edge after ``rst_n`` falls at
 the pin and ends on the fourth edge after it rises. ``core<k>_ready`` and
 ``out_valid`` come from registers, so they are low from the cycle after
-the internal reset takes effect until the cycle after it ends. A transfer
-completed on the edge where the internal reset takes effect is lost. While
-in reset every queue, strip, slot, credit and counter is emptied, and the
-configuration registers return to their reset values. The SRAM contents
+the internal reset takes effect until the cycle after it ends. A block
+transferred on a core port on the edge where the internal reset takes
+effect is lost, and a word taken at the output on that edge is delivered.
+While in reset every queue, strip, slot, credit and counter is emptied, and
+the configuration registers return to their reset values. The SRAM contents
 are not cleared, and no word of them is returned before it has been
-written again. A core may hold ``valid`` high through reset. The first
-transfer can happen in the fourth cycle after ``rst_n`` rises at the pin.
+written again. A core may hold ``valid`` high through reset, and may change
+its data while ``ready`` is low in reset. The first transfer can happen in
+the fourth cycle after ``rst_n`` rises at the pin.
 A block that a core offered but that was not accepted before reset is not
 taken, and a superblock that was partly received is lost: after reset each
 core starts a new frame with its first superblock.
@@ -137,8 +139,8 @@ Cb,Cr  x 28 to 31, lines        bits ``40*j+39`` to ``40*j`` line L+j; L = line 
 =====  =======================  =========================================================
 
 The seam of a superblock is 32 luma seam blocks and 8 of each chroma plane,
-48 in all, and the one sent last has ``last`` set. Sample positions not
-listed are never changed by a seam.
+48 in all, sent in any order, and the one sent last has ``last`` set.
+Sample positions not listed are never changed by a seam.
 
 4.4 Configuration beats
 -----------------------
@@ -159,7 +161,8 @@ Other data bits are ignored.
 ---------------------------
 
 The block relies on the following rules. The testbench's core model obeys
-and checks each of them.
+and checks each of them. In these rules a block is sent in the cycle of its
+transfer.
 
 1. Decode order. Within its tile a core sends superblocks in raster order,
    W superblocks a row, where W is its column's tile width.
@@ -224,17 +227,25 @@ Port                Dir    Width  Edge  Function
 ``stat_out_data``   out    4      E
 ``sb_ready``        out    1      S     one-cycle pulse: the oldest unreported slot is complete
 ``sb_lines``        out    6      S     with ``sb_ready``: visible luma lines minus one
-``rel_req``         in     1      S     read one line burst of the oldest released slot
+``rel_req``         in     1      S     read one line burst of the oldest released slot,
+                                        at least 4 cycles after a luma request and 2
+                                        after a chroma one, the first of a superblock
+                                        from the cycle after its ``sb_ready``
 ``rel_plane``       in     2      S     with ``rel_req``: plane
 ``rel_line``        in     6      S     with ``rel_req``: line in the plane
 ``rel_last``        in     1      S     with ``rel_req``: last burst of the superblock
 ``ret_valid``       out    1      S     return word valid
 ``ret_data``        out    160    S     return word
 ``ret_tag``         out    13     S     section 5.3
-``cfg_width``       in     4      S     pending tile width of this column, minus one
-``cfg_height``      in     13     S     pending frame height in lines, minus one
-``cfg_left``        in     1      S     pending: left neighbour present and enabled
-``cfg_right``       in     1      S     pending: right neighbour present and enabled
+``cfg_width``       in     4      S     pending tile width of this column, minus one,
+                                        read in the second cycle after the cycle in which
+                                        the first pixel block of a frame is accepted
+``cfg_height``      in     13     S     pending frame height in lines, minus one, read
+                                        with ``cfg_width``
+``cfg_left``        in     1      S     pending: left neighbour present and enabled, read
+                                        with ``cfg_width``
+``cfg_right``       in     1      S     pending: right neighbour present and enabled,
+                                        read with ``cfg_width``
 ``scan_en``         in     1      S     scan shift enable
 ``scan_in``         in     4      S     four chains
 ``scan_out``        out    4      S
@@ -258,24 +269,27 @@ Bits     Field    Meaning
 79:0     samples  eight samples, leftmost first
 =======  =======  =============================================================
 
-A luma seam block gives two beats, one a line, that write samples 56 to 63
-of their line (word 3, samples 8 to 15). A chroma seam block gives four
-beats, one a line, with the four samples in bits 79:40 and zero in bits
-39:0, that write samples 28 to 31 of their line (word 1, samples 12 to
-15).
+A seam block leaves on ``seam_out`` as one beat a line, in line order. A
+luma seam block gives two beats, which write samples 56 to 63 of their line
+(word 3, samples 8 to 15). A chroma seam block gives four beats, with the
+four samples in bits 79:40 and zero in bits 39:0, which write samples 28 to
+31 of their line (word 1, samples 12 to 15).
 
 5.2 Completion
 --------------
 
 A slice returns one completion on ``stat_out`` for each seam beat that it
-has written into its banks. Completions are also the seam link's credits:
-a sender holds 16 credits, one for each entry of the receiver's FIFO, and
-sends a beat only while it holds one. While it holds a credit and has a
-beat to send, the sender launches one every cycle, with no idle cycle
+has written into its banks. Completions are also the seam link's credits.
+A sender holds one credit for each entry of the receiver's FIFO, 32 at
+``BANKS`` = 4 and 64 at 3, 5 and 6, and sends a beat only while it holds
+one. A completion on the ``stat_in`` pins in cycle ``c`` gives a beat with
+that credit on ``seam_out`` in cycle ``c+3``. While it holds a credit and
+has a beat to send, the sender launches one every cycle, with no idle cycle
 between the last beat of a seam block and the first beat of the next. A
 chroma seam block therefore takes exactly the four cycles that rule 3 of
-section 4.5 allows it, and seam blocks at the pacing limit never wait in
-the ingress.
+section 4.5 allows it. The credits cover the credit loop and the longest
+wait at the head of the receive FIFO, so seam blocks at the pacing limit
+never wait in the ingress.
 
 ====  =====  ==========================================
 Bits  Field  Meaning
@@ -339,17 +353,20 @@ is the number of its luma lines that lie inside the frame. Superblocks of
 one column leave in decode order. Line bursts of different columns
 interleave, one burst at a time, round-robin from the column after the
 last one served. When that column's next burst does not fit the free room
-of the output stage, grants wait until it does. No column is skipped, so
-the order of bursts at the output does not depend on back-pressure.
+of the output stage, grants wait until it does, and no column is skipped.
+The order within each column is fixed, but the order between columns can
+depend on ``out_ready``, because a column that becomes ready while the
+grants wait for room is served at a different place in the round-robin.
 
 7. Configuration registers
 ==========================
 
-The decoder writes each register into a pending copy. Each column loads the
-pending copy two cycles after its ingress accepts the first pixel block of
-its own next frame, and keeps it for that frame. A configuration beat
-accepted on core 0 in cycle ``t`` is in the pending copy from cycle
-``t+2``, so a pixel block that follows it directly already sees it. Loading at acceptance, and not when the
+The decoder writes each register into a pending copy. Each column reads
+the pending copy on its ``cfg_`` pins in the second cycle after the cycle
+in which its ingress accepts the first pixel block of its own next frame,
+and keeps it for that frame. A configuration beat accepted on core 0 in
+cycle ``t`` is in the pending copy from cycle ``t+2``, so a pixel block that
+follows it directly already sees it. Loading at acceptance, and not when the
 slot opens later, matters because that block can wait in the ingress for a
 busy slot while core 0 legally sends the following frame's
 configuration. The pending copy of the neighbour enables is taken from the
@@ -406,11 +423,13 @@ one word a cycle from the oldest released slot into its ``ret_``
 register. After the last word of the burst with ``rel_last`` set, the slot
 is free from the cycle after that word's SRAM read is clocked.
 
-From the acceptance of a superblock's last pixel block to ``sb_ready``
-takes 8 cycles when that block completes its strip and no masked strip of
-the superblock remains to flush, so the first output word follows that
-acceptance by 15 cycles. Each masked strip still to flush adds up to three
-cycles.
+At ``BANKS`` = 4, the time from the acceptance of a superblock's last pixel
+block to ``sb_ready`` is 8 cycles when that block completes its strip, no
+masked strip of the superblock remains to flush and no burst is being
+read, so the first output word follows that acceptance by 15 cycles. Each
+masked strip still to flush adds up to three cycles. At other values of
+``BANKS`` a strip can have two or more of its words in one bank, and each
+further word of a strip in one bank adds a cycle.
 
 The release latency is counted from the cycle in which the slice's
 ``sb_ready`` register is high (cycle 0). The grant is registered at cycle

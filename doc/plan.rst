@@ -88,11 +88,12 @@ Ingress         ``frw_ingress``     registered ``core_ready``, two-entry skid bu
 Gather buffer   ``frw_gather``      four open 16x4 strips of four line words with a sample mask each,
                                     plain writes for full strips, masked writes for evicted ones,
                                     flush on the last block of a superblock
-Seam forwarder  ``frw_seam_tx``     cuts a seam block into two or four 92-bit beats, holds 16
-                                    credits for the neighbour's receive FIFO
-Seam receiver   ``frw_seam_rx``     16-entry receive FIFO of 92-bit beats, passes a beat to the merge
-                                    only once its superblock's core writes are all merged, issues
-                                    the last beat of a seam alone, returns completions
+Seam forwarder  ``frw_seam_tx``     cuts a seam block into two or four 92-bit beats, holds one
+                                    credit for each entry of the neighbour's receive FIFO
+Seam receiver   ``frw_seam_rx``     32-entry receive FIFO of 92-bit beats (64 at ``BANKS`` of 3, 5
+                                    and 6), passes a beat to the merge only once its superblock's
+                                    core writes are all merged, issues the last beat of a seam
+                                    alone, returns completions
 Merge           ``frw_merge``       one for each bank, read, merge by mask and write back for gather
                                     and seam writes in the cycles that the reader leaves free
 Bank            ``frw_bank``        one ``frw_sram_256x128`` and one ``frw_sram_256x32``
@@ -155,8 +156,10 @@ of a chroma line. A luma line sits at address ``slot*96 + y`` in all four
 banks. Cb sits at ``slot*96 + 64 + 2(y div 4) + c`` and Cr 16 addresses
 higher. At 5 and 6 banks the luma lines still spread over four banks but
 some strips do not, and at 3 banks neither does. The reader takes one word
-a cycle from any bank, so bursts are not affected, and only the merge's
-free cycles on a bank change.
+a cycle from any bank, so bursts are not affected. A strip leaves one word
+a bank a cycle, so each further word of a strip in one bank adds a cycle to
+its writes, which can delay ``sb_ready`` (the interface specification,
+section 8.2).
 
 3.2 Gather strips
 -----------------
@@ -188,6 +191,16 @@ Because such half strips may never fill, the last block of a superblock
 flushes every open strip. All open strips belong to that superblock at this
 point, since the previous superblock's last block flushed its own. Core done
 is set for the slot only once the flush is merged.
+
+At ``BANKS`` = 4 the flush of four masked strips takes 8 bank cycles in each
+bank and ends within the 10-cycle block period, so the gather holds the next
+superblock's first block until it ends. At 3, 5 and 6 banks the words of a
+strip can share a bank, and the flush can outlast the period (at 3 banks the
+16 words of four strips put at least 6 in one bank, which is 12 bank
+cycles), so the ingress would hold the core. With ``BANKS`` other than 4 the
+gather therefore marks the flushed strips, takes the next superblock's
+blocks into the other strips meanwhile, and writes each leaving strip with
+its own slot.
 
 3.3 Merge and bank occupancy
 ----------------------------
@@ -223,9 +236,9 @@ it falls one cycle after the ingress decides to stop, and the second entry
 holds the block accepted in that cycle. Two entries keep one block a cycle
 moving behind a registered ready. Seam blocks pass through the same buffer.
 The pacing rule (section 5.3) allows one seam block in four cycles, and the
-forwarder sends the four beats of a chroma seam block in four cycles, so a
-seam block never waits at the head of the skid buffer and never holds a
-pixel block back.
+forwarder sends the four beats of a chroma seam block in four cycles, so,
+with the credits below, a seam block never waits at the head of the skid
+buffer and never holds a pixel block back.
 
 The seam forwarder sends a beat only while it holds a credit, and a credit
 comes back with each completion. The loop that a credit travels at one beat
@@ -237,23 +250,36 @@ Cycle  Register or step                            Slice
 0      ``seam_out`` link register, credit taken    k+1, sender
 1      ``seam_in`` link register                   k, receiver
 2      receive FIFO entry written                  k
-3      FIFO head to the merge, SRAM read           k
-4      merge by mask into the write-back register  k
-5      SRAM write                                  k
-6      ``stat_out`` completion register            k
-7      ``stat_in`` link register, credit returned  k+1
-8      next beat in ``seam_out`` with that credit  k+1
+3      issue register, FIFO head to the merge      k
+4      merge request register, SRAM read           k
+5      read-back register, merge by mask           k
+6      write-back register, SRAM write             k
+7      write counted for its completion            k
+8      ``stat_out`` completion register            k
+9      ``stat_in`` link register                   k+1
+10     credit counter updated                      k+1
+11     next beat in ``seam_out`` with that credit  k+1
 =====  ==========================================  ===========
 
-The loop is 8 cycles long, so 8 credits keep one beat a cycle moving when
-nothing waits. The sender holds 16, one for each FIFO entry, so the FIFO
-never overflows even while its head waits, and the link keeps its full rate
-through 8 cycles of waiting. A beat waits when the merge loses a bank cycle
-to the reader, and at the head of the FIFO while the core writes of its
-superblock, flush included, are not all merged. The second wait is short,
-because rule 4 of the interface specification, section 4.5, holds the
-first seam block until both last pixel blocks have been sent. The longest
-head wait in the workload run has not yet been measured.
+The loop is 11 cycles long, so 11 credits keep one beat a cycle moving when
+nothing waits. A beat waits at the head of the FIFO while the core writes
+of its superblock, flush included, are not all in the banks. Rule 4 of the
+interface specification, section 4.5, holds the first seam block until
+both last pixel blocks have been sent, so the first beat reaches the head
+about 7 cycles after the left slice's last pixel block. The flush takes 8
+cycles plus up to 3 for each masked strip, of which there are at most five
+at ``BANKS`` = 4, so the head waits up to about 16 cycles. A beat also waits
+when the merge loses a bank cycle to the reader. Once behind, a forwarder
+fed at exactly one beat a cycle (a chroma seam at the pacing limit) does
+not catch up until the luma blocks, so every credit that the wait takes
+must be held in the FIFO. At ``BANKS`` = 4 the sender holds 32 credits, one
+for each FIFO entry, so the FIFO never overflows, and they cover the
+11-cycle loop and 21 cycles of waiting at one beat a cycle. The
+testbench's seam order run (``+test=seam_orders``) measures at most
+21 credits out at once. At ``BANKS`` of 3, 5 and 6 the strips
+share banks and the flush is longer, and the FIFO and the credits have 64
+entries. The testbench runs those values with ``BENCH_BANKS`` (section
+11.1).
 
 The last beat of a seam is issued alone, once every other beat of the seam
 has been written and its completion sent. Its completion is then the last
@@ -358,11 +384,11 @@ the grant, so back-to-back luma bursts need 11, and 6 are spare.
 
 The round-robin is strict. When the next column in turn has a burst ready
 that does not fit the free room, the sequencer waits for that room and
-does not pass the grant to a column with a shorter burst. The order of
-bursts at the output is then fixed by the data alone, whatever
-``out_ready`` does, and the testbench's reference model predicts it
-exactly. Skipping would gain nothing in the drain of section 5.4, where the
-room never runs short.
+does not pass the grant to a column with a shorter burst. The order within
+each column is fixed, but the order between columns can depend on
+``out_ready``, because a column that becomes ready while the grants wait
+for room is served at a different place in the round-robin. Skipping would
+gain nothing in the drain of section 5.4, where the room never runs short.
 
 The 16 FIFO entries also keep the port busy when ``out_ready`` returns
 after a stall. The FIFO and the port register then hold 17 words, and the
@@ -432,10 +458,10 @@ heaviest case for the output (section 5.4).
 
 A core sends at most one seam block in any four consecutive cycles (the
 interface specification, section 4.5, rule 3). At that rate the forwarder
-is free again when the next seam block arrives, and the 16 seam credits
-cover the link (section 3.4), so seam blocks never hold back the pixel
-blocks behind them. A seam is 48 blocks, which take at least 192 cycles at
-the pacing limit.
+is free again when the next seam block arrives, and at ``BANKS`` = 4 the
+seam credits cover the credit loop and the head wait of section 3.4, so
+seam blocks never hold back the pixel blocks behind them. A seam is 48
+blocks, which take at least 192 cycles at the pacing limit.
 
 The seam deadline follows from the slot reuse time. Let T be the cycle in
 which the later of the two last pixel blocks beside a seam of row r is
@@ -446,16 +472,16 @@ interleave, so the slots all become free only near the end of the drain.
 The time that the drain and its overheads need is taken from the reuse time
 below.
 
-=============================================================  ======
-Term                                                           Cycles
-=============================================================  ======
-Slot reuse time                                                3840
-Drain of 3072 words at one word a cycle                        -3072
-Release latency, ``sb_ready`` to the first word                -7
-Last seam block accepted to its completion at the right slice  -20
-Flush of the last pixel block, slot turnaround and spare       -41
-Seam deadline after T                                          700
-=============================================================  ======
+===========================================================================  ======
+Term                                                                         Cycles
+===========================================================================  ======
+Slot reuse time                                                              3840
+Drain of 3072 words at one word a cycle                                      -3072
+Release latency, ``sb_ready`` to the first word                              -7
+Last seam block accepted to its completion on the right slice's ``stat_in``  -19
+Flush of the last pixel block, slot turnaround and spare                     -42
+Seam deadline after T                                                        700
+===========================================================================  ======
 
 The last seam block of row r must therefore be accepted on the right core's
 port within 700 cycles after T. The testbench's core model obeys and checks
@@ -646,10 +672,10 @@ Corridor              none, narrow SRAM on   8.64 um between the two       Every
 
 The SRAMs block M1 to M4, so only M5 crosses them. All east-west wiring
 inside the slice runs in the north band, and words go down to the merges in
-the channels, which no SRAM blocks. The seam receive FIFO (16 x 92 bits)
-and the scoreboard sit in the middle pocket, between the 256x32 SRAMs of
-columns 1 and 2, so the north band keeps its area for the units where data
-enters.
+the channels, which no SRAM blocks. The seam receive FIFO (32 x 92 bits at
+``BANKS`` = 4) and the scoreboard sit in the middle pocket, between the
+256x32 SRAMs of columns 1 and 2, so the north band keeps its area for the
+units where data enters.
 
 6.3 North band load
 -------------------
@@ -669,9 +695,9 @@ Total                                           3,930  1,415
 ==============================================  =====  ==========
 
 The band's rows cover about 102.8 by 29.5 um (3,035 um2), so the registers
-take 47% of them before any logic. With the receive FIFO and the scoreboard
-also there they would take about 70%, which is why those two units are
-placed in the middle pocket. The busiest vertical cut of the band carries
+take 47% of them before any logic. With that run's 16-entry receive FIFO
+and the scoreboard also there they would take about 70%, which is why those
+two units are placed in the middle pocket. The busiest vertical cut of the band carries
 about 375 east-west wires against 615 M4 tracks: one seam link of 93, one status link
 of 5, half of the core port's 177 on their way to the ingress and one merge
 request bus of 188. The slice placement run gives 47.7% utilization over
@@ -684,7 +710,7 @@ for the slice's global route, which has not yet been run.
 The slice registers from the slice synthesis run are listed below. That run
 was made with a beat of 103 bits, before the beat lost its window and mask
 fields, so its receive FIFO had 1,648 registers where the 92-bit beat needs
-1,472.
+1,472. Both figures are for 16 entries, and the FIFO now has 32.
 
 ============================================  ================
 Unit                                          Flops
@@ -1290,7 +1316,8 @@ Run                          Content
 ``+test=reset``              resets of 6 to 9 cycles at the pin in mid-traffic, configuration beats
                              lost with the reset edge, a reset at the two-cycle minimum while a
                              seam beat of row 1 is on its link, a transfer on every core in the
-                             first cycle after reset
+                             first cycle after reset, and two lone columns whose slot 1 flushes
+                             while the other slot is read
 ``+test=directed_a``         gather evictions and seam merges colliding with bursts (R1),
                              coding-unit order and end of stream (R2), a disabled inner column (R8)
 ``+test=directed_b``         tile widths changed while the columns lag (R6), W = 3 and W = 4 with
@@ -1301,22 +1328,29 @@ Run                          Content
                              the last register write of a frame followed at once by the first
                              blocks of cores 0 and 7
 ``+test=seams``              one-row frames with lagging completions, seam credits exhausted
+``+test=seam_orders``        the workload's schedule with every superblock in random order and each
+                             seam started as soon as rule 4 allows: chroma seam blocks first over
+                             three superblock rows, then luma first, shuffled, and late by 1 to 40
+                             cycles over two rows, the second one line high
 ``+test=random``             random order, widths, enables, noise and back-pressure, run with
                              ``+seed=1`` and ``+seed=2``
 ===========================  ======================================================================
 
 The runs print the figures below.
 
-=================================  ==================  ==============================================  ========
-Figure                             Run                 Target                                          Measured
-=================================  ==================  ==============================================  ========
-``FIGURE out_words_per_cycle``     ``+test=workload``  at least 0.8, words from the first to the last  0.828
-                                                       over the cycles between them
-``FIGURE core_stall_cycles``       ``+test=workload``  0, cycles in which a core's valid is high and   0
-                                                       its ready low, reset aside
-``FIGURE release_latency_cycles``  ``+test=latency``   15, from the acceptance of the last pixel       15
-                                                       block to the first output word
-=================================  ==================  ==============================================  ========
+=================================  =====================  ==============================================  ========
+Figure                             Run                    Target                                          Measured
+=================================  =====================  ==============================================  ========
+``FIGURE out_words_per_cycle``     ``+test=workload``     at least 0.8, words from the first to the last  0.828
+                                                          over the cycles between them
+``FIGURE core_stall_cycles``       ``+test=workload``     0, cycles in which a core's valid is high and   0
+                                                          its ready low, reset aside
+``FIGURE release_latency_cycles``  ``+test=latency``      15, from the acceptance of the last pixel       15
+                                                          block to the first output word
+``FIGURE core_stall_cycles``       ``+test=seam_orders``  0, as in the workload                           0
+``FIGURE seam_credits_out_max``    ``+test=seam_orders``  at most 32, the most seam credits out at        21
+                                                          once on any slice
+=================================  =====================  ==============================================  ========
 
 The RTL carries the assertions below, which every run checks.
 
@@ -1369,7 +1403,8 @@ command does not measure, as listed below.
 ===================================  ==============================================================
 Check                                Run
 ===================================  ==============================================================
-Flat timing, SS and FF, both modes   static timing of both netlists with each slice's parasitics
+Flat timing, SS and FF, both modes   static timing of both netlists with each slice's parasitics,
+                                     under the functional and the shift constraints of the top
 Tap window, insertion, skew          flat clock arrivals at both corners, SRAM clock pins in
 Slice budgets in all placements      flat arrivals at the pins of every slice copy at both corners
 Links one cycle, flop to flop        flat timing report of every seam and status path, with no

@@ -62,7 +62,7 @@ Tile width W                1 to 16    1 and 2
 Superblocks per column      one frame  4
 Pixel blocks a superblock   384        2
 Seam beats a superblock     128        2 (one seam block)
-Credits, receive entries    16         2
+Credits, receive entries    32         2
 Ingress entries             2          2
 Line bursts a superblock    128        2
 ==========================  =========  ==================
@@ -220,10 +220,11 @@ The models fix the decisions below, which the RTL follows.
    ``frw_scoreboard``. Row tags alone
    cannot choose, because with a frame of one superblock row and W of 1
    both slots carry the same tag.
-9. Credits. The forwarder holds 16 credits, one for each receive entry, and
-   sends a beat only while it holds one. Credits held, beats not yet
-   completed (on the link, in the FIFO or in the merge) and completions on
-   their way always add up to 16.
+9. Credits. The forwarder holds one credit for each receive entry, 32 at
+   ``BANKS`` = 4 in the design and 2 in the model, and sends a beat only
+   while it holds one. Credits held, beats not yet completed (on the link,
+   in the FIFO or in the merge) and completions on their way always add up
+   to that number.
 
 5. Findings
 ===========
