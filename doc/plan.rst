@@ -1304,7 +1304,11 @@ model that obeys and checks every rule of the interface specification,
 section 4.5, and the seam deadline of section 5.3. It checks every output
 word against the reference model, and it tests each slice where it stands.
 Its runs are listed below. ``scripts/run_bench.sh`` builds the testbench
-with Verilator and runs each of them.
+with Verilator and runs each of them. With ``BENCH_BANKS`` set to 3, 5 or 6
+it builds a copy of the RTL whose slice default has that many banks, and
+``tests/test_banks.py`` runs ``+test=seam_orders``, ``+test=workload``,
+``+test=reset`` and ``+test=random +seed=1`` so at each of them, with no
+stall cycle allowed.
 
 ===========================  ======================================================================
 Run                          Content

@@ -9,6 +9,8 @@
 #
 # Extra plusargs for every run go in BENCH_ARGS (for example +trace).
 # BENCH_RTL and BENCH_BUILD replace rtl/ and build/bench, for faulted copies.
+# BENCH_BANKS (3 to 6) builds a copy of the RTL with that slice default BANKS.
+# BENCH_JOBS sets the build jobs (default 4).
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -16,6 +18,24 @@ cd "$(dirname "$0")/.."
 rtl=${BENCH_RTL:-rtl}
 build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build/logs"
+
+# Slice with another BANKS. frw_top takes the slice default, so the copy
+# changes that default.
+if [ -n "${BENCH_BANKS:-}" ]; then
+  case "$BENCH_BANKS" in
+    3|4|5|6) ;;
+    *) echo "BENCH_BANKS must be 3 to 6, not $BENCH_BANKS"; exit 1 ;;
+  esac
+  rm -rf "$build/rtl"
+  cp -r "$rtl" "$build/rtl"
+  rtl=$build/rtl
+  sed -i -E "s/^(  parameter int BANKS = )[0-9]+$/\1$BENCH_BANKS/" "$rtl/frw_slice.sv"
+  defaults=$(grep -cE '^  parameter int BANKS = [0-9]+$' "$rtl/frw_slice.sv" || true)
+  if [ "$defaults" != 1 ] || ! grep -qx "  parameter int BANKS = $BENCH_BANKS" "$rtl/frw_slice.sv"; then
+    echo "BENCH_BANKS: frw_slice.sv has no single default BANKS to set to $BENCH_BANKS"
+    exit 1
+  fi
+fi
 
 # Runs, one plusargs entry each
 runs=(
@@ -33,9 +53,10 @@ runs=(
   "+test=random +seed=2"
 )
 
-# Build, with the seam credit probes that the sign-off bench leaves out
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
-  -DFRW_SEAM_PROBE --top-module frw_tb -Mdir "$build/obj" -o frw_tb \
+# Build, with the seam credit probes and the slice's BANKS in the slot check,
+# which the sign-off bench leaves out
+verilator --binary --timing -j "${BENCH_JOBS:-4}" -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY \
+  -DFRW_SEAM_PROBE -DFRW_SLICE_BANKS --top-module frw_tb -Mdir "$build/obj" -o frw_tb \
   tb/frw_tb.sv tb/frw_slot_check.sv "$rtl"/*.sv tb/models/*.sv > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   echo "bench build failed"

@@ -5,12 +5,15 @@
 // Bank writes of the last clock edge, by slice and slot
 package frw_slot_check_pkg;
 
-  localparam int SLICES     = 8;
-  localparam int SLOT_DEPTH = 96;
+  localparam int SLICES       = 8;
+  localparam int SLOT_WORDS   = 384;
+  localparam int BANKS_FEWEST = 3;
+  localparam int BANKS_MOST   = 6;
 
   bit [1:0] written  [SLICES];
   int       probes   [SLICES];
   int       checkers [SLICES];
+  int       banks    [SLICES];
 
   // Slice number from an instance path, 0 outside a u_slice_ instance
   function automatic int slice_of(string path);
@@ -18,6 +21,17 @@ package frw_slot_check_pkg;
       if (path.substr(i, i + 7) == "u_slice_")
         return path.getc(i + 8) - "0";
     return 0;
+  endfunction
+
+  // Banks of a slice, from its BANKS where the bind could read it, else
+  // from its bank probes
+  function automatic int bank_count(int slice);
+    return banks[slice] != 0 ? banks[slice] : probes[slice];
+  endfunction
+
+  // Words a bank a slot, as the word map places them
+  function automatic int slot_depth(int slice);
+    return (SLOT_WORDS + bank_count(slice) - 1) / bank_count(slice);
   endfunction
 
 endpackage
@@ -43,7 +57,7 @@ module frw_bank_probe (
 
   always @(posedge clk)
     if (ce_in === 1'b1 && we_in === 1'b1)
-      frw_slot_check_pkg::written[slice][addr_in >= 8'(frw_slot_check_pkg::SLOT_DEPTH)] = 1'b1;
+      frw_slot_check_pkg::written[slice][int'(addr_in) >= frw_slot_check_pkg::slot_depth(slice)] = 1'b1;
 
 endmodule
 
@@ -57,7 +71,9 @@ endmodule
 // decode order, superblock n in slot n mod 2, starting from slot 0 after a
 // reset. The check runs at the falling edge, on the writes of the rising
 // edge before it.
-module frw_slot_check (
+module frw_slot_check #(
+  parameter int BANKS = 0
+) (
   input logic clk,
   input logic rst_n,
   input logic sb_ready,
@@ -73,6 +89,7 @@ module frw_slot_check (
   initial begin
     slice = frw_slot_check_pkg::slice_of($sformatf("%m"));
     frw_slot_check_pkg::checkers[slice]++;
+    frw_slot_check_pkg::banks[slice] = BANKS;
   end
 
   // Reset seen, as the design's own assertions take it: rst_n comes from the
@@ -122,12 +139,23 @@ module frw_slot_check_count (
   input logic clk
 );
 
+  int banks;
+
   initial begin
     @(negedge clk);
-    for (int k = 0; k < frw_slot_check_pkg::SLICES; k++)
-      if (frw_slot_check_pkg::checkers[k] != 1 || frw_slot_check_pkg::probes[k] != 4)
-        frw_tb.fail($sformatf("slot check: slice %0d has %0d checks and %0d bank probes, not 1 and 4", k,
-                              frw_slot_check_pkg::checkers[k], frw_slot_check_pkg::probes[k]));
+    for (int k = 0; k < frw_slot_check_pkg::SLICES; k++) begin
+      banks = frw_slot_check_pkg::bank_count(k);
+      if (frw_slot_check_pkg::checkers[k] != 1 || frw_slot_check_pkg::probes[k] != banks
+          || banks < frw_slot_check_pkg::BANKS_FEWEST || banks > frw_slot_check_pkg::BANKS_MOST)
+        frw_tb.fail($sformatf("slot check: slice %0d has %0d checks and %0d bank probes, not 1 and %0d (3 to 6)", k,
+                              frw_slot_check_pkg::checkers[k], frw_slot_check_pkg::probes[k], banks));
+    end
+    if (frw_slot_check_pkg::banks[0] != 0)
+      $display("slot check: BANKS %0d, %0d words a bank a slot", frw_slot_check_pkg::bank_count(0),
+               frw_slot_check_pkg::slot_depth(0));
+    else
+      $display("slot check: %0d bank probes, %0d words a bank a slot", frw_slot_check_pkg::bank_count(0),
+               frw_slot_check_pkg::slot_depth(0));
   end
 
 endmodule
@@ -139,6 +167,20 @@ bind fakeram_256x128 frw_bank_probe u_bank_probe (
   .addr_in (addr_in)
 );
 
+// A slice netlist has no parameters to read. Only the RTL bench of
+// scripts/run_bench.sh defines FRW_SLICE_BANKS and passes BANKS, and any
+// other bench takes the bank count from the probes.
+`ifdef FRW_SLICE_BANKS
+bind frw_slice frw_slot_check #(
+  .BANKS (BANKS)
+) u_slot_check (
+  .clk      (clk),
+  .rst_n    (rst_n),
+  .sb_ready (sb_ready),
+  .rel_req  (rel_req),
+  .rel_last (rel_last)
+);
+`else
 bind frw_slice frw_slot_check u_slot_check (
   .clk      (clk),
   .rst_n    (rst_n),
@@ -146,6 +188,7 @@ bind frw_slice frw_slot_check u_slot_check (
   .rel_req  (rel_req),
   .rel_last (rel_last)
 );
+`endif
 
 bind frw_tb frw_slot_check_count u_slot_check_count (
   .clk (clk)
