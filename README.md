@@ -12,11 +12,16 @@ for the frame-store compressor. The design has 64 SRAMs.
 
 ![Routed top of runs T29 and T30: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t29_routed.png)
 
-The RTL is frozen at commit 5ebf023. Both levels are built through scan,
-clock trees, routing and GDS at a fixed outline, which was set after the RTL
-freeze from 52% flat utilization of the first full pass's routed cells and
-SRAMs (specification, section 6.1). The outline and the areas and power of
-runs S33 and T30 are given below.
+The RTL last changed at commits 3cbb817 and 44376b5. The first gives the
+seam receive FIFO and the forwarder's credits 32 entries (16 before), since
+cores on the schedule of the interface specification saw `ready` low when
+the first seam beats waited for a randomly ordered superblock's flush. The
+second lets the gather take the next superblock's blocks during a flush at
+`BANKS` other than 4 and leaves the logic at 4 unchanged. Both levels are
+built through scan, clock trees, routing and GDS at a fixed outline, set
+from 52% flat utilization of the first full pass's routed cells and SRAMs
+(specification, section 6.1). The outline and the areas and power of runs
+S33 and T30 are given below.
 
 | Item | Value |
 |---|---|
@@ -34,7 +39,16 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 
 ## Sign-off
 
-Both levels pass `signoff run --record`, and read flat the design meets
+The signed-off layouts below, runs S33 and T30, were built from the RTL
+before commit 3cbb817, with 16 seam credits, on which the testbench run
+`+test=seam_orders` fails (cores 1 to 7 held with `ready` low from cycle
+3875). The slice is being laid out again from commit 3cbb817 (run S34),
+and the top follows on its views; neither is signed off yet. Until then
+the figures of this section and of the targets table are those of the
+earlier RTL, and the flat run in shift mode, which `make flat` now adds,
+has not been run on any layout.
+
+On the earlier RTL both levels pass `signoff run --record`, and read flat the design meets
 setup, hold and every clock limit of the requirements at SS and FF. The
 slice is run S33 (SIGNOFF PASS, 27 checks) and the top run T30 on its views
 (SIGNOFF PASS, 29 checks, levels included). The clock skew across both levels is 77.7 ps at SS
@@ -78,6 +92,8 @@ on their final databases and netlists.
 |---|---|---|---|
 | Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, S33 and T29 sign-off |
 | Core stall cycles in that workload | 0 | 0 | same |
+| Core stall cycles with random block order and seams at once | 0 | 0 on the current RTL (on the RTL of S33 and T30 it fails, cores held from cycle 3875), at most 21 of 32 seam credits out | bench `+test=seam_orders` |
+| The same at `BANKS` of 3, 5 and 6 | 0 | 0, at most 33, 35 and 26 of 64 credits out | `tests/test_banks.py` |
 | Release request to output word | at most 8 cycles | 7 (15 from the last pixel block) | bench `+test=latency`, `make targets` |
 | Cells per slice | 22,000 planned, ceiling 44,000 | 26,807 after synthesis | S33 sign-off |
 | SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S33 synthesis |
@@ -135,8 +151,8 @@ mutants, takes the slice through global placement with the flow's checks,
 runs `signoff run --early` on the placed slice and on the synthesized top,
 holds the placed slice to its floorplan and scan targets, and runs the
 project's tests (`tests/`). It ends with one line, `N passed, N failed`.
-From a fresh clone of commit 1d27426 with an empty HOME it took 16.1
-minutes and reported 8 passed.
+From a fresh clone of commit 0be40d5 with an empty HOME it took 31.5
+minutes beside a layout run on 8 threads and reported 8 passed.
 
 The other targets are listed below.
 
@@ -146,7 +162,7 @@ The other targets are listed below.
 | `make model` | the Murphi models, outside CI |
 | `make slice-final`, `make top-final` | one level to GDS |
 | `make slice-signoff`, `make top-signoff` | the whole sign-off run of one level |
-| `make flat` | flat timing and clock arrivals of both levels at SS and FF, with each slice copy's budgets |
+| `make flat` | flat timing of both levels at SS and FF in the functional and shift modes, clock arrivals and each slice copy's budgets |
 | `make targets` | the project's target scripts on the final databases |
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) with their read-back and manifest |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each with `--record`, then `make flat` and `make targets`, ending with each verdict |
