@@ -127,11 +127,11 @@ S5    At a frame change one configuration copy for  serious   Each slot latches 
 S6    A column switched off between frames never    serious   Each column takes its neighbour bits from     ``+test=directed_d`` (column disabled
       loaded its own disable, so its neighbours               its own loaded copy of the column enables.    and enabled again)
       kept waiting for its seams.
-S7    A column that loaded its configuration when   serious   Each column loads the pending copy two        ``+test=directed_b`` and
-      its slot opened could take the following                cycles after its ingress accepts the first    ``+test=directed_d`` (configuration
-      frame's copy, because its first block may               pixel block of its frame.                     changes while the columns lag)
+S7    A column that loaded its configuration when   serious   Each column reads the pending copy in the     ``+test=directed_b`` and
+      its slot opened could take the following                second cycle after the cycle in which its     ``+test=directed_d`` (configuration
+      frame's copy, because its first block may               ingress accepts the first pixel block of its  changes while the columns lag)
       wait in the ingress for a busy slot while
-      core 0 already sends that copy.
+      core 0 already sends that copy.                         frame.
 S8    A sequencer that passed over a column         minor     Strict round-robin: a column without room is  ``+test=backpressure`` and
       without room for its burst served the                   waited for, never skipped. The output stage   ``+test=random``, which check each
       columns out of round-robin order under                  holds 17 words, so the sequencer starts with  column's words in order against the

@@ -506,8 +506,9 @@ Configuration arrives in-band on core 0's port as configuration beats,
 each writing one register: ``COLUMN_ENABLE`` (0x00), ``FRAME_HEIGHT``
 (0x01) and ``TILE_WIDTH_k`` (0x08 + k). Configuration beats on other cores'
 ports are accepted and ignored. The decoder writes each beat into a
-pending copy, and each column loads the pending copy two cycles after its
-ingress accepts the first pixel block of its own next frame. The chip must
+pending copy, and each column reads the pending copy in the second cycle
+after the cycle in which its ingress accepts the first pixel block of its
+own next frame. The chip must
 keep the rules below, which the interface specification gives as rules 6
 and 7 of section 4.5.
 

@@ -398,9 +398,9 @@ have come back and the grant has passed the pipeline.
 4.3 Configuration and reset
 ---------------------------
 
-The decoder writes each register into a pending copy. Each column loads the
-pending copy two cycles after its ingress accepts the first pixel block of
-its own next frame, and each slot latches its visible line count and
+The decoder writes each register into a pending copy. Each column reads the
+pending copy in the second cycle after the cycle in which its ingress
+accepts the first pixel block of its own next frame, and each slot latches its visible line count and
 seam-needed flags when it opens. A per-column copy is needed because the
 columns run up to 7(W-1) superblocks apart, which is 98 superblocks at
 W = 15 (section 5.2). The load is made at acceptance and not when the slot
