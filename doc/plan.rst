@@ -400,13 +400,14 @@ have come back and the grant has passed the pipeline.
 
 The decoder writes each register into a pending copy. Each column reads the
 pending copy in the second cycle after the cycle in which its ingress
-accepts the first pixel block of its own next frame, and each slot latches its visible line count and
-seam-needed flags when it opens. A per-column copy is needed because the
-columns run up to 7(W-1) superblocks apart, which is 98 superblocks at
-W = 15 (section 5.2). The load is made at acceptance and not when the slot
-opens, because that first block can wait in the ingress for a busy slot
-while core 0 already sends the following frame's configuration within the
-window of rule 6 (the interface specification, sections 4.5 and 7).
+accepts the first pixel block of its own next frame, and each slot latches
+its visible line count and seam-needed flags when it opens. A per-column
+copy is needed because the columns run up to 7(W-1) superblocks apart, which
+is 98 superblocks at W = 15 (section 5.2). The load is made at acceptance
+and not when the slot opens, because that first block can wait in the
+ingress for a busy slot while core 0 already sends the following frame's
+configuration within the window of rule 6 (the interface specification,
+sections 4.5 and 7).
 
 ``rst_n`` is registered next to its pin in the middle of the south edge and
 passes two more register stages to every slice and every top unit. The
