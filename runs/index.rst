@@ -207,6 +207,9 @@ T29    top    on S33's views (release   GDS        +0.9      0          +3.2    
 T30    top    T29 from its ECO          GDS        +12.8     0          +3.2         --        0    3,291
               database, last setup
               paths in SLVT
+S34    slice  32 seam receive entries   route      -6.9      --         -13.9        0         --   --
+              (commit 3cbb817), ECO
+              stage under way
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -298,3 +301,7 @@ in ``closure_slice.rst`` (sections 23 and 24), ``closure_top.rst``
 (section 19) and ``release_1_1.rst``. Run T30 (8 threads) is commit
 2f91d22's ``make top-final`` on that build, with its sign-off, flat run
 and targets run step by step; it is recorded in the same places.
+Run S34 (8 threads) is ``make top-final`` on a checkout of commit 3cbb817,
+recorded in ``closure_slice.rst`` (section 25) up to its route stage; its
+placement overflow is the placed design's global route, and its slack is
+the ECO stage's first reading of the routed wires.
