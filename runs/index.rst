@@ -210,6 +210,9 @@ T30    top    T29 from its ECO          GDS        +12.8     0          +3.2    
 S34    slice  32 seam receive entries   route      -6.9      --         -13.9        0         --   --
               (commit 3cbb817), ECO
               stage under way
+S35    slice  S34's logic on commit     global     --        --         --           0         --   --
+              4969d17, 7 threads        route
+                                        failed
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -304,4 +307,6 @@ and targets run step by step; it is recorded in the same places.
 Run S34 (8 threads) is ``make top-final`` on a checkout of commit 3cbb817,
 recorded in ``closure_slice.rst`` (section 25) up to its route stage; its
 placement overflow is the placed design's global route, and its slack is
-the ECO stage's first reading of the routed wires.
+the ECO stage's first reading of the routed wires. Run S35 (7 threads) is
+``make slice-final`` on a checkout of commit 4969d17, stopped by global
+routing congestion in its route stage (same section).
