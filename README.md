@@ -42,8 +42,12 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 The signed-off layouts below, runs S33 and T30, were built from the RTL
 before commit 3cbb817, with 16 seam credits, on which the testbench run
 `+test=seam_orders` fails (cores 1 to 7 held with `ready` low from cycle
-3875). The slice is being laid out again from commit 3cbb817 (run S34),
-and the top follows on its views; neither is signed off yet. Until then
+3875). The slice is being laid out again from commit 3cbb817 (run S34,
+in its ECO stage), and the top follows on its views; neither is signed
+off yet. The same logic at 7 threads (run S35) stopped on five one-track
+global routing overflows in its route stage, so the slice with 32 receive
+entries is at the edge of routability (`runs/closure_slice.rst`, section
+25). Until then
 the figures of this section and of the targets table are those of the
 earlier RTL, and the flat run in shift mode, which `make flat` now adds,
 has not been run on any layout.
