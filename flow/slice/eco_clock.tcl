@@ -95,6 +95,15 @@ proc branch_adjust {input need margin} {
     }
     set options [list [list add $::new_pad_delay]]
     set pad [clock_pad $input]
+    # A delay cell in front of both halves of a leaf that the stage's leaf
+    # split made (flow/common/eco_leaves.tcl) is not the branch's own:
+    # swapping it moves the other half as well, and removing it left the
+    # other half's clock pin without a net (run S34, second round). Such a
+    # branch is treated as one without a delay cell, and a cell added for
+    # it stands in front of its own input alone.
+    if {$pad ne "" && [llength [[[$pad findITerm Y] getNet] getITerms]] > 2} {
+      set pad ""
+    }
     set own [$input getInst]
     if {$pad eq "" && [clock_slowable $own]} {
       # The branch's own cell, as the tree stage slows it
