@@ -207,9 +207,9 @@ T29    top    on S33's views (release   GDS        +0.9      0          +3.2    
 T30    top    T29 from its ECO          GDS        +12.8     0          +3.2         --        0    3,291
               database, last setup
               paths in SLVT
-S34    slice  32 seam receive entries   route      -6.9      --         -13.9        0         --   --
+S34    slice  32 seam receive entries   GDS        +0.1      0          +3.6         --        0    6,351
               (commit 3cbb817), ECO
-              stage under way
+              stage to its third round
 S35    slice  S34's logic on commit     global     --        --         --           0         --   --
               4969d17, 7 threads        route
                                         failed
@@ -304,9 +304,11 @@ in ``closure_slice.rst`` (sections 23 and 24), ``closure_top.rst``
 (section 19) and ``release_1_1.rst``. Run T30 (8 threads) is commit
 2f91d22's ``make top-final`` on that build, with its sign-off, flat run
 and targets run step by step; it is recorded in the same places.
-Run S34 (8 threads) is ``make top-final`` on a checkout of commit 3cbb817,
-recorded in ``closure_slice.rst`` (section 25) up to its route stage; its
-placement overflow is the placed design's global route, and its slack is
-the ECO stage's first reading of the routed wires. Run S35 (7 threads) is
+Run S34 (8 threads) is ``make top-final`` on a checkout of commit 3cbb817
+through its route stage and the first round of its ECO stage, then the
+ECO stage's rest, the final stage and the views on commit ac09745's flow
+with the same RTL text (``closure_slice.rst``, sections 25 and 26); its
+placement overflow is the placed design's global route, and its slack
+that of its sign-off with ``--record`` on commit ac09745. Run S35 (7 threads) is
 ``make slice-final`` on a checkout of commit 4969d17, stopped by global
 routing congestion in its route stage (same section).

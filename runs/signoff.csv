@@ -4,18 +4,18 @@ frw_slice,bench_cycles,26393
 frw_slice,bench_out_words_per_cycle,0.828
 frw_slice,bench_release_latency_cycles,15
 frw_slice,bench_seam_cycles_per_block,4
-frw_slice,cell_area_um2,5287.9
+frw_slice,cell_area_um2,6350.83
 frw_slice,core_area_um2,19588.1
 frw_slice,die_area_um2,20536.1
 frw_slice,excepted_endpoints,0
 frw_slice,exceptions,1
-frw_slice,hold_slack_ns,0.005058
+frw_slice,hold_slack_ns,0.003647
 frw_slice,period_ns,1
-frw_slice,power_mw,45.395
-frw_slice,setup_slack_ns,0.006595
-frw_slice,synth_cells,26807
-frw_slice,timed_endpoints,43415
-frw_slice,wire_length_um,317079
+frw_slice,power_mw,47.2064
+frw_slice,setup_slack_ns,0.000103
+frw_slice,synth_cells,31584
+frw_slice,timed_endpoints,51870
+frw_slice,wire_length_um,355292
 frw_top,bench_core_stall_cycles,0
 frw_top,bench_cycles,26393
 frw_top,bench_out_words_per_cycle,0.828

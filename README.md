@@ -21,7 +21,8 @@ second lets the gather take the next superblock's blocks during a flush at
 built through scan, clock trees, routing and GDS at a fixed outline, set
 from 52% flat utilization of the first full pass's routed cells and SRAMs
 (specification, section 6.1). The outline and the areas and power of runs
-S33 and T30 are given below.
+S34 (slice, current RTL) and T30 (top, on the earlier slice) are given
+below.
 
 | Item | Value |
 |---|---|
@@ -29,9 +30,9 @@ S33 and T30 are given below.
 | Slice | 113.184 x 181.44 um, eight in a row on a 124.848 um pitch |
 | Channels between slices | 11.664 um |
 | SRAMs | 32 `fakeram_256x128` and 32 `fakeram7_256x32`, 56,179.2 um2 |
-| Slice standard cells, routed | 5,287.9 um2 (run S33) |
+| Slice standard cells, routed | 6,350.8 um2 (run S34) |
 | Top standard cells, routed | 3,290.6 um2 (run T30) |
-| Power of the workload | 372.1 mW (run T30), each slice at 45.4 mW (run S33) |
+| Power of the workload | 372.1 mW (run T30, with run S33's slice at 45.4 mW); run S34's slice 47.2 mW |
 
 The ports and registers are specified in the interface specification
 (`doc/interface.rst`). The integration notes (`doc/integration.rst`) give the
@@ -39,18 +40,26 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 
 ## Sign-off
 
-The signed-off layouts below, runs S33 and T30, were built from the RTL
-before commit 3cbb817, with 16 seam credits, on which the testbench run
-`+test=seam_orders` fails (cores 1 to 7 held with `ready` low from cycle
-3875). The slice is being laid out again from commit 3cbb817 (run S34,
-in its ECO stage), and the top follows on its views; neither is signed
-off yet. The same logic at 7 threads (run S35) stopped on five one-track
-global routing overflows in its route stage, so the slice with 32 receive
-entries is at the edge of routability (`runs/closure_slice.rst`, section
-25). Until then
-the figures of this section and of the targets table are those of the
-earlier RTL, and the flat run in shift mode, which `make flat` now adds,
-has not been run on any layout.
+The slice of the current RTL is run S34: SIGNOFF PASS, 27 checks, with
+`--record` on commit ac09745, +0.1 ps setup at SS and +3.6 ps hold at FF
+(`runs/closure_slice.rst`, sections 25 and 26). Its netlist was
+synthesized from the text of `rtl/frw_gather.sv` and `rtl/frw_slice.sv`
+at commit 3cbb817, whose logic at `BANKS` = 4 is that of the current RTL;
+sign-off's `rtl` check proves the final netlist equal to the current RTL.
+`make` on the current commit synthesizes that RTL to a netlist that
+differs in its cell mapping, so it lays out a new slice rather than run
+S34; run S34 is rebuilt from a checkout of the current commit with those
+two files taken from 3cbb817, at 8 threads. The same logic at 7 threads
+(run S35) stopped on five one-track global routing overflows in its route
+stage, so the slice with 32 receive entries is at the edge of routability
+(section 25).
+
+The top on run S34's views (run T31) is being built and is not signed off
+yet, and the flat run, whose shift mode `make flat` now adds, has not
+been run on run S34. The top's figures below and in the targets table are
+those of run T30 on run S33's slice, whose RTL (16 seam credits) fails
+the testbench run `+test=seam_orders` (cores 1 to 7 held with `ready` low
+from cycle 3875).
 
 On the earlier RTL both levels pass `signoff run --record`, and read flat the design meets
 setup, hold and every clock limit of the requirements at SS and FF. The
@@ -75,12 +84,13 @@ already applied, so these margins are what is left over.
 
 | Level | Run | Setup at SS | Hold at FF |
 |---|---|---|---|
-| Slice | S33 sign-off | +6.6 ps | +5.1 ps |
+| Slice, current RTL | S34 sign-off | +0.1 ps | +3.6 ps |
+| Slice, earlier RTL | S33 sign-off | +6.6 ps | +5.1 ps |
 | Top, on the slice views | T30 sign-off | +12.8 ps | +3.2 ps |
 | Flat, both netlists with their SPEF and the H-tree in place | `make flat` on T30 with S33 | +12.6 ps | +3.1 ps |
 
-The slice views (abstract and Liberty) carry the slice's internal paths
-with 6.6 ps of setup at SS and 5.1 ps of hold at FF to spare. Any
+The views of run S34 (abstract and Liberty) carry the slice's internal
+paths with 0.1 ps of setup at SS and 3.6 ps of hold at FF to spare. Any
 uncertainty or derate that integration adds beyond the specification's must
 fit within those figures. The SRAM models have a typical view only and take
 a 10% derate, and the timing figures that rest on them are estimates
@@ -89,8 +99,9 @@ a 10% derate, and the timing figures that rest on them are estimates
 ## Targets and results
 
 The table gives each target with the figure of runs S33 and T30 (commits
-7a257a1 and 2f91d22). `make flat`, `make targets` and the simulations ran
-on their final databases and netlists.
+7a257a1 and 2f91d22), and of run S34 where the row says so. `make flat`,
+`make targets` and the simulations ran on the final databases and
+netlists of runs S33 and T30.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -99,16 +110,16 @@ on their final databases and netlists.
 | Core stall cycles with random block order and seams at once | 0 | 0 on the current RTL (on the RTL of S33 and T30 it fails, cores held from cycle 3875), at most 21 of 32 seam credits out | bench `+test=seam_orders` |
 | The same at `BANKS` of 3, 5 and 6 | 0 | 0, at most 33, 35 and 26 of 64 credits out | `tests/test_banks.py` |
 | Release request to output word | at most 8 cycles | 7 (15 from the last pixel block) | bench `+test=latency`, `make targets` |
-| Cells per slice | 22,000 planned, ceiling 44,000 | 26,807 after synthesis | S33 sign-off |
+| Cells per slice | 22,000 planned, ceiling 44,000 | 31,584 after synthesis (S33: 26,807) | S34 sign-off |
 | SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S33 synthesis |
-| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels | S33 and T30 sign-off |
-| Slice setup and hold, routed, SS and FF | signoff | +6.6 ps setup at SS, +5.1 ps hold at FF | S33 sign-off |
-| Slice slew and clock pin slew | signoff | no pin over its limit, clock pin slew 53.7 ps at TT | S33 sign-off |
-| Slice routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (14,738 markers in 10 rules that stock blocks also break, not judged) | S33 sign-off |
+| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels; the slice on the current RTL too (mutants 90%, control 100%) | S33, T30 and S34 sign-off |
+| Slice setup and hold, routed, SS and FF | signoff | +0.1 ps setup at SS, +3.6 ps hold at FF (S33: +6.6, +5.1) | S34 sign-off |
+| Slice slew and clock pin slew | signoff | no pin over its limit, clock pin slew 54.9 ps at TT | S34 sign-off |
+| Slice routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (15,337 markers in the rules that stock blocks also break, not judged) | S34 sign-off |
 | Top setup and hold, routed, SS and FF | signoff | +12.8 ps setup at SS, +3.2 ps hold at FF | T30 sign-off |
 | Top slew and clocks | signoff | no pin over its limit (worst 0.3173 ns at SS), port register skew 23.6 ps at SS, clock pin slew 30.0 ps at TT | T30 sign-off |
 | Top routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (118,316 markers in 16 rules that stock blocks also break, not judged) | T30 sign-off |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.77%, top 1.137% (VSS), 1.860% together | S33 and T30 sign-off, `make targets` |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.97% (S34; S33 0.77%), top 1.137% (VSS), 1.860% together | S34 and T30 sign-off, `make targets` on T30 and S33 |
 | Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | T30 sign-off |
 | Flat timing, SS and FF | project script | setup +12.6 ps at SS (-3.6 ps in T29 on one release path), hold +21.3 ps at SS and +3.1 ps at FF; seam, status, spine, release and configuration paths met | `make flat` |
 | Slice budgets in all eight placements | specification, section 8 | met in all eight copies at both corners, worst +26.4 ps | `make flat` |
@@ -155,7 +166,7 @@ mutants, takes the slice through global placement with the flow's checks,
 runs `signoff run --early` on the placed slice and on the synthesized top,
 holds the placed slice to its floorplan and scan targets, and runs the
 project's tests (`tests/`). It ends with one line, `N passed, N failed`.
-From a fresh clone of commit 0be40d5 with an empty HOME it took 31.5
+From a fresh clone of commit ac09745 with an empty HOME it took 36.1
 minutes beside a layout run on 8 threads and reported 8 passed.
 
 The other targets are listed below.
