@@ -54,8 +54,9 @@ two files taken from 3cbb817, at 8 threads. The same logic at 7 threads
 stage, so the slice with 32 receive entries is at the edge of routability
 (section 25).
 
-The top on run S34's views (run T31) is being built and is not signed off
-yet, and the flat run, whose shift mode `make flat` now adds, has not
+The top on run S34's views (run T31) ran through its route stage and was
+stopped in its ECO stage (`runs/closure_top.rst`, section 20); it is not
+signed off yet, and the flat run, whose shift mode `make flat` now adds, has not
 been run on run S34. The top's figures below and in the targets table are
 those of run T30 on run S33's slice, whose RTL (16 seam credits) fails
 the testbench run `+test=seam_orders` (cores 1 to 7 held with `ready` low
