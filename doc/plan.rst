@@ -479,10 +479,15 @@ Term                                                                         Cyc
 Slot reuse time                                                              3840
 Drain of 3072 words at one word a cycle                                      -3072
 Release latency, ``sb_ready`` to the first word                              -7
-Last seam block accepted to its completion on the right slice's ``stat_in``  -19
-Flush of the last pixel block, slot turnaround and spare                     -42
+Last seam block accepted to its completion on the right slice's ``stat_in``  -20
+Flush of the last pixel block, slot turnaround and spare                     -41
 Seam deadline after T                                                        700
 ===========================================================================  ======
+
+The seam term is the longest at any accepted ``BANKS`` value. Where the
+last seam block is a chroma block, its completion is on the right slice's
+``stat_in`` 19 cycles after it is accepted at ``BANKS`` = 4 and 20 cycles
+after at ``BANKS`` = 3, 5 and 6; a luma last block takes 17 or 18.
 
 The last seam block of row r must therefore be accepted on the right core's
 port within 700 cycles after T. The testbench's core model obeys and checks
