@@ -11,7 +11,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 foreach {name value} {ECO_PATH_VT_MARGIN_PS 0 ECO_PATH_VT_INPUT 5_5_path_vt_input.odb
                       ECO_PATH_VT_OUTPUT 5_5_path_vt.odb ECO_SPEF 5_5_path_vt.spef
-                      ECO_PATH_VT_STEP swap ECO_HOLD_MARGIN_PS 5} {
+                      ECO_PATH_VT_STEP swap ECO_HOLD_MARGIN_PS 5
+                      ECO_PATH_VT_HOLD_GUARD_PS 15} {
   if {![env_var_exists_and_non_empty $name]} {
     set ::env($name) $value
   }
@@ -62,6 +63,7 @@ proc worst_hold {inst} {
 if {$step eq "swap"} {
   # Paths under the margin at SS
   set margin [expr {$::env(ECO_PATH_VT_MARGIN_PS) * $unit}]
+  set hold_floor [expr {($::env(ECO_HOLD_MARGIN_PS) + $::env(ECO_PATH_VT_HOLD_GUARD_PS)) * $unit}]
   set paths [find_timing_paths -path_delay max -corner ss -group_path_count 10000 \
                -endpoint_path_count 4 -unique_paths_to_endpoint -slack_max $margin -sort_by_slack]
   set ends [dict create]
@@ -115,8 +117,20 @@ if {$step eq "swap"} {
       continue
     }
     set twin [lindex $twin 0]
+    # The faster twin also takes hold from the paths through the cell. In
+    # run T31 one swap took up to 14.4 ps from a cell's pins (_16247_, 51.5
+    # to 37.1 ps at FF, with the other swaps of its paths), and the four
+    # cells that came within 5 ps of hold after their swap (0.2 to 4.6 ps)
+    # had held 2.8 to 9.0 ps before it. A cell whose pins hold less than
+    # the hold margin and the guard before the swap is therefore left.
+    set hold [worst_hold $inst]
+    if {$hold < $hold_floor} {
+      puts [format "eco: %s (%s) is left: hold %.1f ps before, under %.1f ps" $name $master \
+        [expr {$hold / $unit}] [expr {$hold_floor / $unit}]]
+      continue
+    }
     puts [format "eco: %s %s to %s (hold %.1f ps before)" $name $master [get_name $twin] \
-      [expr {[worst_hold $inst] / $unit}]]
+      [expr {$hold / $unit}]]
     puts $handle [list $name $master [get_name $twin]]
     replace_cell $inst $twin
     incr swapped
