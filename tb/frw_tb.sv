@@ -1457,6 +1457,14 @@ module frw_tb;
       end
       add_frame(8'hFF, 127, 0);
 
+    // A frame of five superblock rows on the schedule of the workload, so
+    // that the seams of row 4 carry bit 2 of the three-bit row tag. The
+    // frames of every other phase have three rows at most.
+    end else if (name == "seam_rows") begin
+      deadline_kept = 1'b1;
+      stall_free    = 1'b1;
+      add_frame(8'hFF, 319, 0);
+
     // Seams at once on the schedule of the workload. Every superblock goes in
     // random order, so its flush leaves many masked strips, and each core
     // starts its seam in the cycle after rule 4 allows it, between its own
@@ -1667,6 +1675,7 @@ module frw_tb;
       plan("one_row_lagging", 7, 1'b0, 0, 0);
       plan("seam_burst", 7, 1'b0, 0, 0);
       plan("seam_pacing", 7, 1'b0, 0, 0);
+      plan("seam_rows", 7, 1'b0, 0, 0);
     end else if (test_name == "seam_orders") begin
       plan("seam_chroma_first", 7, 1'b0, 0, 0);
       plan("seam_luma_first", 7, 1'b0, 0, 0);
