@@ -56,11 +56,20 @@ SEAM_BUBBLE = [(
     "  assign block_ready = ~held_valid;\n",
 )]
 
+# Bit 2 of the receive FIFO head's row tag held at 0. Only a frame of five
+# superblock rows or more carries it, so only phase seam_rows sees it.
+SEAM_ROW_BIT = [(
+    "frw_seam_rx.sv",
+    "  assign head_row   = head[90:88];\n",
+    "  assign head_row   = {1'b0, head[89:88]};\n",
+)]
+
 # Fault, run, and the last phase that must still pass before the new case
 FAULTS = {
     "seam_link_without_reset": (SEAM_LINK, "reset", "reset_held_configuration"),
     "late_width_of_column_7": (LATE_WIDTH, "directed_d", "enable_changes"),
     "seam_block_bubble": (SEAM_BUBBLE, "seams", "seam_burst"),
+    "seam_row_bit_2": (SEAM_ROW_BIT, "seams", "seam_pacing"),
 }
 
 
