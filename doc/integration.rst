@@ -18,18 +18,23 @@ edge, and the frame-store compressor connects to the middle of the south
 edge. The block has one clock, ``clk``, and one synchronous reset,
 ``rst_n``.
 
-The release run V2 (``make signoff NUM_CORES=8 TOP_CORES=8`` on commit
-7a257a1) built the slice as run S33 and the top as run T29. Both levels
-give SIGNOFF PASS, and its flat run missed setup at SS by 3.6 ps on one
-release path. Run T30 is run T29 taken again from its ECO stage's
-database with a stage that swaps the cells of its last setup paths to
-SLVT (commit 2f91d22). With it the flat run meets setup and hold at both
-corners, and two clock allocations stay open, which section 12 lists. Sections
-2 to 4 give the figures of release 1.0, built by the release run V1
-(``make signoff`` on a fresh clone of commit 3bdf8f6), whose slice and top
-are runs S8 and T12 bit for bit. Every figure below names the run that
-made it. A figure of run V1 or of the first full pass (runs S7 and T8) is
-kept beside a later one only for comparison.
+The current design is slice run S34 and top run T31, which is built on run
+S34's views. Its RTL gives the seam receive FIFO and the seam credits 32
+entries (commit 3cbb817). Both runs are rebuilt by ``make top-final
+NUM_CORES=8 TOP_CORES=8`` in a checkout of the current commit with
+``rtl/frw_gather.sv`` and ``rtl/frw_slice.sv`` taken from commit 3cbb817,
+and both give SIGNOFF PASS with ``--record`` (27 checks at the slice, 29
+at the top with the slice's level included). Read flat, the design meets
+setup and hold at SS and FF in the functional and the scan shift mode. Two
+clock allocations and the flat utilization target stay open, and section
+12 lists them. ``make signoff`` on a clean checkout has not been run on
+this RTL. The earlier RTL, with 16 seam credits, was signed off by the
+release run V2 (slice run S33, top runs T29 and T30). Release 1.0 was
+built by the release run V1 (``make signoff`` on a fresh clone of commit
+3bdf8f6), whose slice and top are runs S8 and T12 bit for bit. Every
+figure below names the run that made it. A figure of run V1, V2 or of the
+first full pass (runs S7 and T8) is kept beside a current one for
+comparison, or where the current runs give no such figure.
 
 Ports, formats, registers and ordering rules are given in the Nyasa-FRW
 interface specification. The floorplan, clock and budget derivations are
@@ -41,8 +46,8 @@ given in the Nyasa-FRW specification.
 ``make handoff`` collects the views below from the routed databases into
 ``build/handoff`` and reads each one back. It rebuilds nothing, so the
 databases and slice views must exist (``make top-final`` and
-``make slice-abstract``). On the databases of the release run V1 it took
-252 s with two tool sessions side by side, and all 29 read-back checks
+``make slice-abstract``). On the databases of runs S34 and T31 it took
+272 s with two tool sessions side by side, and all 29 read-back checks
 passed.
 
 ==========================================  ===========================================================
@@ -96,7 +101,7 @@ accepts them.
   manifest). The flow's own extraction is taken; where it is missing, the
   views are extracted from the final database with the kit's rules, which
   gave the same parasitics on the databases of runs S7 and T8.
-- Driver pins without a net (174 in the top of run V1, none in its slice)
+- Driver pins without a net (189 in the top of run T31, none in its slice)
   and nets without a load (the unused outer links,
   ``u_slice_0/seam_out_data`` and ``u_slice_7/stat_out_data``, 96 nets)
   have no wire and no parasitics.
@@ -117,10 +122,10 @@ compressor on its south side. The slices stand in a row, all in orientation
 fixed from 52% flat utilization, and the closure runs widen the slice to
 113.184 um. The table below gives the outline of the first full pass and
 the one that ``scripts/floorplan_top.py`` derived for the wider slice,
-which release run V1 built.
+which release run V1 and run T31 built.
 
 ===============================  =====================  =========================================
-Item                             Run T8                 Run V1 (T12)                             
+Item                             Run T8                 Runs V1 (T12) and T31
 ===============================  =====================  =========================================
 Die                              927.504 x 204.12 um    989.712 x 204.12 um
 Die area, aspect                 189,322 um2, 4.54      202,020 um2, 4.85
@@ -135,8 +140,8 @@ North band, y                    198.72 to 203.04 um    198.72 to 203.04 um
 
 The top's sign-off goals hold the die area between 200,000 and 203,000 um2
 and the aspect between 4.5 and 5.5, so the outline of run T8 is too small
-and that of run V1 lies within them. The channels between slices are
-plain, with no rows, and must stay at 12 um or less.
+and that of runs V1 and T31 lies within them. The channels between slices
+are plain, with no rows, and must stay at 12 um or less.
 
 4. Pins
 =======
@@ -146,11 +151,11 @@ plain, with no rows, and must stay at 12 um or less.
 
 Every top pin is on M5, 0.024 um wide and 0.096 um deep, on the M5 track
 grid of the north or south die edge. The groups are listed below with
-their x extents on the die of run V1. The supply pins are the M9 straps,
-154 of each net.
+their x extents on the die of run T31, which are those of run V1. The
+supply pins are the M9 straps, 154 of each net in run V1.
 
 ===================================  =====  ====  ====================================  ========================
-Ports                                Edge   Pins  Placement                             x in run V1 (um)
+Ports                                Edge   Pins  Placement                             x in run T31 (um)
 ===================================  =====  ====  ====================================  ========================
 ``core<k>_valid``, ``core<k>_tag``,  north  178   above slice ``k``, in core order,     3.612 to 105.564 for core
 ``core<k>_data``, ``core<k>_ready``               over the slice's own core pins        0, then +124.848 a core
@@ -168,12 +173,13 @@ Ports                                Edge   Pins  Placement                     
 --------------
 
 The slice abstract's pins are listed below by edge and layer, from the
-views of run V1 (113.184 by 181.44 um). The link pins on the east and west
-edges share their heights, so each link crosses the channel between two
-slices in a straight line on M4.
+views of run S34 (113.184 by 181.44 um), which place them as those of
+run V1. The link pins on the east and west edges share their heights, so
+each link crosses the channel between two slices in a straight line on
+M4.
 
 =====  =====  =============================================  ====  ======================================
-Edge   Layer  Ports                                          Pins  Placement in run V1 (um)
+Edge   Layer  Ports                                          Pins  Placement in run S34 (um)
 =====  =====  =============================================  ====  ======================================
 North  M5     ``core_valid``, ``core_ready``, ``core_tag``,  178   x 2.316 to 104.268
               ``core_data``
@@ -194,14 +200,14 @@ Its supply pins are the M5 straps of section 5.
 5.1 Grid and connection
 -----------------------
 
-Each slice has M1 and M2 rails on every row and M5 straps 0.12 um wide at a
-pitch of 5.4 um over its full height. The straps are the slice's VDD and
-VSS pins (21 straps of each net in run V1) and join the M4 supply bars of
-every SRAM that they cross. The top has M1 and M2 rails and M5 straps for
-its own rows, and a mesh of 1.6 um straps with 1.0 um spacing on M8 (pitch
-10.8 um) and M9 (pitch 6.4 um) over the whole core. The mesh reaches each
-slice's M5 straps through via stacks wherever an M8 strap crosses them. M9
-is the top's supply pin layer.
+Each slice has M1 and M2 rails on every row and M5 straps 0.12 um wide at
+a pitch of 5.4 um over its full height. The straps are the slice's VDD and
+VSS pins (21 straps of each net in runs V1 and S34) and join the M4 supply
+bars of every SRAM that they cross. The top has M1 and M2 rails and M5
+straps for its own rows, and a mesh of 1.6 um straps with 1.0 um spacing
+on M8 (pitch 10.8 um) and M9 (pitch 6.4 um) over the whole core. The mesh
+reaches each slice's M5 straps through via stacks wherever an M8 strap
+crosses them. M9 is the top's supply pin layer.
 
 5.2 Bumps
 ---------
@@ -218,28 +224,32 @@ sources of the top's sign-off IR analysis (``signoff/frw_top.toml``).
 
 The static IR-drop limit of 3% per rail is shared as 1% inside a slice and
 2% on the top grid, at the typical supply of 0.70 V. The figures below are
-those of the release run V2, with the release run V1 beside them.
+those of the sign-off runs S34 and T31, with the release run V1 beside
+them.
 
-=======================================  ===========================  ===========================  ======
-Figure                                   Run V2 (S33, T29), sign-off  Run V1 (S8, T12), sign-off   Limit
-=======================================  ===========================  ===========================  ======
-Slice power, workload                    45.40 mW, of which 38.66 mW  45.49 mW, of which 38.66 mW  none
-                                         in the SRAMs                 in the SRAMs
-Top power, workload, slices included     372.1 mW                     371.9 mW                     none
-Slice static drop                        0.77% VDD, 0.72% VSS         0.76% VDD, 0.67% VSS         1%
-Top static drop                          0.71% VDD, 1.14% VSS         3.06% VDD, 4.26% VSS         2%
-Slice and top together                   1.48% VDD, 1.86% VSS         3.83% VDD, 4.93% VSS         3%
-                                         (``make targets``)           (``make targets``)
-=======================================  ===========================  ===========================  ======
+=======================================  =============================  ===========================  ======
+Figure                                   Runs S34 and T31, sign-off     Run V1 (S8, T12), sign-off   Limit
+=======================================  =============================  ===========================  ======
+Slice power, workload                    47.2 mW (S34), SRAM share not  45.49 mW, of which 38.66 mW  none
+                                         read (38.66 of 45.40 mW in     in the SRAMs
+                                         run S33)
+Top power, workload, slices included     372.2 mW (T31)                 371.9 mW                     none
+Slice static drop                        0.711% VDD, 0.966% VSS (S34)   0.76% VDD, 0.67% VSS         1%
+Top static drop                          0.722% VDD, 1.185% VSS (T31)   3.06% VDD, 4.26% VSS         2%
+Slice and top together                   1.433% VDD, 2.150% VSS         3.83% VDD, 4.93% VSS         3%
+                                         (``make targets``)             (``make targets``)
+=======================================  =============================  ===========================  ======
 
-The top's worst drop in run T29 lies in the south band, at a leaf buffer
-of the top's own clock tree (``clkbuf_leaf_4_clk_top_2`` at x = 328.5 um,
-4.93 mV on VDD and 7.96 mV on VSS). The slice's worst lies at two of its
-clock tree's buffers near x = 38 um and y = 142 um (5.40 mV on VDD at
-``clktree_2_3`` and 5.06 mV on VSS at ``clksram_0``, run S33). The top's
-analysis draws each slice's current at the centre of each of its supply
-pin shapes, and the slice abstract gives each M5 strap as abutting pieces
-of about 5.4 um, so the current enters the top grid along the strap, as
+The top's worst drop in run T31 lies in the south band, at buffers of its
+clock trees: 8.29 mV on VSS at a leaf buffer of the top's own tree
+(``clkbuf_leaf_5_clk_top_2`` at x = 328.2 um) and 5.05 mV on VDD at the
+H-tree buffer ``htree_l0_0`` (x = 494.8 um). The slice's worst in run S34
+lies at two of its clock tree's buffers (4.98 mV on VDD at
+``clktree_2_5``, x = 19.8 um and y = 145.0 um, and 6.76 mV on VSS at
+``clktree_4_0``, x = 75.1 um and y = 51.8 um). The top's analysis draws
+each slice's current at the centre of each of its supply pin shapes, and
+the slice abstract of run S34 gives each M5 strap as 32 abutting pieces of
+about 5.5 um, so the current enters the top grid along the strap, as
 section 9 of the specification describes. The abstract of run V1 gave
 each strap whole, so its share was drawn at the strap's middle, and the
 figures of run V1 are upper bounds.
@@ -265,7 +275,7 @@ delayed to the slice's latency at SS and FF. The branch lengths follow from
 the slice pitch as below.
 
 =============================  ================  =========  ================
-Branch                         Length            Run T7     Runs V1 and T29
+Branch                         Length            Run T7     Runs V1 and T31
 =============================  ================  =========  ================
 Root to half                   2 x pitch         234.1 um   249.7 um
 Half to pair                   pitch             117.1 um   124.8 um
@@ -273,28 +283,28 @@ Pair to tap                    pitch / 2         58.5 um    62.4 um
 =============================  ================  =========  ================
 
 The per-tap arrivals are given below. The first pair of columns is the
-per-tap arrival report of run T29 (``reports/.../htree_arrivals.rpt``),
+per-tap arrival report of run T31 (``reports/.../htree_arrivals.rpt``),
 from ``clk`` to each tap on the extracted drawn wires of the tree stage.
 The second pair is read at each slice's clock pin on the routed layout of
-both levels by the flat run of the release run V2 (``make flat``). Both
-are without derates.
+both levels by the flat run (``make flat``) of run T31 with run S34's
+slice. Both are without derates.
 
 ===========  ===========  ==========  ==========  ==========  ==========
-Tap          Slice        T29 SS      T29 FF      V2 SS       V2 FF
+Tap          Slice        T31 SS      T31 FF      Flat SS     Flat FF
                           (ps)        (ps)        (ps)        (ps)
 ===========  ===========  ==========  ==========  ==========  ==========
-0            u_slice_0    195.5       132.3       249.6       174.0
-1            u_slice_1    194.6       131.6       243.6       170.0
-2            u_slice_2    194.6       131.6       245.7       171.4
-3            u_slice_3    194.4       131.5       244.3       170.4
-4            u_slice_4    195.1       131.9       250.9       175.1
-5            u_slice_5    194.2       131.3       246.2       172.3
-6            u_slice_6    194.1       131.2       244.8       171.3
-7            u_slice_7    194.0       131.1       243.9       170.6
-Window                    1.5         1.2         7.2         5.1
+0            u_slice_0    195.5       132.3       252.0       175.8
+1            u_slice_1    194.6       131.7       246.8       172.4
+2            u_slice_2    194.6       131.6       250.1       175.2
+3            u_slice_3    194.5       131.5       249.3       174.7
+4            u_slice_4    195.1       131.9       255.4       179.3
+5            u_slice_5    194.2       131.3       251.6       176.9
+6            u_slice_6    194.1       131.2       246.7       172.5
+7            u_slice_7    194.0       131.1       246.4       172.5
+Window                    1.5         1.2         9.0         6.9
 ===========  ===========  ==========  ==========  ==========  ==========
 
-On the routed top the taps arrive 49 to 56 ps later at SS than on the
+On the routed top the taps arrive 52 to 60 ps later at SS than on the
 drawn wires alone, because of the coupling to the signal wires and the
 load on the level repeaters.
 
@@ -302,35 +312,35 @@ load on the level repeaters.
 -------------
 
 The latencies of both levels are listed below. They were read by the flat
-run of the release run V2 on the routed layout of both levels (runs S33
-and T29), without derates, unless another run is named. The slice tree
-counts from the slice's clock pin and the other figures from ``clk``. A
-range gives the eight slice copies.
+run (``make flat``) of run T31 with run S34's slice on the routed layout
+of both levels, without derates, unless another run is named. The slice
+tree counts from the slice's clock pin and the other figures from
+``clk``. A range gives the eight slice copies.
 
 ====================================================  ================  ================  ========  ======================
 Figure                                                SS (ps)           FF (ps)           Limit     Run
 ====================================================  ================  ================  ========  ======================
-H-tree, ``clk`` to the slice clock pin, latest        250.9             175.1             240       V2, flat
-H-tree, ``clk`` to tap, drawn wires                   195.5             132.3             240       T29, tree stage
-Tap window                                            7.2               5.1               20        V2, flat
-Slice registers after the clock pin, mean             262.9 to 265.3    183.8 to 184.8    none      V2, flat
-Slice registers after the clock pin, latest           281.4 to 283.9    203.7 to 204.8    260       V2, flat
-Slice registers, mean, slice alone                    288.0             193.6             none      S33, sign-off
-SRAM clock pins before the slice's register mean      39.5 to 39.6      29.6 to 29.7      about 40  V2, flat
-Slice, earliest SRAM pin to latest register           61.9 to 62.0      51.7 to 51.8      none      V2, flat
-Mean arrival, top registers                           519.6             346.5             none      V2, flat
-Mean arrival, slice registers                         509.7             356.0             none      V2, flat
-Insertion, ``clk`` to the latest register             540.8             379.7             600       V2, flat
-Skew across both levels, SRAM clock pins in           77.7              57.6              100       V2, flat
-Slice port registers in the views, span               228.1 to 288.9    157.6 to 207.1    none      views of run S33
+H-tree, ``clk`` to the slice clock pin, latest        255.4             179.3             240       S34 and T31, flat
+H-tree, ``clk`` to tap, drawn wires                   195.5             132.3             240       T31, tree stage
+Tap window                                            9.0               6.9               20        S34 and T31, flat
+Slice registers after the clock pin, mean             273.6 to 275.9    197.9 to 198.8    none      S34 and T31, flat
+Slice registers after the clock pin, latest           299.3 to 301.6    222.6 to 223.5    260       S34 and T31, flat
+Slice registers, mean, slice alone                    298.7             193.6 (S33)       none      S34, sign-off
+SRAM clock pins before the slice's register mean      38.7              23.7 to 23.8      about 40  S34 and T31, flat
+Slice, earliest SRAM pin to latest register           68.6 to 68.7      60.7 to 60.8      none      S34 and T31, flat
+Mean arrival, top registers                           527.9             353.3             none      S34 and T31, flat
+Mean arrival, slice registers                         524.1             373.1             none      S34 and T31, flat
+Insertion, ``clk`` to the latest register             557.6             402.7             600       S34 and T31, flat
+Skew across both levels, SRAM clock pins in           80.5              68.4              100       S34 and T31, flat
+Slice port registers in the views, span               219.1 to 301.0    154.0 to 228.6    none      views of run S34
 ====================================================  ================  ================  ========  ======================
 
 The latest clock at SS is a pending copy of the configuration
 (``u_config.cfg_height[91]``) and the earliest is the clock pin of a
-256x32 SRAM in ``u_slice_1``. At FF the latest is a register of
+256x128 SRAM in ``u_slice_7``. At FF the latest is a register of
 ``u_slice_4``. The SRAM lead at SS is the 40 ps of section 7.4 of the
 specification, which the slice's ECO stage sets on the routed wires. With
-the 5% derates the latest late arrival is 567.9 ps at SS and 398.7 ps at
+the 5% derates the latest late arrival is 585.5 ps at SS and 422.8 ps at
 FF. The H-tree and the latest slice register miss their allocations of
 240 and 260 ps (section 12), while insertion and skew across both levels
 meet the specification's limits at both corners.
@@ -393,58 +403,57 @@ every port                            both   2.0       0         shift
 
 The flat run (``make flat``) times both final netlists with the
 parasitics of every slice copy. Its worst slack for each group of paths
-between the levels, over the eight copies, is given below for runs S33 and
-T30, in ps and positive where met, with the release run V1 beside it.
+between the levels, over the eight copies, is given below for run T31
+with run S34's slice, in ps and positive where met, with the release run
+V1 beside it.
 
 =======================================  ==========  =========  ==================
 Paths                                    Setup, SS   Hold, FF   Run V1 (S8, T12)
 =======================================  ==========  =========  ==================
-Seam links, slice to slice               +435.1      +120.8     +411.4, +100.5
-Status links, slice to slice             +460.1      +101.4     +469.6, +79.6
-Spine, ``ret_`` to the pair stations     +146.0      +5.9       +157.4, -20.1
-Release, ``sb_`` and ``rel_``            +39.6       +51.1      -38.4, +50.0
-Configuration, decoder to ``cfg_``       +41.0       +15.5      -34.1, +28.9
+Seam links, slice to slice               +399.5      +124.7     +411.4, +100.5
+Status links, slice to slice             +409.2      +118.7     +469.6, +79.6
+Spine, ``ret_`` to the pair stations     +167.6      +5.1       +157.4, -20.1
+Release, ``sb_`` and ``rel_``            +23.2       +29.6      -38.4, +50.0
+Configuration, decoder to ``cfg_``       +86.2       +35.1      -34.1, +28.9
 =======================================  ==========  =========  ==================
 
-In the release run V2 (top run T29) the release paths read -3.6 ps, on
-one path from ``u_slice_6/u_scoreboard.sb_ready`` to
-``u_sequencer.granted_q`` (section 12); every other figure of the table
-was the same. Over the whole design the flat run of runs S33 and T30
-reads +12.6 ps of setup at SS, +21.3 ps of hold at SS, +213.3 ps of setup
-at FF and +3.1 ps of hold at FF.
+Over the whole design the same flat run reads +0.1 ps of setup at SS,
++13.8 ps of hold at SS, +211.5 ps of setup at FF and +3.4 ps of hold at
+FF. The worst setup path at SS is slice 4's copy of the slice's own worst
+path (``u_reader.read_enable[0]`` to
+``u_gather.u_out_gate.u_icg_copy_2``), at the +0.1 ps of the slice's
+sign-off. The worst release path runs from
+``u_slice_6/u_scoreboard.sb_ready`` to ``u_sequencer.rel_req[7]``.
 
 The slice's boundary arrivals in each copy against its sign-off budgets,
 the worst over the eight copies for each group (ps, with the copy), were
-printed by ``scripts/budget_table.py`` from the same flat run (the
-boundary arrivals of the slice copies are those of V2, since run T30
-changed no slice and no wire).
+printed by ``scripts/budget_table.py`` from the same flat run.
 
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 Ports             Side        Dir  Max (ns)   Min (ns)   SS max, copy     SS min, copy     FF max, copy     FF min, copy
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
-``cfg_*``         south, M5   in   0.40       -0.02      +209.5, 7        +103.4, 7        +314.8, 7        +56.9, 7
-``core_data*``    north, M5   in   0.55       -0.02      +26.7, 1         +63.6, 4         +67.4, 1         +38.8, 4
-``core_ready``    north, M5   out  0.55       0.00       +293.4, 0        +120.9, 3        +372.2, 0        +61.9, 3
-``core_tag*``     north, M5   in   0.55       -0.02      +33.8, 1         +63.6, 4         +70.8, 1         +38.8, 4
-``core_valid``    north, M5   in   0.55       -0.02      +32.1, 1         +65.7, 4         +69.9, 1         +39.8, 4
-``rel_*``         south, M5   in   0.60       -0.02      +101.1, 6        +98.5, 6         +310.9, 6        +54.6, 6
-``ret_*``         south, M5   out  0.70       0.00       +26.4, 5         +104.8, 6        +159.2, 5        +50.1, 1
-``rst_n``         south, M5   in   0.40       -0.02      +104.7, 7        +137.3, 1        +248.5, 7        +67.5, 1
-``sb_*``          south, M5   out  0.70       0.00       +131.9, 5        +119.6, 1        +209.4, 5        +66.5, 0
-``scan_in*``      south, M5   in   0.62       -0.02      +45.0, 3         +69.5, 0         +86.7, 3         +42.0, 0
-``scan_out*``     south, M5   out  0.50       0.00       +185.1, 3        +159.4, 7        +333.6, 3        +73.7, 7
-``seam_in_*``     east, M4    in   0.45       -0.07      +270.5, 3        +181.6, 0        +358.8, 3        +127.2, 0
-``seam_out_*``    west, M4    out  0.75       0.00       +79.8, 1         +119.4, 1        +164.6, 1        +61.9, 1
-``stat_in_*``     west, M4    in   0.45       -0.07      +289.3, 1        +178.6, 4        +379.3, 1        +116.5, 4
-``stat_out_*``    east, M4    out  0.75       0.00       +98.0, 0         +116.9, 0        +184.5, 0        +51.7, 0
+``cfg_*``         south, M5   in   0.40       -0.02      +173.8, 7        +110.1, 0        +309.8, 7        +46.3, 0
+``core_data*``    north, M5   in   0.55       -0.02      +28.9, 7         +55.8, 0         +68.8, 1         +37.8, 0
+``core_ready``    north, M5   out  0.55       0.00       +267.1, 0        +146.0, 2        +349.1, 0        +82.8, 2
+``core_tag*``     north, M5   in   0.55       -0.02      +33.8, 7         +63.2, 4         +71.1, 1         +37.9, 4
+``core_valid``    north, M5   in   0.55       -0.02      +29.4, 7         +67.4, 4         +68.9, 7         +39.8, 4
+``rel_*``         south, M5   in   0.60       -0.02      +71.7, 0         +86.5, 7         +281.8, 0        +40.1, 7
+``ret_*``         south, M5   out  0.70       0.00       +63.0, 4         +81.2, 6         +188.2, 4        +27.6, 6
+``rst_n``         south, M5   in   0.40       -0.02      +115.1, 7        +141.3, 6        +270.6, 0        +62.6, 6
+``sb_*``          south, M5   out  0.70       0.00       +129.2, 5        +97.0, 0         +223.5, 5        +38.4, 0
+``scan_in*``      south, M5   in   0.62       -0.02      +46.0, 3         +71.2, 0         +88.3, 1         +42.0, 4
+``scan_out*``     south, M5   out  0.50       0.00       +300.6, 2        +133.4, 7        +420.3, 2        +48.9, 7
+``seam_in_*``     east, M4    in   0.45       -0.07      +266.0, 3        +189.6, 0        +348.3, 3        +136.5, 5
+``seam_out_*``    west, M4    out  0.75       0.00       +74.6, 1         +126.5, 1        +153.9, 2        +70.6, 1
+``stat_in_*``     west, M4    in   0.45       -0.07      +261.6, 1        +198.7, 4        +353.4, 6        +135.3, 4
+``stat_out_*``    east, M4    out  0.75       0.00       +69.2, 1         +136.6, 0        +158.0, 0        +70.4, 0
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 
 Every group meets its budgets in all eight copies at both corners. The
-worst figures are +26.4 ps at SS (``ret_*`` in copy 5, setup) and
-+38.8 ps at FF (``core_data`` and ``core_tag`` in copy 4, hold). In the
-flat run of V1, ``scan_in`` missed in every copy (-85.3 ps at SS) under
-its earlier 0.50 ns budget, and four other groups missed by under 10 ps
-at SS.
+worst figures are +28.9 ps at SS (``core_data`` in copy 7, setup) and
++27.6 ps at FF (``ret_*`` in copy 6, hold). In the flat run of V1,
+``scan_in`` missed in every copy (-85.3 ps at SS) under its earlier
+0.50 ns budget, and four other groups missed by under 10 ps at SS.
 
 8. Scan
 =======
@@ -461,11 +470,11 @@ lengths are listed below.
 =============  =================  ===========  ================================  =====
 Chains         Ports              Flops each   Links                             Run
 =============  =================  ===========  ================================  =====
-0 to 31        ``scan_in[c]``,    2,003        2,835 to 3,366 um a chain         S4
-               ``scan_out[c]``
-32             ``scan_in[32]``,   2,229        4,442 um                          T6
+0 to 31        ``scan_in[c]``,    2,371 or     3,190 to 3,802 um a chain         S34
+               ``scan_out[c]``    2,372
+32             ``scan_in[32]``,   2,241        4,351 um                          T31
                ``scan_out[32]``
-33             ``scan_in[33]``,   2,230        3,885 um                          T6
+33             ``scan_in[33]``,   2,218        3,883 um                          T31
                ``scan_out[33]``
 =============  =================  ===========  ================================  =====
 
@@ -477,10 +486,9 @@ stage is followed in its chain by a flop that it feeds. A buffer stands at
 each scan port. The order changes with every placement, so a pattern set
 must be made from the final netlist, and the flow reports the order of
 every chain in each level's ``scan_chains.rpt``. A slice chain takes about
-20 us to load at 100 MHz and a top chain about 22 us. The shift simulation
-(``scripts/scan_shift_sim.sh``) passed all 34 chains (68,555 flops) on the
-final netlists of runs S8 and T12, which are the release run V1's
-netlists byte for byte.
+24 us to load at 100 MHz and a top chain about 22 us. The shift simulation
+(``scripts/scan_shift_sim.sh``) passed all 34 chains (80,355 flops) on the
+final netlists of runs S34 and T31.
 
 9. Reset
 ========
@@ -551,83 +559,101 @@ Top routing over the slices                         The abstract blocks M1 to M5
                                                     seen from the top.
 Power and IR drop of both levels                    SRAM power is the model's plus 3.0 or 1.0 mW. The
                                                     top takes each slice at the 45.49 mW of run S8's
-                                                    sign-off (45.40 mW in run S33), drawn along its
-                                                    supply straps, not from a power map.
+                                                    sign-off (47.2 mW in that of run S34), drawn
+                                                    along its supply straps, not from a power map.
 DRC and LVS inside the SRAMs                        The SRAMs have no layout and are black boxes.
 ==================================================  ===============================================
 
 12. State at hand-off
 =====================
 
-The release run V2 signs off the slice (run S33, SIGNOFF PASS, 27 checks)
-and the top (run T29, SIGNOFF PASS, 29 checks, the slice's level
-included). Its flat run missed setup at SS by 3.6 ps on one release path,
-from ``u_slice_6/u_scoreboard.sb_ready`` through 752 ps of top logic and
-wire to ``u_sequencer.granted_q``, which the top's sign-off on the slice
-views read at +0.9 ps. Run T30 swaps the 20 cells of the top's setup paths
-under its ECO stage's margin to SLVT, which changes no wire, and reads
-+12.6 ps flat. The two items below stay open. Each stands in
-``signoff/pending`` with its figure and cause, and is listed here with
-release 1.0's figure (release run V1, runs S8 and T12) beside it.
+Run S34 signs off the slice (SIGNOFF PASS, 27 checks) and run T31 the top
+on run S34's views (SIGNOFF PASS, 29 checks, the slice's level included),
+both with ``--record``. Read flat (``make flat`` on run T31 with run S34's
+slice), the design meets setup and hold at SS and FF in the functional and
+the scan shift mode. The worst figures are given below.
 
-======================================  ====================================  ======  ================================
-Item (row of ``signoff/pending``)       Runs S33 and T30, read flat           Limit   Release run V1 (S8, T12)
-======================================  ====================================  ======  ================================
-H-tree, ``clk`` to the slice clock      250.9 ps at SS and 175.1 ps at FF     240 ps  193.6 ps at the tree stage,
-pin (``htree_insertion``)               read flat, 195.5 ps at SS on the              about 332 ps with derates on
-                                        drawn wires (tree stage of T29)               the routed top
-Latest slice register after its         283.9 ps at SS (copy 0, mean          260 ps  401.2 ps latest and 312.9 ps
-clock pin (``slice_clock_insertion``)   265.3 ps), read flat                          mean, derated, slice alone
-======================================  ====================================  ======  ================================
+=====  ============  ============  ============  ============
+Mode   Setup at SS   Setup at FF   Hold at SS    Hold at FF
+=====  ============  ============  ============  ============
+func   +0.1 ps       +211.5 ps     +13.8 ps      +3.4 ps
+shift  +5,542.1 ps   +6,387.8 ps   +13.8 ps      +3.4 ps
+=====  ============  ============  ============  ============
+
+The release paths read +23.2 ps of setup at SS. The three items below
+stay open. Each stands in ``signoff/pending`` with its figure and cause,
+and is listed here with release 1.0's figure (release run V1, runs S8 and
+T12) beside it.
+
+======================================  ====================================  =========  ================================
+Item (row of ``signoff/pending``)       Runs S34 and T31                      Limit      Release run V1 (S8, T12)
+======================================  ====================================  =========  ================================
+H-tree, ``clk`` to the slice clock      255.4 ps at SS and 179.3 ps at FF     240 ps     193.6 ps at the tree stage,
+pin (``htree_insertion``)               read flat, 195.5 ps at SS on the                 about 332 ps with derates on
+                                        drawn wires (tree stage of T31)                  the routed top
+Latest slice register after its         301.6 ps at SS (copy 0, mean          260 ps     401.2 ps latest and 312.9 ps
+clock pin (``slice_clock_insertion``)   275.9 ps), read flat                             mean, derated, slice alone
+Flat utilization at the fixed           55.76% (``make targets``)             51 to 53%  51.83%
+outline (``flat_utilization``)
+======================================  ====================================  =========  ================================
 
 The H-tree reaches its taps at 195.5 ps on its drawn wires alone. The
 rest is the coupling to the signal wires and the load on the level
 repeaters across the die at SS. Blocking the tracks beside the tree's M6
-and M7 wires for signals brought it from 306.2 ps (run T27) to 256.7 ps
-(run T28) and 250.9 ps (run T29).
+and M7 wires for signals brought it from 306.2 ps (run T27) to 250.9 ps
+(run T29 with run S33's slice).
 
-What remains of the slice tree's miss is its depth. The trunk buffer at
-the slice root (from run S30) alone takes the mean register arrival of the
-slice's sign-off from 273.0 to 288.0 ps, while the ECO stage of run S33
-brings the latest register from 25.4 to 18.5 ps after the register mean.
+The slice tree misses because of its depth and its register count. The
+trunk buffer at the slice root (from run S30) alone takes the mean
+register arrival of the slice's sign-off from 273.0 to 288.0 ps, and the
+registers of run S34's 32-entry receive FIFO take it to 298.7 ps.
 
 The 240 and 260 ps figures are the specification's allocations within the
 insertion limit (section 7.2 of the specification). Clock insertion and
 skew across both levels meet their limits at both corners in the flat run
-of V2 (section 6.2).
+of runs S34 and T31 (section 6.2).
 
-The items below pass in the release run V2, again with release 1.0's
-figure beside them. The project's own target scripts (``make targets``)
-pass all 14 of their targets in V2.
+The flat utilization was 51.50% with the earlier RTL (run S33 in run
+T30). The 32-entry receive FIFO, which keeps the cores free of
+back-pressure on the schedule of the interface specification, grew the
+routed cells of each slice copy to 6,456.4 um2 (run S34 in run T31). At
+the largest die area that the top's limits allow (203,000 um2) the same
+cells and SRAMs would still fill 55.5%, so no outline within the limits
+reaches 53% with this RTL.
+
+The items below pass in runs S34 and T31, again with release 1.0's figure
+beside them. The project's own target scripts (``make targets``) pass 13
+of their 14 targets on these runs, and the one that fails is the flat
+utilization above.
 
 =======================================  ==========================================  ==============================
-Item                                     Release run V2 (S33, T29)                   Release run V1 (S8, T12)
+Item                                     Runs S34 and T31                            Release run V1 (S8, T12)
 =======================================  ==========================================  ==============================
-Slice setup at SS, hold at FF            +6.6 ps, +5.1 ps (S33)                      -55.0 ps (7 endpoints),
+Slice setup at SS, hold at FF            +0.1 ps, +3.6 ps (S34)                      -55.0 ps (7 endpoints),
                                                                                      -43.1 ps (477)
-Slice slew at SS, clock slew at TT       0 pins over 0.32 ns (worst 0.3177 ns),      120 pins, worst 0.599 ns,
-                                         clock pins 53.7 ps against 60 ps (S33)      217.2 ps on 201 pins
-Slice clock skew, port register skew     48.4 ps, 31.2 ps at SS (S33)
-Slice routing and LVS                    0 router markers, LVS clean (S33)           1 router marker at bank 2's
+Slice slew at SS, clock slew at TT       0 pins over 0.32 ns (worst 0.3165 ns),      120 pins, worst 0.599 ns,
+                                         clock pins 54.9 ps against 60 ps (S34)      217.2 ps on 201 pins
+Slice clock skew, port register skew     58.0 ps, 33.9 ps at SS (S34)
+Slice routing and LVS                    0 router markers, LVS clean (S34)           1 router marker at bank 2's
                                                                                      256x128 SRAM pin edge
-Slice static drop                        0.77% VDD, 0.72% VSS against 1% (S33)       0.76% VDD, 0.67% VSS
-Top setup at SS, hold at FF              +0.9 ps, +3.2 ps (T29)                      -40.0 ps (47 endpoints),
+Slice static drop                        0.711% VDD, 0.966% VSS against 1% (S34)     0.76% VDD, 0.67% VSS
+Top setup at SS, hold at FF              +15.1 ps, +2.8 ps (T31)                     -40.0 ps (47 endpoints),
                                                                                      -35.1 ps (411)
-Top slew, routing, LVS and DRC           0 pins over 0.32 ns, 0 router markers,      14 pins over 0.32 ns, 1 M4
-                                         LVS and DRC pass (T29)                      short, 2,908 M6.AUX.3 markers
-Top clock slew at TT, port register      30.0 ps against 60 ps, 17.9 ps against
-skew at SS                               50 ps (T29)
-Top static drop                          0.71% VDD, 1.14% VSS against 2% (T29)       3.06% VDD, 4.26% VSS
-Flat hold at SS and FF                   +21.3 ps, +3.1 ps (V2)                      -43.1 ps at FF
-Slice budgets, eight placements          worst +26.4 ps at SS, +38.8 ps at FF (V2)   ``scan_in`` -85.3 ps at SS
-Tap window, read flat, SS and FF         7.2 ps, 5.1 ps (V2)                         18.0 ps, 15.9 ps
-Clock insertion, both levels, SS, FF     540.8 ps, 379.7 ps (V2)                     685.6 ps, 528.1 ps
-Clock skew, both levels, SS, FF          77.7 ps, 57.6 ps (V2)                       164.2 ps, 136.6 ps
-Hold buffers at the top                  7.05% of the top's cell area against 10%    4.87%
-                                         (V2, ``make targets``)
-SLVT share of cells                      12.03% against 32% (V2, ``make targets``)   10.79%
-Flat utilization                         51.50%, within 51 to 53% (V2,               51.83%
+Top slew, routing, LVS and DRC           0 pins over 0.32 ns (worst 0.3194 ns),      14 pins over 0.32 ns, 1 M4
+                                         0 router markers, LVS and DRC pass (T31)    short, 2,908 M6.AUX.3 markers
+Top clock slew at TT, port register      31.1 ps against 60 ps, 24.3 ps against
+skew at SS                               50 ps (T31)
+Top static drop                          0.722% VDD, 1.185% VSS against 2% (T31)     3.06% VDD, 4.26% VSS
+Flat hold at SS and FF                   +13.8 ps, +3.4 ps (S34 and T31)             -43.1 ps at FF
+Slice budgets, eight placements          worst +28.9 ps at SS, +27.6 ps at FF        ``scan_in`` -85.3 ps at SS
+                                         (S34 and T31)
+Tap window, read flat, SS and FF         9.0 ps, 6.9 ps (S34 and T31)                18.0 ps, 15.9 ps
+Clock insertion, both levels, SS, FF     557.6 ps, 402.7 ps (S34 and T31)            685.6 ps, 528.1 ps
+Clock skew, both levels, SS, FF          80.5 ps, 68.4 ps (S34 and T31)              164.2 ps, 136.6 ps
+Hold buffers at the top                  6.95% of the top's cell area against 10%    4.87%
+                                         (T31, ``make targets``)
+SLVT share of cells                      10.61% against 32% (S34 and T31,            10.79%
                                          ``make targets``)
 Outline                                  989.712 x 204.12 um, within the goals       989.712 x 204.12 um
-                                         (T29)
+                                         (T31)
 =======================================  ==========================================  ==============================

@@ -1176,35 +1176,35 @@ latest and earliest arrival at the pin, and for an output the time left
 outside the slice (max) and the earliest hold requirement (min). They
 count from the mean clock arrival at the slice's registers, which the
 slice views take as their clock latency (the port registers' arrivals
-after the ``clk`` pin span 228.1 to 288.9 ps at SS and 157.6 to 207.1 ps
-at FF in the views of run S33).
+after the ``clk`` pin span 219.1 to 301.0 ps at SS and 154.0 to 228.6 ps
+at FF in the views of run S34).
 
 The table below was printed by ``scripts/budget_table.py`` from the flat
-run (``make flat``) of the release run V2, on runs S33 and T29.
+run (``make flat``) of runs S34 and T31.
 
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 Ports             Side        Dir  Max (ns)   Min (ns)   SS max, copy     SS min, copy     FF max, copy     FF min, copy
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
-``cfg_*``         south, M5   in   0.40       -0.02      +209.5, 7        +103.4, 7        +314.8, 7        +56.9, 7
-``core_data*``    north, M5   in   0.55       -0.02      +26.7, 1         +63.6, 4         +67.4, 1         +38.8, 4
-``core_ready``    north, M5   out  0.55       0.00       +293.4, 0        +120.9, 3        +372.2, 0        +61.9, 3
-``core_tag*``     north, M5   in   0.55       -0.02      +33.8, 1         +63.6, 4         +70.8, 1         +38.8, 4
-``core_valid``    north, M5   in   0.55       -0.02      +32.1, 1         +65.7, 4         +69.9, 1         +39.8, 4
-``rel_*``         south, M5   in   0.60       -0.02      +101.1, 6        +98.5, 6         +310.9, 6        +54.6, 6
-``ret_*``         south, M5   out  0.70       0.00       +26.4, 5         +104.8, 6        +159.2, 5        +50.1, 1
-``rst_n``         south, M5   in   0.40       -0.02      +104.7, 7        +137.3, 1        +248.5, 7        +67.5, 1
-``sb_*``          south, M5   out  0.70       0.00       +131.9, 5        +119.6, 1        +209.4, 5        +66.5, 0
-``scan_in*``      south, M5   in   0.62       -0.02      +45.0, 3         +69.5, 0         +86.7, 3         +42.0, 0
-``scan_out*``     south, M5   out  0.50       0.00       +185.1, 3        +159.4, 7        +333.6, 3        +73.7, 7
-``seam_in_*``     east, M4    in   0.45       -0.07      +270.5, 3        +181.6, 0        +358.8, 3        +127.2, 0
-``seam_out_*``    west, M4    out  0.75       0.00       +79.8, 1         +119.4, 1        +164.6, 1        +61.9, 1
-``stat_in_*``     west, M4    in   0.45       -0.07      +289.3, 1        +178.6, 4        +379.3, 1        +116.5, 4
-``stat_out_*``    east, M4    out  0.75       0.00       +98.0, 0         +116.9, 0        +184.5, 0        +51.7, 0
+``cfg_*``         south, M5   in   0.40       -0.02      +173.8, 7        +110.1, 0        +309.8, 7        +46.3, 0
+``core_data*``    north, M5   in   0.55       -0.02      +28.9, 7         +55.8, 0         +68.8, 1         +37.8, 0
+``core_ready``    north, M5   out  0.55       0.00       +267.1, 0        +146.0, 2        +349.1, 0        +82.8, 2
+``core_tag*``     north, M5   in   0.55       -0.02      +33.8, 7         +63.2, 4         +71.1, 1         +37.9, 4
+``core_valid``    north, M5   in   0.55       -0.02      +29.4, 7         +67.4, 4         +68.9, 7         +39.8, 4
+``rel_*``         south, M5   in   0.60       -0.02      +71.7, 0         +86.5, 7         +281.8, 0        +40.1, 7
+``ret_*``         south, M5   out  0.70       0.00       +63.0, 4         +81.2, 6         +188.2, 4        +27.6, 6
+``rst_n``         south, M5   in   0.40       -0.02      +115.1, 7        +141.3, 6        +270.6, 0        +62.6, 6
+``sb_*``          south, M5   out  0.70       0.00       +129.2, 5        +97.0, 0         +223.5, 5        +38.4, 0
+``scan_in*``      south, M5   in   0.62       -0.02      +46.0, 3         +71.2, 0         +88.3, 1         +42.0, 4
+``scan_out*``     south, M5   out  0.50       0.00       +300.6, 2        +133.4, 7        +420.3, 2        +48.9, 7
+``seam_in_*``     east, M4    in   0.45       -0.07      +266.0, 3        +189.6, 0        +348.3, 3        +136.5, 5
+``seam_out_*``    west, M4    out  0.75       0.00       +74.6, 1         +126.5, 1        +153.9, 2        +70.6, 1
+``stat_in_*``     west, M4    in   0.45       -0.07      +261.6, 1        +198.7, 4        +353.4, 6        +135.3, 4
+``stat_out_*``    east, M4    out  0.75       0.00       +69.2, 1         +136.6, 0        +158.0, 0        +70.4, 0
 ================  ==========  ===  =========  =========  ===============  ===============  ===============  ===============
 
 Every group meets its budgets in all eight copies at both corners, the
-worst by 26.4 ps at SS (``ret_*`` in copy 5) and by 38.8 ps at FF
-(the hold of ``core_data`` and ``core_tag`` in copy 4).
+worst by 28.9 ps at SS (``core_data`` in copy 7) and by 27.6 ps at FF
+(the hold of ``ret_*`` in copy 6).
 
 9. Power
 ========
@@ -1337,7 +1337,9 @@ Run                          Content
 ``+test=directed_d``         cores several superblocks early, a column disabled and enabled again,
                              the last register write of a frame followed at once by the first
                              blocks of cores 0 and 7
-``+test=seams``              one-row frames with lagging completions, seam credits exhausted
+``+test=seams``              one-row frames with lagging completions, seam credits exhausted,
+                             seams at the pacing limit, and a frame of five superblock rows whose
+                             row 4 seams carry bit 2 of the row tag
 ``+test=seam_orders``        the workload's schedule with every superblock in random order and each
                              seam started as soon as rule 4 allows: chroma seam blocks first over
                              three superblock rows, then luma first, shuffled, and late by 1 to 40
@@ -1506,58 +1508,59 @@ Scan chains       4 whole chains                             34 whole chains
 12. Measured results
 ====================
 
-The figures measured so far are listed below with the run that made each.
-The release run V2 (``make signoff NUM_CORES=8 TOP_CORES=8`` on commit
-7a257a1) built the slice as run S33 and the top as run T29, ran sign-off
-on each with ``--record`` and then the flat run (``make flat``) and the
-project's own target scripts (``make targets``) on both. Every figure that
-rests on the SRAM models is an estimate, because they have a typical view
-only. Timing figures of the routed levels are sign-off's, on the extracted
-layout with 5% OCV. The clock figures of the flat run are without derates.
+The figures measured on the current RTL are listed below with the run that
+made each. The slice is run S34 and the top run T31 on its views, each
+signed off with ``--record``; the flat run (``make flat``) and the
+project's own target scripts (``make targets``) ran on both. Every figure
+that rests on the SRAM models is an estimate, because they have a typical
+view only. Timing figures of the routed levels are sign-off's, on the
+extracted layout with 5% OCV. The clock figures of the flat run are
+without derates.
 
 =========================================  ===================================  =================================
 Figure                                     Value                                Run
 =========================================  ===================================  =================================
 Output words a cycle                       0.828                                testbench ``+test=workload``,
-                                                                                S33 sign-off
-Core stall cycles                          0                                    testbench ``+test=workload``,
-                                                                                S33 sign-off
+                                                                                S34 and T31 sign-off
+Core stall cycles                          0                                    testbench ``+test=workload``
+                                                                                and ``+test=seam_orders``
 Last pixel block to first output word      15 cycles (8 to ``sb_ready``,        testbench ``+test=latency``,
-                                           7 from it)                           S33 sign-off
-Slice cells after synthesis                26,807 (8 SRAMs, 8,012 flops,        S33 sign-off
-                                           46 clock gates)
-Slice standard cell area after routing     5,287.9 um2                          S33 sign-off
-Top standard cell area after routing       3,290.6 um2                          T29 sign-off
-Slice setup and hold, routed               +6.6 ps at SS, +5.1 ps at FF         S33 sign-off
-Slice clock skew, port register skew, SS   48.4 ps, 31.2 ps                     S33 sign-off
-Slice mean register arrival at SS          288.0 ps                             S33 sign-off
-Top setup and hold, routed                 +0.9 ps at SS, +3.2 ps at FF         T29 sign-off
-Power of the workload, slice and top       45.4 mW, 372.1 mW                    S33 and T29 sign-off
-Static IR drop, slice                      0.77% VDD, 0.72% VSS                 S33 sign-off
-Static IR drop, top                        0.71% VDD, 1.14% VSS                 T29 sign-off
-H-tree tap window, insertion at SS         1.5 ps, 195.5 ps (drawn wires)       T29, tree stage
-H-tree tap window, insertion, read flat    7.2 and 250.9 ps at SS,              V2, ``make flat``
-                                           5.1 and 175.1 ps at FF
-Latest slice register after its pin, SS    283.9 ps (copy 0)                    V2, ``make flat``
-SRAM clock pins before the register mean   39.6 ps at SS                        V2, ``make flat``
-Clock insertion and skew, both levels      540.8 and 77.7 ps at SS,             V2, ``make flat``
-                                           379.7 and 57.6 ps at FF
-Flat setup and hold, SS                    -3.6 ps (one release path),          V2, ``make flat``
-                                           +21.3 ps
-Flat setup and hold, FF                    +213.3 ps, +3.1 ps                   V2, ``make flat``
-Slice budgets, worst over eight copies     +26.4 ps at SS, +38.8 ps at FF       V2, ``make flat``
-Static IR drop, slice and top together     1.48% VDD, 1.86% VSS                 V2, ``make targets``
-Hold buffers, share of the top's cells     7.05%                                V2, ``make targets``
-SLVT share of cells                        12.03%                               V2, ``make targets``
-Flat utilization                           51.50%                               V2, ``make targets``
+                                           7 from it)                           T31 sign-off
+Slice cells after synthesis                31,584 (8 SRAMs, 9,487 flops,        S34 sign-off
+                                           62 clock gates)
+Slice standard cell area after routing     6,350.8 um2                          S34 sign-off
+Top standard cell area after routing       3,290.4 um2                          T31 sign-off
+Slice setup and hold, routed               +0.1 ps at SS, +3.6 ps at FF         S34 sign-off
+Slice clock skew, port register skew, SS   58.0 ps, 33.9 ps                     S34 sign-off
+Slice mean register arrival at SS          298.7 ps                             S34 sign-off
+Top setup and hold, routed                 +15.1 ps at SS, +2.8 ps at FF        T31 sign-off
+Power of the workload, slice and top       47.2 mW, 372.2 mW                    S34 and T31 sign-off
+Static IR drop, slice                      0.71% VDD, 0.97% VSS                 S34 sign-off
+Static IR drop, top                        0.72% VDD, 1.19% VSS                 T31 sign-off
+H-tree tap window, insertion, read flat    9.0 and 255.4 ps at SS,              T31, ``make flat``
+                                           6.9 and 179.3 ps at FF
+Latest slice register after its pin, SS    301.6 ps (copy 0)                    T31, ``make flat``
+SRAM clock pins before the register mean   38.7 ps at SS                        T31, ``make flat``
+Clock insertion and skew, both levels      557.6 and 80.5 ps at SS,             T31, ``make flat``
+                                           402.7 and 68.4 ps at FF
+Flat setup and hold, SS, functional        +0.1 ps, +13.8 ps                    T31, ``make flat``
+Flat setup and hold, FF, functional        +211.5 ps, +3.4 ps                   T31, ``make flat``
+Flat setup and hold, SS, scan shift        +5,542.1 ps, +13.8 ps                T31, ``make flat``
+Flat setup and hold, FF, scan shift        +6,387.8 ps, +3.4 ps                 T31, ``make flat``
+Slice budgets, worst over eight copies     +28.9 ps at SS, +27.6 ps at FF       T31, ``make flat``
+Static IR drop, slice and top together     1.43% VDD, 2.15% VSS                 T31, ``make targets``
+Hold buffers, share of the top's cells     6.95%                                T31, ``make targets``
+SLVT share of cells                        10.61%                               T31, ``make targets``
+Flat utilization                           55.76%                               T31, ``make targets``
 =========================================  ===================================  =================================
 
-Both levels give SIGNOFF PASS in V2, and ``make targets`` passes all 14
-of its targets. The flat run leaves three items open, which stand in
-``signoff/pending``: setup at SS on one release path (-3.6 ps), the
-H-tree's arrival at the slice clock pins (250.9 ps at SS against the
-240 ps of section 7.2) and the latest slice register after its clock pin
-(283.9 ps at SS against 260 ps).
+Both levels give SIGNOFF PASS, and ``make targets`` passes 13 of its 14
+targets. Three items stand open in ``signoff/pending``: the H-tree's
+arrival at the slice clock pins (255.4 ps at SS against the 240 ps of
+section 7.2), the latest slice register after its clock pin (301.6 ps at
+SS against 260 ps) and the flat utilization (55.76% against 51 to 53%).
+The utilization follows from the 32-entry seam receive FIFO of section
+3.4 at the outline of section 6.1, which the top's limits fix.
 
 The release run V1 (runs S8 and T12) had -55.0 and -43.1 ps at the slice,
 -40.0 and -35.1 ps at the top, and 685.6 ps of insertion and 164.2 ps of

@@ -237,6 +237,53 @@ mutants and 20 of 20 in control logic at the slice (one proved
 equivalent), and 29 of 30 and 20 of 20 at the top, with 13.1 s of bench
 simulation at each level.
 
+3.3 Survivors of runs S34 and T31
+---------------------------------
+
+The mutant runs of the sign-offs of runs S34 and T31 draw from the RTL
+with the 32-entry receive FIFO. The first sign-off of run T31 left two top
+survivors in slice logic, and the seams run was given a phase for one of
+them:
+
+===============================================  ===================================================
+Mutant                                           Finding
+===============================================  ===================================================
+``frw_seam_rx.sv:89``, ``head[90]`` stuck at 0   No phase had a frame of more than three superblock
+in ``u_slice_1`` (top mutant 3)                  rows, so bit 2 of the row tag was never 1. The
+                                                 seams run's phase ``seam_rows`` sends a frame of
+                                                 five rows on the workload's schedule (22,540
+                                                 cycles, no stall). With the bit held at 0 in every
+                                                 slice the run fails in that phase, its forwarders
+                                                 out of credits at cycle 37,069
+                                                 (``tests/test_bench_cases.py``, case
+                                                 ``seam_row_bit_2``), and the second sign-off of
+                                                 run T31 caught the mutant.
+``frw_seam_tx.sv:54``, ``launch & final_beat``   Under legal input no output changes, as in section
+stuck at 0 in ``u_slice_0`` (top mutant 4)       3.2: slice 0's forwarder takes a block only if
+                                                 core 0 sends a seam block. The same fault in every
+                                                 slice fails the workload run (cores 1 to 7 held
+                                                 from cycle 3,995) and the seams run.
+===============================================  ===================================================
+
+The slice's run draws survivors 13, 26 and 28 at the lines of the three
+slice survivors of section 3.2: the merge's bypass data bit 53, the age
+order of strip 1 (``written[1]`` inverted in the condition that makes a
+newly written strip the youngest) and the reset of ``right_merged[1]``.
+The age order only chooses which valid strip a full gather evicts, which
+the specification leaves free, and every evicted strip is flushed with its
+mask, so no output word can change. The simulations of section 3.2 with
+every port compared were not repeated on this RTL.
+
+===========================  ==================  ==================  =========================
+Run                          Mutants (30)        Control (20)        Survivors
+===========================  ==================  ==================  =========================
+S34, slice, commit 9852926   90% (27)            100%                13, 26, 28
+T31, top, first sign-off     93.3% (28, 2        100%                3, 4
+                             equivalent)
+T31, top, commit 9852926     96.7% (29, 2        100%                4
+                             equivalent)
+===========================  ==================  ==================  =========================
+
 4. Slot completion check
 ========================
 

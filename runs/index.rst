@@ -213,8 +213,8 @@ S34    slice  32 seam receive entries   GDS        +0.1      0          +3.6    
 S35    slice  S34's logic on commit     global     --        --         --           0         --   --
               4969d17, 7 threads        route
                                         failed
-T31    top    on S34's views            ECO        -8.5      --         -26.0        --        --   --
-                                        (stopped)
+T31    top    on S34's views, path-Vt   GDS        +15.1     0          +2.8         --        0    3,290
+              stage with a hold guard
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -314,6 +314,9 @@ placement overflow is the placed design's global route, and its slack
 that of its sign-off with ``--record`` on commit ac09745. Run S35 (7 threads) is
 ``make slice-final`` on a checkout of commit 4969d17, stopped by global
 routing congestion in its route stage (same section). Run T31 (8
-threads) is ``make top-final`` on run S34's views, stopped in its ECO
-stage's detailed routing; its slack is the ECO stage's reading of the
-routed wires (``closure_top.rst``, section 20).
+threads) is ``make top-final`` on run S34's views through its route
+stage, then the same command again from the ECO stage on commit 115dc2f's
+flow; its slack is that of its sign-offs with ``--record``, which passed
+on commit 115dc2f and failed only ``levels`` on commit 9852926
+(``closure_top.rst``, section 20). Run S34 was signed off again on commit
+9852926 with the same figures.

@@ -21,16 +21,16 @@ frw_top,bench_cycles,26393
 frw_top,bench_out_words_per_cycle,0.828
 frw_top,bench_release_latency_cycles,15
 frw_top,bench_seam_cycles_per_block,4
-frw_top,cell_area_um2,3290.56
+frw_top,cell_area_um2,3290.36
 frw_top,core_area_um2,199359
 frw_top,die_area_um2,202020
 frw_top,die_aspect,4.84868
 frw_top,excepted_endpoints,0
 frw_top,exceptions,1
-frw_top,hold_slack_ns,0.003212
+frw_top,hold_slack_ns,0.00284
 frw_top,period_ns,1
-frw_top,power_mw,372.139
-frw_top,setup_slack_ns,0.012835
+frw_top,power_mw,372.249
+frw_top,setup_slack_ns,0.015132
 frw_top,synth_cells,14655
 frw_top,timed_endpoints,27461
-frw_top,wire_length_um,365927
+frw_top,wire_length_um,365723

@@ -10,19 +10,18 @@ the right arrive over a one-cycle link. The top's release sequencer lets each
 finished superblock out as line bursts over an OR spine to one output port
 for the frame-store compressor. The design has 64 SRAMs.
 
-![Routed top of runs T29 and T30: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t29_routed.png)
+![Routed top of run T31: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t31_routed.png)
 
 The RTL last changed at commits 3cbb817 and 44376b5. The first gives the
-seam receive FIFO and the forwarder's credits 32 entries (16 before), since
-cores on the schedule of the interface specification saw `ready` low when
-the first seam beats waited for a randomly ordered superblock's flush. The
+seam receive FIFO and the forwarder's credits 32 entries, so that cores on
+the schedule of the interface specification never see `ready` low while
+the first seam beats wait for a randomly ordered superblock's flush. The
 second lets the gather take the next superblock's blocks during a flush at
 `BANKS` other than 4 and leaves the logic at 4 unchanged. Both levels are
 built through scan, clock trees, routing and GDS at a fixed outline, set
 from 52% flat utilization of the first full pass's routed cells and SRAMs
 (specification, section 6.1). The outline and the areas and power of runs
-S34 (slice, current RTL) and T30 (top, on the earlier slice) are given
-below.
+S34 (slice) and T31 (top) are given below.
 
 | Item | Value |
 |---|---|
@@ -31,8 +30,8 @@ below.
 | Channels between slices | 11.664 um |
 | SRAMs | 32 `fakeram_256x128` and 32 `fakeram7_256x32`, 56,179.2 um2 |
 | Slice standard cells, routed | 6,350.8 um2 (run S34) |
-| Top standard cells, routed | 3,290.6 um2 (run T30) |
-| Power of the workload | 372.1 mW (run T30, with run S33's slice at 45.4 mW); run S34's slice 47.2 mW |
+| Top standard cells, routed | 3,290.4 um2 (run T31) |
+| Power of the workload | 372.2 mW (run T31, each slice taken at 45.49 mW); run S34's slice alone 47.2 mW |
 
 The ports and registers are specified in the interface specification
 (`doc/interface.rst`). The integration notes (`doc/integration.rst`) give the
@@ -40,44 +39,37 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 
 ## Sign-off
 
-The slice of the current RTL is run S34: SIGNOFF PASS, 27 checks, with
-`--record` on commit ac09745, +0.1 ps setup at SS and +3.6 ps hold at FF
-(`runs/closure_slice.rst`, sections 25 and 26). Its netlist was
-synthesized from the text of `rtl/frw_gather.sv` and `rtl/frw_slice.sv`
-at commit 3cbb817, whose logic at `BANKS` = 4 is that of the current RTL;
-sign-off's `rtl` check proves the final netlist equal to the current RTL.
-`make` on the current commit synthesizes that RTL to a netlist that
-differs in its cell mapping, so it lays out a new slice rather than run
-S34; run S34 is rebuilt from a checkout of the current commit with those
-two files taken from 3cbb817, at 8 threads. The same logic at 7 threads
-(run S35) stopped on five one-track global routing overflows in its route
-stage, so the slice with 32 receive entries is at the edge of routability
-(section 25).
+The slice, run S34, passes `signoff run --record` on commit 9852926
+(SIGNOFF PASS, 27 checks). The top, run T31 on its views, passed it on
+commit 115dc2f (SIGNOFF PASS, 29 checks, levels included), whose bench
+still lacked the phase of five superblock rows. On commit 9852926 the
+top's run passed 28 checks and failed `levels` ("no run of its own has
+judged this GDS"), as did the run on 1aa7bbc; in both, the slice's run
+had been started within a minute of the top's, and the run that passed
+had found the slice's report complete. Every other figure of the three
+top runs is the same (`runs/closure_slice.rst`, section 26, and
+`runs/closure_top.rst`, section 20). Read flat, in the functional and
+in the scan shift mode, the design meets setup and hold at SS and FF and
+every clock limit of the requirements; the clock skew across both levels
+is 80.5 ps at SS against 100 ps. Two clock allocations of the
+specification and the flat utilization target stay open (see Open items).
 
-The top on run S34's views (run T31) ran through its route stage and was
-stopped in its ECO stage (`runs/closure_top.rst`, section 20); it is not
-signed off yet, and the flat run, whose shift mode `make flat` now adds, has not
-been run on run S34. The top's figures below and in the targets table are
-those of run T30 on run S33's slice, whose RTL (16 seam credits) fails
-the testbench run `+test=seam_orders` (cores 1 to 7 held with `ready` low
-from cycle 3875).
+Run S34's netlist was synthesized from the text of `rtl/frw_gather.sv` and
+`rtl/frw_slice.sv` at commit 3cbb817, whose logic at `BANKS` = 4 is that of
+the current RTL; sign-off's `rtl` check proves the final netlist equal to
+the current RTL. `make` on the current commit synthesizes that RTL to a
+netlist that differs in its cell mapping, so it lays out a new slice rather
+than run S34. Runs S34 and T31 are rebuilt by `make top-final NUM_CORES=8
+TOP_CORES=8` in a checkout of the current commit with those two files taken
+from 3cbb817. The same slice logic at 7 threads (run S35) stopped on five
+one-track global routing overflows in its route stage, so the slice with 32
+receive entries is at the edge of routability (`runs/closure_slice.rst`,
+section 25).
 
-On the earlier RTL both levels pass `signoff run --record`, and read flat the design meets
-setup, hold and every clock limit of the requirements at SS and FF. The
-slice is run S33 (SIGNOFF PASS, 27 checks) and the top run T30 on its views
-(SIGNOFF PASS, 29 checks, levels included). The clock skew across both levels is 77.7 ps at SS
-against 100 ps. Two clock allocations of the specification stay open (see
-Open items).
-
-The slice and a first top, run T29, come from the release run V2, `make
-signoff NUM_CORES=8 TOP_CORES=8` on commit 7a257a1 (`runs/release_1_1.rst`).
-Its flat run missed setup at SS by 3.6 ps on one release path, which the
-top's own sign-off on the slice views read at +0.9 ps. Run T30 is T29 with a
-stage after the top's ECO stage that swaps the cells of its last setup
-paths to SLVT (commit 2f91d22), taken from T29's ECO database; its
-sign-off, flat run and targets were run step by step on the build of V2.
-Release 1.1 is therefore a candidate and is not tagged: `make signoff` on a
-clean checkout of a commit with the new stage has not been run yet.
+The earlier RTL, with 16 seam credits, passed both sign-offs as runs S33
+and T30 (release run V2 on commit 7a257a1, `runs/release_1_1.rst`), and
+fails the testbench run `+test=seam_orders`. Release 1.1 is not tagged:
+`make signoff` on a clean checkout has not been run on the current RTL.
 
 The worst slack of each level and of the flat design is given below. The
 30 ps setup and 10 ps hold uncertainty and 5% OCV on cells and nets are
@@ -85,10 +77,10 @@ already applied, so these margins are what is left over.
 
 | Level | Run | Setup at SS | Hold at FF |
 |---|---|---|---|
-| Slice, current RTL | S34 sign-off | +0.1 ps | +3.6 ps |
-| Slice, earlier RTL | S33 sign-off | +6.6 ps | +5.1 ps |
-| Top, on the slice views | T30 sign-off | +12.8 ps | +3.2 ps |
-| Flat, both netlists with their SPEF and the H-tree in place | `make flat` on T30 with S33 | +12.6 ps | +3.1 ps |
+| Slice | S34 sign-off | +0.1 ps | +3.6 ps |
+| Top, on the slice views | T31 sign-off | +15.1 ps | +2.8 ps |
+| Flat, functional mode, both netlists with their SPEF | `make flat` on T31 with S34 | +0.1 ps | +3.4 ps |
+| Flat, scan shift mode | `make flat` on T31 with S34 | +5,542.1 ps | +3.4 ps |
 
 The views of run S34 (abstract and Liberty) carry the slice's internal
 paths with 0.1 ps of setup at SS and 3.6 ps of hold at FF to spare. Any
@@ -99,62 +91,72 @@ a 10% derate, and the timing figures that rest on them are estimates
 
 ## Targets and results
 
-The table gives each target with the figure of runs S33 and T30 (commits
-7a257a1 and 2f91d22), and of run S34 where the row says so. `make flat`,
-`make targets` and the simulations ran on the final databases and
-netlists of runs S33 and T30.
+The table gives each target with the figure of runs S34 and T31. `make
+flat`, `make targets` and the simulations ran on their final databases and
+netlists.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, S33 and T29 sign-off |
+| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, S34 and T31 sign-off |
 | Core stall cycles in that workload | 0 | 0 | same |
-| Core stall cycles with random block order and seams at once | 0 | 0 on the current RTL (on the RTL of S33 and T30 it fails, cores held from cycle 3875), at most 21 of 32 seam credits out | bench `+test=seam_orders` |
+| Core stall cycles with random block order and seams at once | 0 | 0, at most 21 of 32 seam credits out | bench `+test=seam_orders` |
 | The same at `BANKS` of 3, 5 and 6 | 0 | 0, at most 33, 35 and 26 of 64 credits out | `tests/test_banks.py` |
 | Release request to output word | at most 8 cycles | 7 (15 from the last pixel block) | bench `+test=latency`, `make targets` |
-| Cells per slice | 22,000 planned, ceiling 44,000 | 31,584 after synthesis (S33: 26,807) | S34 sign-off |
-| SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S33 synthesis |
-| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels; the slice on the current RTL too (mutants 90%, control 100%) | S33, T30 and S34 sign-off |
-| Slice setup and hold, routed, SS and FF | signoff | +0.1 ps setup at SS, +3.6 ps hold at FF (S33: +6.6, +5.1) | S34 sign-off |
-| Slice slew and clock pin slew | signoff | no pin over its limit, clock pin slew 54.9 ps at TT | S34 sign-off |
+| Cells per slice | 22,000 planned, ceiling 44,000 | 31,584 after synthesis | S34 sign-off |
+| SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S34 and T31 sign-off |
+| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels (mutants 90% at the slice and 96.7% at the top, control mutants 100% at both) | S34 and T31 sign-off |
+| Slice setup and hold, routed, SS and FF | signoff | +0.1 ps setup at SS, +3.6 ps hold at FF | S34 sign-off |
+| Slice slew and clock pin slew | signoff | no pin over its limit (worst 0.3165 ns at SS), clock pin slew 54.9 ps at TT | S34 sign-off |
 | Slice routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (15,337 markers in the rules that stock blocks also break, not judged) | S34 sign-off |
-| Top setup and hold, routed, SS and FF | signoff | +12.8 ps setup at SS, +3.2 ps hold at FF | T30 sign-off |
-| Top slew and clocks | signoff | no pin over its limit (worst 0.3173 ns at SS), port register skew 23.6 ps at SS, clock pin slew 30.0 ps at TT | T30 sign-off |
-| Top routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (118,316 markers in 16 rules that stock blocks also break, not judged) | T30 sign-off |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.97% (S34; S33 0.77%), top 1.137% (VSS), 1.860% together | S34 and T30 sign-off, `make targets` on T30 and S33 |
-| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | T30 sign-off |
-| Flat timing, SS and FF | project script | setup +12.6 ps at SS (-3.6 ps in T29 on one release path), hold +21.3 ps at SS and +3.1 ps at FF; seam, status, spine, release and configuration paths met | `make flat` |
-| Slice budgets in all eight placements | specification, section 8 | met in all eight copies at both corners, worst +26.4 ps | `make flat` |
-| Clock insertion across both levels | 600 ps | 540.8 ps at SS, 379.7 ps at FF | `make flat` |
-| Clock skew across both levels, SRAM clock pins included | 100 ps | 77.7 ps at SS, 57.6 ps at FF | `make flat` |
-| H-tree, `clk` pin to tap | 240 ps at SS (allocation, specification, section 7.2) | **not met** with 250.9 ps at SS (175.1 ps at FF) | `make flat` |
-| Slice tree, slice clock pin to register | 260 ps at SS (allocation, specification, section 7.2) | **not met** with 283.9 ps at SS | `make flat` |
-| Tap window, read flat | 20 ps | 7.2 ps at SS, 5.1 ps at FF | `make flat` |
-| Scan chains, shift simulation | 34 whole chains | 34 chains, 68,555 flops pass | `scripts/scan_shift_sim.sh` on the final netlists |
+| Top setup and hold, routed, SS and FF | signoff | +15.1 ps setup at SS, +2.8 ps hold at FF | T31 sign-off |
+| Top slew and clocks | signoff | no pin over its limit (worst 0.3194 ns at SS), port register skew 24.3 ps at SS, clock pin slew 31.1 ps at TT | T31 sign-off |
+| Top routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (123,523 markers in 15 rules that stock blocks also break, not judged) | T31 sign-off |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.97%, top 1.185% (VSS), 2.150% together (VSS) | S34 and T31 sign-off, `make targets` |
+| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | T31 sign-off |
+| Flat timing, functional mode, SS and FF | project script | setup +0.1 ps at SS, hold +13.8 ps at SS and +3.4 ps at FF; seam, status, spine, release and configuration paths met | `make flat` |
+| Flat timing, scan shift mode, SS and FF | project script | setup +5,542.1 ps at SS, hold +13.8 ps at SS and +3.4 ps at FF; `scan_en` to every slice's scan enables and clock gates and `scan_in` to each slice's first flops met | `make flat` |
+| Slice budgets in all eight placements | specification, section 8 | met in all eight copies at both corners, worst +28.9 ps | `make flat` |
+| Clock insertion across both levels | 600 ps | 557.6 ps at SS, 402.7 ps at FF | `make flat` |
+| Clock skew across both levels, SRAM clock pins included | 100 ps | 80.5 ps at SS, 68.4 ps at FF | `make flat` |
+| H-tree, `clk` pin to tap | 240 ps at SS (allocation, specification, section 7.2) | **not met** with 255.4 ps at SS (179.3 ps at FF) | `make flat` |
+| Slice tree, slice clock pin to register | 260 ps at SS (allocation, specification, section 7.2) | **not met** with 301.6 ps at SS | `make flat` |
+| Tap window, read flat | 20 ps | 9.0 ps at SS, 6.9 ps at FF | `make flat` |
+| Scan chains, shift simulation | 34 whole chains | 34 chains, 80,355 flops pass | `scripts/scan_shift_sim.sh` on the final netlists |
 | Four-state simulation after reset | no unknown control output | 57 control signals known after reset, on the RTL and the final netlists | `scripts/sim_four_state.sh all` |
-| Hold buffers | under 10% of cell area | 7.05% of the top's cell area | `make targets` |
-| SLVT share of cells | at most 32% | 12.03% | `make targets` |
-| Flat utilization at the fixed outline | 51 to 53% | 51.50% | `make targets` |
+| Hold buffers | under 10% of cell area | 6.95% of the top's cell area | `make targets` |
+| SLVT share of cells | at most 32% | 10.61% | `make targets` |
+| Flat utilization at the fixed outline | 51 to 53% | **not met** with 55.76% | `make targets` |
 | Channel width | at most 12 um | 11.664 um | `make targets` |
 | Seam and status links flop to flop | no cell between | 0 cells between | `make targets` |
 
 ## Open items
 
-Two rows stand in `signoff/pending`, each with its figure and cause.
+Three rows stand in `signoff/pending`, each with its figure and cause.
 
 | Row | Figure | Limit | Cause |
 |---|---|---|---|
-| `htree_insertion` | 250.9 ps at SS (175.1 ps at FF) | 240 ps | The tree stage extracts 195.5 ps from the drawn wires alone. The rest is coupling and the loaded repeaters across the die at SS, after the tracks beside the tree's M6 and M7 wires were blocked for signals (run T27: 306.2 ps). |
-| `slice_clock_insertion` | 283.9 ps at SS (copy 0) | 260 ps | The trunk buffer between the two halves of the slice's tree alone takes the mean register arrival from 273.0 to 288.0 ps. |
+| `htree_insertion` | 255.4 ps at SS (179.3 ps at FF) | 240 ps | The tree stage extracts 195.5 ps from the drawn wires alone. The rest is coupling and the loaded repeaters across the die at SS, after the tracks beside the tree's M6 and M7 wires were blocked for signals (run T27: 306.2 ps). |
+| `slice_clock_insertion` | 301.6 ps at SS (copy 0) | 260 ps | The trunk buffer between the two halves of the slice's tree alone takes the mean register arrival from 273.0 to 288.0 ps, and the 32-entry receive FIFO's registers take it to 298.7 ps. |
+| `flat_utilization` | 55.76% | 51 to 53% | The 32-entry receive FIFO, which keeps cores free of back-pressure on the schedule, grew each slice's routed cells to 6,456.4 um2. At the largest die area of the top's limits (203,000 um2) the same cells and SRAMs would still fill 55.5%, so no outline within the limits reaches 53% with this RTL. |
 
 The total insertion meets 600 ps, so the two tree rows miss only their
 allocation.
 
-The mutant checks pass their limit at both levels, but four mutants survive,
-three in the slice and one at the top (`runs/function_checks.rst`, section
-3.2). None of them changed an output in any bench run, and none changes one
-under the inputs that the interface allows. The merge's read-back bypass is
-covered only by the Murphi pipeline model (finding M3 of the design review),
-because no bench run reaches it.
+The top's sign-off feeds its grid at the 1,120 VDD and 1,040 VSS points
+that `scripts/bump_sources.py` prints from the routed database, and its IR
+figures are of those points. The bump plan that `scripts/floorplan_top.py`
+writes for the floorplan lists 1,140 points a rail at other heights. The
+two lists have not been reconciled.
+
+The mutant checks pass their limit at both levels, and some mutants
+survive (`runs/function_checks.rst`, sections 3.2 and 3.3). Three survive at
+the slice (the merge's bypass data bit 53, the age order of strip 1 and the
+reset of `right_merged[1]`) and one at the top (slice 0's seam forwarder,
+which core 0 never feeds). That section argues for each that no output
+changes under the inputs that the interface allows; its port-by-port
+simulations of the mutated netlists were run on the earlier RTL only. The merge's
+read-back bypass is covered only by the Murphi pipeline model (finding M3
+of the design review), because no bench run reaches it.
 
 ## Test command
 
@@ -167,8 +169,8 @@ mutants, takes the slice through global placement with the flow's checks,
 runs `signoff run --early` on the placed slice and on the synthesized top,
 holds the placed slice to its floorplan and scan targets, and runs the
 project's tests (`tests/`). It ends with one line, `N passed, N failed`.
-From a fresh clone of commit ac09745 with an empty HOME it took 36.1
-minutes beside a layout run on 8 threads and reported 8 passed.
+From a fresh clone of commit 9852926 with an empty HOME it took 35.8
+minutes beside two sign-off runs and reported 8 passed.
 
 The other targets are listed below.
 
@@ -229,4 +231,8 @@ routed slice's views with an ECO stage of its own, resistance-aware global
 routing and the tracks beside the H-tree kept free of signals, and runs T24
 and T26 to T28 passed sign-off (`runs/closure_top.rst`, sections 4 to 19).
 The release run V2 of release 1.1 is recorded in `runs/release_1_1.rst`.
+The seam receive FIFO and its credits then grew to 32 entries (commit
+3cbb817), and both levels were laid out again as runs S34 and T31 and signed
+off (`runs/closure_slice.rst`, sections 25 and 26, and `runs/closure_top.rst`,
+section 20).
 The table of all runs is `runs/index.rst`.
