@@ -1233,8 +1233,10 @@ and M9 carries the whole die's 317 mA, about 1.3 W/mm2. It is fed at bumps
 on a 50 um array for each rail, with VSS shifted 25 um from VDD, which
 gives each bump about 4.6 mA. The VDD bumps stand at x = 25 + 50i and
 y = 25 + 50j um from the die's south-west corner, 76 of them, and the 72
-VSS bumps 25 um further east and north. Sign-off feeds each rail at the
-point of its nearest M9 strap under each bump.
+VSS bumps 25 um further east and north. Sign-off feeds each rail on
+every M9 strap of its net under each bump's 16 um pad, at five heights
+across the pad (1,120 VDD and 1,040 VSS points, printed by
+``scripts/bump_sources.py``).
 
 Sign-off adds the 3.0 and 1.0 mW stated above to the power that each
 SRAM's model already gives, so each slice carries more SRAM power in its

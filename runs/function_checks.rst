@@ -280,7 +280,7 @@ Run                          Mutants (30)        Control (20)        Survivors
 S34, slice, commit 9852926   90% (27)            100%                13, 26, 28
 T31, top, first sign-off     93.3% (28, 2        100%                3, 4
                              equivalent)
-T31, top, commit 9852926     96.7% (29, 2        100%                4
+T31, top, 9852926, b48c6f2   96.7% (29, 2        100%                4
                              equivalent)
 ===========================  ==================  ==================  =========================
 

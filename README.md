@@ -40,14 +40,13 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 ## Sign-off
 
 The slice, run S34, passes `signoff run --record` on commit 9852926
-(SIGNOFF PASS, 27 checks). The top, run T31 on its views, passed it on
-commit 115dc2f (SIGNOFF PASS, 29 checks, levels included), whose bench
-still lacked the phase of five superblock rows. On commit 9852926 the
-top's run passed 28 checks and failed `levels` ("no run of its own has
-judged this GDS"), as did the run on 1aa7bbc; in both, the slice's run
-had been started within a minute of the top's, and the run that passed
-had found the slice's report complete. Every other figure of the three
-top runs is the same (`runs/closure_slice.rst`, section 26, and
+(SIGNOFF PASS, 27 checks), and the top, run T31 on its views, on commit
+b48c6f2 (SIGNOFF PASS, 29 checks, `levels` included); the two commits differ
+only in documents, run records and one row of `signoff/pending`. The top's `levels` check reads the
+slice's own sign-off report, so the slice's run must be complete before
+the top's begins: two earlier runs of the top, started within a minute of
+the slice's, passed the other 28 checks with the same figures and failed
+`levels` (`runs/closure_slice.rst`, section 26, and
 `runs/closure_top.rst`, section 20). Read flat, in the functional and
 in the scan shift mode, the design meets setup and hold at SS and FF and
 every clock limit of the requirements; the clock skew across both levels
@@ -143,10 +142,14 @@ The total insertion meets 600 ps, so the two tree rows miss only their
 allocation.
 
 The top's sign-off feeds its grid at the 1,120 VDD and 1,040 VSS points
-that `scripts/bump_sources.py` prints from the routed database, and its IR
-figures are of those points. The bump plan that `scripts/floorplan_top.py`
-writes for the floorplan lists 1,140 points a rail at other heights. The
-two lists have not been reconciled.
+that `scripts/bump_sources.py` prints from the routed database: the
+specification's bumps on a 50 um array for each rail (76 VDD and 72 VSS
+bumps, each feeding the M9 straps of its net under its 16 um pad at five
+heights). Its IR figures are of those points. `scripts/floorplan_top.py`
+also writes `bumps.json` and `bumps.toml` into the top's plan folder, a
+staggered plan of 76 bumps a rail on every eighth M9 strap pair (1,140
+points a rail), which no step of the flow or sign-off reads; that plan is
+not the specification's and was never analysed.
 
 The mutant checks pass their limit at both levels, and some mutants
 survive (`runs/function_checks.rst`, sections 3.2 and 3.3). Three survive at
