@@ -263,6 +263,15 @@ stuck at 0 in ``u_slice_0`` (top mutant 4)       3.2: slice 0's forwarder takes 
                                                  core 0 sends a seam block. The same fault in every
                                                  slice fails the workload run (cores 1 to 7 held
                                                  from cycle 3,995) and the seams run.
+``frw_seam_tx.sv:52``, ``beat[1]`` stuck at 0    Equivalent. A luma seam block leaves in two beats,
+in ``beat == 2'd1`` in ``u_slice_2`` (top        so while one is held its beat count is 0 or 1, and
+mutant 21 of the sign-off on commit 4fbfac2)     the compare's result is read only while a block is
+                                                 held. ``tests/test_seam_tx_equivalence.py`` proves
+                                                 the faulted forwarder equal to the RTL by Yosys's
+                                                 temporal induction (length 1, every register and
+                                                 ``block_ready``, at 32 and 64 credits), and finds
+                                                 the cycle at which the copies part when bit 0 of
+                                                 the count is held at 0 instead.
 ===============================================  ===================================================
 
 The slice's run draws survivors 13, 26 and 28 at the lines of the three
@@ -282,7 +291,16 @@ T31, top, first sign-off     93.3% (28, 2        100%                3, 4
                              equivalent)
 T31, top, 9852926, b48c6f2   96.7% (29, 2        100%                4
                              equivalent)
+S34, slice, commit 4fbfac2   90% (27)            100%                13, 26, 28
+T31, top, commit 4fbfac2     93.3% (28, 1        100%                4, 21
+                             equivalent)
 ===========================  ==================  ==================  =========================
+
+The draw follows the RTL's text, so every top run above drew the same 30
+mutants. Sign-off's own proof, which gives up after about a minute, found
+mutant 21 equivalent in the earlier top runs and in the continuous
+integration runs of commits 9852926 and 4fbfac2, and left it undecided,
+and so a survivor, in the sign-off on commit 4fbfac2 (15 threads).
 
 4. Slot completion check
 ========================

@@ -317,6 +317,6 @@ routing congestion in its route stage (same section). Run T31 (8
 threads) is ``make top-final`` on run S34's views through its route
 stage, then the same command again from the ECO stage on commit 115dc2f's
 flow; its slack is that of its sign-offs with ``--record``, which passed
-on commits 115dc2f and b48c6f2 and failed only ``levels`` on commit
-9852926 (``closure_top.rst``, section 20). Run S34 was signed off again on commit
-9852926 with the same figures.
+on commits 115dc2f, b48c6f2 and 4fbfac2 and failed only ``levels`` on
+commit 9852926 (``closure_top.rst``, section 20). Run S34 was signed off
+again on commits 9852926 and 4fbfac2 with the same figures.

@@ -39,15 +39,15 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 
 ## Sign-off
 
-The slice, run S34, passes `signoff run --record` on commit 9852926
-(SIGNOFF PASS, 27 checks), and the top, run T31 on its views, on commit
-b48c6f2 (SIGNOFF PASS, 29 checks, `levels` included); the two commits differ
-only in documents, run records and one row of `signoff/pending`. The top's `levels` check reads the
-slice's own sign-off report, so the slice's run must be complete before
-the top's begins: two earlier runs of the top, started within a minute of
-the slice's, passed the other 28 checks with the same figures and failed
-`levels` (`runs/closure_slice.rst`, section 26, and
-`runs/closure_top.rst`, section 20). Read flat, in the functional and
+Both levels pass `signoff run --record` on commit 4fbfac2: the slice, run
+S34, with SIGNOFF PASS and 27 checks, and then the top, run T31 on its
+views, with SIGNOFF PASS and 29 checks, `levels` included. The top's
+`levels` check reads the slice's own sign-off report, so the slice's run
+must be complete before the top's begins: two earlier runs of the top,
+started within a minute of the slice's, passed the other 28 checks with
+the same figures and failed `levels` (`runs/closure_slice.rst`, section
+26, and `runs/closure_top.rst`, section 20). The commits after 4fbfac2
+change only documents, run records and the project's own tests. Read flat, in the functional and
 in the scan shift mode, the design meets setup and hold at SS and FF and
 every clock limit of the requirements; the clock skew across both levels
 is 80.5 ps at SS against 100 ps. Two clock allocations of the
@@ -154,10 +154,15 @@ not the specification's and was never analysed.
 The mutant checks pass their limit at both levels, and some mutants
 survive (`runs/function_checks.rst`, sections 3.2 and 3.3). Three survive at
 the slice (the merge's bypass data bit 53, the age order of strip 1 and the
-reset of `right_merged[1]`) and one at the top (slice 0's seam forwarder,
-which core 0 never feeds). That section argues for each that no output
-changes under the inputs that the interface allows; its port-by-port
-simulations of the mutated netlists were run on the earlier RTL only. The merge's
+reset of `right_merged[1]`) and at the top slice 0's seam forwarder, which
+core 0 never feeds. That section argues for each that no output changes
+under the inputs that the interface allows; its port-by-port simulations
+of the mutated netlists were run on the earlier RTL only. The top's
+sign-off on commit 4fbfac2 also left bit 1 of the beat count held at 0 in
+slice 2's luma end-of-block compare, which sign-off's own proof had found
+equivalent in every earlier run and left undecided in that one;
+`tests/test_seam_tx_equivalence.py` proves it equivalent by temporal
+induction. The merge's
 read-back bypass is covered only by the Murphi pipeline model (finding M3
 of the design review), because no bench run reaches it.
 
@@ -172,8 +177,8 @@ mutants, takes the slice through global placement with the flow's checks,
 runs `signoff run --early` on the placed slice and on the synthesized top,
 holds the placed slice to its floorplan and scan targets, and runs the
 project's tests (`tests/`). It ends with one line, `N passed, N failed`.
-From a fresh clone of commit 9852926 with an empty HOME it took 35.8
-minutes beside two sign-off runs and reported 8 passed.
+From a fresh clone of commit 4fbfac2 with an empty HOME it took 38.6
+minutes beside the slice's sign-off and reported 8 passed.
 
 The other targets are listed below.
 
