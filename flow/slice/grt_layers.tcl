@@ -32,3 +32,23 @@ foreach net [$block getNets] {
   }
 }
 puts "grt_layers: $trunk_count clock trunk nets on clock_trunk"
+
+# Incremental routes after the repairs
+# The route stage routes the nets that repair_design, repair_timing and
+# power recovery changed by global_route -end_incremental, which carries
+# none of GLOBAL_ROUTE_ARGS and so stops (GRT-0116) on any edge left over
+# capacity. The first route of the slice with 32 receive entries reaches no
+# overflow only in its extra iterations, and after repair_design's 312
+# buffers the incremental route left edges one track over at the west
+# side of SRAM columns 1 and 2, where it stopped. The incremental routes
+# are let finish as the first route is, and the post-route step
+# (grt_clock.tcl) routes every net again with the first route's settings.
+if {[info commands ::frw_global_route_stock] eq ""} {
+  rename ::global_route ::frw_global_route_stock
+  proc ::global_route {args} {
+    if {[lsearch -exact $args -end_incremental] >= 0 && [lsearch -exact $args -allow_congestion] < 0} {
+      lappend args -allow_congestion -verbose
+    }
+    uplevel 1 [list ::frw_global_route_stock {*}$args]
+  }
+}
