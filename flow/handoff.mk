@@ -26,7 +26,8 @@ handoff-readback:
 SIGNOFF_OUT     = build/release
 # The slice's sign-off runs beside the top's build, and the flat run beside
 # the top's sign-off; the own targets read the top's sign-off, so they come
-# last. With NUM_CORES and TOP_CORES at 8, at most 12 threads run at once.
+# last. With NUM_CORES and TOP_CORES at 8 (their defaults), at most 12
+# threads run at once.
 SIGNOFF_SIDE_JOBS ?= 4
 
 # Called through a variable, so that make -n prints the steps and runs

@@ -8,7 +8,9 @@ TOP_RESULTS     = $(TOP_WORK)/results/asap7/frw_top/base
 TOP_LOGS        = $(TOP_WORK)/logs/asap7/frw_top/base
 TOP_STAMPS      = $(TOP_WORK)/stamps
 TOP_PLAN        = $(TOP_WORK)/plan
-TOP_CORES      ?= 4
+# Threads of the top's flow and sign-off. The layouts repeat exactly only
+# at the same thread count, and the recorded top runs used 8.
+TOP_CORES      ?= 8
 # SLVT serves the clock tree at the top, which places its cells itself,
 # and the ECO stage's repair (TOP_ECO_DONT_USE below), not the flow's
 # synthesis, placement and repair
