@@ -215,6 +215,16 @@ S35    slice  S34's logic on commit     global     --        --         --      
                                         failed
 T31    top    on S34's views, path-Vt   GDS        +15.1     0          +2.8         --        0    3,290
               stage with a hold guard
+S36    slice  incremental routes let    GDS        --        --         --           0         8    --
+              finish, every net routed
+              again (commit a3605fc)
+S37    slice  S36 on commit 436720b     GDS        -41.7     -680.5     +4.5         0         8    6,311
+SX1    slice  fourth ECO round on S37   ECO        --        --         --           --        --   --
+              (trial)                   (crashed)
+SX2    slice  SX1 without buffer        ECO        --        --         --           --        --   --
+              removal (trial)           (crashed)
+T32    top    on S37's views (commit    GDS        +18.3     0          +1.1         --        0    3,273
+              a99edc4)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -320,3 +330,17 @@ flow; its slack is that of its sign-offs with ``--record``, which passed
 on commits 115dc2f, b48c6f2 and 4fbfac2 and failed only ``levels`` on
 commit 9852926 (``closure_top.rst``, section 20). Run S34 was signed off
 again on commits 9852926 and 4fbfac2 with the same figures.
+Runs S36 and S37 (8 threads) are ``make slice-final`` on clean checkouts,
+S36 of commit ae4839a with the two route stage files of commit a3605fc
+(the content of a3605fc), S37 of commit 436720b from S36's tree stage,
+with identical routed and final databases; their DRC count is the router's
+last marker count, and S37's slack that of its sign-off with ``--record``
+on commit 436720b (``closure_slice.rst``, section 27). Trials SX1 (8
+threads) and SX2 (4 threads) are a fourth ECO round on run S37's routed
+database, outside the committed flow; both stopped on a segmentation
+fault in the setup repair (same section). Run T32 (8 threads) is ``make top-final``
+on run S36's views in run S36's checkout, whose stages but the final one
+were then taken into run S37's checkout (commit a99edc4), where ``make
+top-final`` ran the final stage again with the same database; its slack
+is that of its sign-off with ``--record`` on commit a99edc4
+(``closure_top.rst``, section 21).

@@ -10,7 +10,7 @@ the right arrive over a one-cycle link. The top's release sequencer lets each
 finished superblock out as line bursts over an OR spine to one output port
 for the frame-store compressor. The design has 64 SRAMs.
 
-![Routed top of run T31: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t31_routed.png)
+![Routed top of run T32: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t32_routed.png)
 
 The RTL last changed at commits 3cbb817 and 44376b5. The first gives the
 seam receive FIFO and the forwarder's credits 32 entries, so that cores on
@@ -21,7 +21,8 @@ second lets the gather take the next superblock's blocks during a flush at
 built through scan, clock trees, routing and GDS at a fixed outline, set
 from 52% flat utilization of the first full pass's routed cells and SRAMs
 (specification, section 6.1). The outline and the areas and power of runs
-S34 (slice) and T31 (top) are given below.
+S37 (slice) and T32 (top), which `make` builds from this commit, are given
+below.
 
 | Item | Value |
 |---|---|
@@ -29,9 +30,9 @@ S34 (slice) and T31 (top) are given below.
 | Slice | 113.184 x 181.44 um, eight in a row on a 124.848 um pitch |
 | Channels between slices | 11.664 um |
 | SRAMs | 32 `fakeram_256x128` and 32 `fakeram7_256x32`, 56,179.2 um2 |
-| Slice standard cells, routed | 6,350.8 um2 (run S34) |
-| Top standard cells, routed | 3,290.4 um2 (run T31) |
-| Power of the workload | 372.2 mW (run T31, each slice taken at 45.49 mW); run S34's slice alone 47.2 mW |
+| Slice standard cells, routed | 6,311.2 um2 (run S37) |
+| Top standard cells, routed | 3,273.0 um2 (run T32) |
+| Power of the workload | 372.0 mW (run T32, each slice taken at 45.49 mW); run S37's slice alone 46.7 mW |
 
 The ports and registers are specified in the interface specification
 (`doc/interface.rst`). The integration notes (`doc/integration.rst`) give the
@@ -39,36 +40,37 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 
 ## Sign-off
 
-Both levels pass `signoff run --record` on commit 4fbfac2: the slice, run
-S34, with SIGNOFF PASS and 27 checks, and then the top, run T31 on its
-views, with SIGNOFF PASS and 29 checks, `levels` included. The top's
-`levels` check reads the slice's own sign-off report, so the slice's run
-must be complete before the top's begins: two earlier runs of the top,
-started within a minute of the slice's, passed the other 28 checks with
-the same figures and failed `levels` (`runs/closure_slice.rst`, section
-26, and `runs/closure_top.rst`, section 20). The commits after 4fbfac2
-change only documents, run records and the project's own tests. Read flat, in the functional and
-in the scan shift mode, the design meets setup and hold at SS and FF and
-every clock limit of the requirements; the clock skew across both levels
-is 80.5 ps at SS against 100 ps. Two clock allocations of the
-specification and the flat utilization target stay open (see Open items).
+`make signoff` builds both levels from synthesis, signs off each with
+`--record`, and then runs `make flat` and `make targets`. On this commit
+it builds the slice as run S37 and the top as run T32 on the slice's views
+(8 threads a level), and neither level is signed off:
 
-Run S34's netlist was synthesized from the text of `rtl/frw_gather.sv` and
-`rtl/frw_slice.sv` at commit 3cbb817, whose logic at `BANKS` = 4 is that of
-the current RTL; sign-off's `rtl` check proves the final netlist equal to
-the current RTL. `make` on the current commit synthesizes that RTL to a
-netlist that differs in its cell mapping, so it lays out a new slice rather
-than run S34. Runs S34 and T31 are rebuilt by `make top-final NUM_CORES=8
-TOP_CORES=8` in a checkout of the current commit with those two files taken
-from 3cbb817. The same slice logic at 7 threads (run S35) stopped on five
-one-track global routing overflows in its route stage, so the slice with 32
-receive entries is at the edge of routability (`runs/closure_slice.rst`,
-section 25).
+- Slice, run S37: **SIGNOFF FAIL**, 24 checks passed. `slack` fails with
+  -41.7 ps of setup at SS on 36 endpoints, whose worst paths run from the
+  `rst_n` port against its budget in the slice's SDC; flat, with the top's
+  real reset path, the same registers meet setup (+7.3 ps at SS for the
+  whole design). `routing` and `lvs` fail on 8 shorts on M4 and V4 between
+  the supplies and one net, which the ECO stage's last detailed route left
+  (`runs/closure_slice.rst`, section 27).
+- Top, run T32: **SIGNOFF FAIL**, 26 checks passed. It meets setup and
+  hold on the slice's views (+18.3 ps at SS, +1.1 ps at FF), and every
+  check that it fails comes from the slice's short: `drc` finds 14 markers
+  in two rules on those wires in slice copies 3 and 5, `lvs` reads the
+  short as one between VDD and VSS, and `levels` reads the slice's failed
+  sign-off (`runs/closure_top.rst`, section 21).
+
+Each miss stands in `signoff/pending` with its figure, so that a run on
+this commit lists them as open. Read flat, the design meets setup and hold
+at SS and FF in the functional and the scan shift mode, and misses the
+clock skew limit across both levels (125.0 ps at SS against 100 ps), as
+well as the two clock allocations of the specification and the flat
+utilization target (see Open items). The top's `levels` check reads the
+slice's own sign-off report, so the slice's run must be complete before
+the top's begins, as `make signoff` orders them.
 
 The earlier RTL, with 16 seam credits, passed both sign-offs as runs S33
 and T30 (release run V2 on commit 7a257a1, `runs/release_1_1.rst`), and
-fails the testbench run `+test=seam_orders`. Release 1.1 is not tagged:
-`make signoff` on a clean checkout has not been run on the current RTL.
+fails the testbench run `+test=seam_orders`. Release 1.1 is not tagged.
 
 The worst slack of each level and of the flat design is given below. The
 30 ps setup and 10 ps hold uncertainty and 5% OCV on cells and nets are
@@ -76,67 +78,74 @@ already applied, so these margins are what is left over.
 
 | Level | Run | Setup at SS | Hold at FF |
 |---|---|---|---|
-| Slice | S34 sign-off | +0.1 ps | +3.6 ps |
-| Top, on the slice views | T31 sign-off | +15.1 ps | +2.8 ps |
-| Flat, functional mode, both netlists with their SPEF | `make flat` on T31 with S34 | +0.1 ps | +3.4 ps |
-| Flat, scan shift mode | `make flat` on T31 with S34 | +5,542.1 ps | +3.4 ps |
+| Slice | S37 sign-off | **-41.7 ps** (reset input budget paths) | +4.5 ps |
+| Top, on the slice views | T32 sign-off | +18.3 ps | +1.1 ps |
+| Flat, functional mode, both netlists with their SPEF | `make flat` on T32 with S37 | +7.3 ps | +1.0 ps |
+| Flat, scan shift mode | `make flat` on T32 with S37 | +5,839.3 ps | +1.0 ps |
 
-The views of run S34 (abstract and Liberty) carry the slice's internal
-paths with 0.1 ps of setup at SS and 3.6 ps of hold at FF to spare. Any
-uncertainty or derate that integration adds beyond the specification's must
-fit within those figures. The SRAM models have a typical view only and take
-a 10% derate, and the timing figures that rest on them are estimates
+The views of run S37 (abstract and Liberty) carry the slice's internal
+paths as its sign-off reads them: every internal path meets setup at SS,
+the paths from `rst_n` miss their budget by up to 41.7 ps, and hold at FF
+has 4.5 ps to spare. The SRAM models have a typical view only and take a
+10% derate, and the timing figures that rest on them are estimates
 (specification, section 2).
 
 ## Targets and results
 
-The table gives each target with the figure of runs S34 and T31. `make
+The table gives each target with the figure of runs S37 and T32. `make
 flat`, `make targets` and the simulations ran on their final databases and
 netlists.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, S34 and T31 sign-off |
+| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, S37 and T32 sign-off |
 | Core stall cycles in that workload | 0 | 0 | same |
 | Core stall cycles with random block order and seams at once | 0 | 0, at most 21 of 32 seam credits out | bench `+test=seam_orders` |
 | The same at `BANKS` of 3, 5 and 6 | 0 | 0, at most 33, 35 and 26 of 64 credits out | `tests/test_banks.py` |
 | Release request to output word | at most 8 cycles | 7 (15 from the last pixel block) | bench `+test=latency`, `make targets` |
-| Cells per slice | 22,000 planned, ceiling 44,000 | 31,584 after synthesis | S34 sign-off |
-| SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S34 and T31 sign-off |
-| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels (mutants 90% at the slice and 96.7% at the top, control mutants 100% at both) | S34 and T31 sign-off |
-| Slice setup and hold, routed, SS and FF | signoff | +0.1 ps setup at SS, +3.6 ps hold at FF | S34 sign-off |
-| Slice slew and clock pin slew | signoff | no pin over its limit (worst 0.3165 ns at SS), clock pin slew 54.9 ps at TT | S34 sign-off |
-| Slice routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (15,337 markers in the rules that stock blocks also break, not judged) | S34 sign-off |
-| Top setup and hold, routed, SS and FF | signoff | +15.1 ps setup at SS, +2.8 ps hold at FF | T31 sign-off |
-| Top slew and clocks | signoff | no pin over its limit (worst 0.3194 ns at SS), port register skew 24.3 ps at SS, clock pin slew 31.1 ps at TT | T31 sign-off |
-| Top routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (123,523 markers in 15 rules that stock blocks also break, not judged) | T31 sign-off |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.97%, top 1.185% (VSS), 2.150% together (VSS) | S34 and T31 sign-off, `make targets` |
-| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | T31 sign-off |
-| Flat timing, functional mode, SS and FF | project script | setup +0.1 ps at SS, hold +13.8 ps at SS and +3.4 ps at FF; seam, status, spine, release and configuration paths met | `make flat` |
-| Flat timing, scan shift mode, SS and FF | project script | setup +5,542.1 ps at SS, hold +13.8 ps at SS and +3.4 ps at FF; `scan_en` to every slice's scan enables and clock gates and `scan_in` to each slice's first flops met | `make flat` |
-| Slice budgets in all eight placements | specification, section 8 | met in all eight copies at both corners, worst +28.9 ps | `make flat` |
-| Clock insertion across both levels | 600 ps | 557.6 ps at SS, 402.7 ps at FF | `make flat` |
-| Clock skew across both levels, SRAM clock pins included | 100 ps | 80.5 ps at SS, 68.4 ps at FF | `make flat` |
-| H-tree, `clk` pin to tap | 240 ps at SS (allocation, specification, section 7.2) | **not met** with 255.4 ps at SS (179.3 ps at FF) | `make flat` |
-| Slice tree, slice clock pin to register | 260 ps at SS (allocation, specification, section 7.2) | **not met** with 301.6 ps at SS | `make flat` |
-| Tap window, read flat | 20 ps | 9.0 ps at SS, 6.9 ps at FF | `make flat` |
+| Cells per slice | 22,000 planned, ceiling 44,000 | 31,582 after synthesis | S37 sign-off |
+| SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S37 and T32 sign-off |
+| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels (mutants 90% at the slice and 96.7% at the top, control mutants 100% at both) | S37 and T32 sign-off |
+| Slice setup and hold, routed, SS and FF | signoff | **not met** with -41.7 ps setup at SS (36 endpoints, worst paths from `rst_n`), +4.5 ps hold at FF | S37 sign-off |
+| Slice slew and clock pin slew | signoff | no pin over its limit (worst 0.3161 ns at SS), clock pin slew 52.1 ps at TT | S37 sign-off |
+| Slice routing, LVS, DRC | signoff | **not met**: 8 router markers (shorts between the supplies and one net on M4 and V4), 1 LVS short; DRC passes (15,401 markers in the rules that stock blocks also break, not judged) | S37 sign-off |
+| Top setup and hold, routed, SS and FF | signoff | +18.3 ps setup at SS, +1.1 ps hold at FF | T32 sign-off |
+| Top slew and clocks | signoff | no pin over its limit (worst 0.3179 ns at SS), port register skew 35.0 ps at SS, clock pin slew 32.4 ps at TT | T32 sign-off |
+| Top routing, LVS, DRC | signoff | 0 router markers; **not met**: 14 DRC markers in two rules inside slice copies 3 and 5, on the wires of the slice's short, and 1 LVS short (VDD to VSS, the slice's); 123,355 markers in 16 rules that stock blocks also break, not judged | T32 sign-off |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.69%, top 1.108% (VSS), 1.676% together | S37 and T32 sign-off, `make targets` |
+| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | T32 sign-off |
+| Flat timing, functional mode, SS and FF | project script | setup +7.3 ps at SS, hold +20.8 ps at SS and +1.0 ps at FF; seam, status, spine, release and configuration paths met | `make flat` |
+| Flat timing, scan shift mode, SS and FF | project script | setup +5,839.3 ps at SS, hold +20.8 ps at SS and +1.0 ps at FF; `scan_en` to every slice's scan enables and clock gates and `scan_in` to each slice's first flops met | `make flat` |
+| Slice budgets in all eight placements | specification, section 8 | met in all eight copies at both corners, worst +18.6 ps | `make flat` |
+| Clock insertion across both levels | 600 ps | 575.0 ps at SS, 416.1 ps at FF | `make flat` |
+| Clock skew across both levels, SRAM clock pins included | 100 ps | **not met** with 125.0 ps at SS, 100.6 ps at FF | `make flat` |
+| H-tree, `clk` pin to tap | 240 ps at SS (allocation, specification, section 7.2) | **not met** with 252.7 ps at SS (176.5 ps at FF) | `make flat` |
+| Slice tree, slice clock pin to register | 260 ps at SS (allocation, specification, section 7.2) | **not met** with 322.3 ps at SS | `make flat` |
+| Tap window, read flat | 20 ps | 8.8 ps at SS, 6.1 ps at FF | `make flat` |
 | Scan chains, shift simulation | 34 whole chains | 34 chains, 80,355 flops pass | `scripts/scan_shift_sim.sh` on the final netlists |
 | Four-state simulation after reset | no unknown control output | 57 control signals known after reset, on the RTL and the final netlists | `scripts/sim_four_state.sh all` |
-| Hold buffers | under 10% of cell area | 6.95% of the top's cell area | `make targets` |
-| SLVT share of cells | at most 32% | 10.61% | `make targets` |
-| Flat utilization at the fixed outline | 51 to 53% | **not met** with 55.76% | `make targets` |
+| Hold buffers | under 10% of cell area | 6.72% of the top's cell area | `make targets` |
+| SLVT share of cells | at most 32% | 12.27% | `make targets` |
+| Flat utilization at the fixed outline | 51 to 53% | **not met** with 55.59% | `make targets` |
 | Channel width | at most 12 um | 11.664 um | `make targets` |
 | Seam and status links flop to flop | no cell between | 0 cells between | `make targets` |
 
 ## Open items
 
-Three rows stand in `signoff/pending`, each with its figure and cause.
+These rows stand in `signoff/pending`, each with its figure and cause. The
+first two rows are sign-off items of run S37, the next two of run T32,
+and the rest the project's own targets.
 
 | Row | Figure | Limit | Cause |
 |---|---|---|---|
-| `htree_insertion` | 255.4 ps at SS (179.3 ps at FF) | 240 ps | The tree stage extracts 195.5 ps from the drawn wires alone. The rest is coupling and the loaded repeaters across the die at SS, after the tracks beside the tree's M6 and M7 wires were blocked for signals (run T27: 306.2 ps). |
-| `slice_clock_insertion` | 301.6 ps at SS (copy 0) | 260 ps | The trunk buffer between the two halves of the slice's tree alone takes the mean register arrival from 273.0 to 288.0 ps, and the 32-entry receive FIFO's registers take it to 298.7 ps. |
-| `flat_utilization` | 55.76% | 51 to 53% | The 32-entry receive FIFO, which keeps cores free of back-pressure on the schedule, grew each slice's routed cells to 6,456.4 um2. At the largest die area of the top's limits (203,000 um2) the same cells and SRAMs would still fill 55.5%, so no outline within the limits reaches 53% with this RTL. |
+| `frw_slice:slack:setup/func/SS` | -41.7 ps at SS, 36 endpoints | 0 | The worst paths run from `rst_n` through the reset's input buffers and cross the slice on one routed net of 124 um half perimeter. The ECO stage's third round resized a cell on them and timed the resized cell's nets on their placement estimate, which read them met; routed, they miss. Flat, with the top's reset path in place of the budget, they meet. |
+| `frw_slice:routing:rules/Short/M4`, `frw_slice:routing:shorts`, `frw_slice:lvs:shorts` | 8 markers, 2 shorts on V4, 1 LVS short | 0 | The ECO stage's third detailed route stopped at its last iteration with 8 shorts between VDD, VSS and one net at the west edge of SRAM column 2 (x = 72.5 to 73.3 um). |
+| `frw_top:drc:rule/M4.AUX.3`, `frw_top:drc:rule/M4.S.1`, `frw_top:lvs:shorts` | 12 and 2 DRC markers, 1 LVS short | 0 | The slice's short, read in the merged GDS (copies 3 and 5 for DRC, whose deck ran on 416 of 2,079 windows). |
+| `frw_top:levels:frw_slice` | the slice's sign-off fails | pass | The rows above. |
+| `flat_clock_skew` | 125.0 ps at SS (100.6 ps at FF) | 100 ps | The two halves of one gather group's clock gate (16 registers each) arrive about 68 ps after the slice's register mean at SS, and the ECO stage's clock sessions did not bring them in; the earliest pins are the SRAMs' clock pins, which the ECO stage sets about 40 ps ahead of the register mean (48.5 ps ahead of the slice registers' mean, read flat). |
+| `htree_insertion` | 252.7 ps at SS (176.5 ps at FF) | 240 ps | The tree stage extracts 195.5 ps from the drawn wires alone (run T31). The rest is coupling and the loaded repeaters across the die at SS, after the tracks beside the tree's M6 and M7 wires were blocked for signals (run T27: 306.2 ps). |
+| `slice_clock_insertion` | 322.3 ps at SS (copy 4) | 260 ps | The trunk buffer between the two halves of the slice's tree alone takes the mean register arrival from 273.0 to 288.0 ps (runs S30 to S33), and the latest leaves of run S37 stand about 68 ps after its mean. |
+| `flat_utilization` | 55.59% | 51 to 53% | The 32-entry receive FIFO, which keeps cores free of back-pressure on the schedule, grew each slice's routed cells to about 6,300 um2 (run S37: 6,311.2 um2). At the largest die area of the top's limits (203,000 um2) the same cells and SRAMs would still fill about 55%, so no outline within the limits reaches 53% with this RTL. |
 
 The total insertion meets 600 ps, so the two tree rows miss only their
 allocation.
@@ -193,10 +202,12 @@ The other targets are listed below.
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) with their read-back and manifest |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each with `--record`, then `make flat` and `make targets`, ending with each verdict |
 
-From an empty build folder, the slice takes about 2 hours 23 minutes of
-stages (its ECO stage 87 minutes) and the top 76 minutes at 8 threads; the
-sign-off runs, the flat run and the targets then take about an hour
-(release run V2, `runs/release_1_1.rst`).
+From an empty build folder, the slice took 3 hours 34 minutes of stages
+(route stage 71 minutes and ECO stage 127 minutes, beside a second slice
+build) and the top 48 minutes at 8 threads (runs S37 and T32). The slice's
+sign-off then took 20 minutes at 7 threads, the top's 39 minutes
+at 8, `make flat` 26 minutes beside it and `make targets`
+7 minutes.
 
 ## Tools
 
@@ -242,5 +253,8 @@ The release run V2 of release 1.1 is recorded in `runs/release_1_1.rst`.
 The seam receive FIFO and its credits then grew to 32 entries (commit
 3cbb817), and both levels were laid out again as runs S34 and T31 and signed
 off (`runs/closure_slice.rst`, sections 25 and 26, and `runs/closure_top.rst`,
-section 20).
+section 20). Runs S37 and T32 are the layouts that `make` builds from
+the current RTL text and flow, with the misses listed above
+(`runs/closure_slice.rst`, section 27, and `runs/closure_top.rst`, section
+21).
 The table of all runs is `runs/index.rst`.
