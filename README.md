@@ -60,7 +60,9 @@ it builds the slice as run S37 and the top as run T32 on the slice's views
   sign-off (`runs/closure_top.rst`, section 21).
 
 Each miss stands in `signoff/pending` with its figure, so that a run on
-this commit lists them as open. Read flat, the design meets setup and hold
+this commit lists them as open: the slice's sign-off of run S37 on commit
+dca34ff, with those rows, gives SIGNOFF OPEN with 25 checks passed and
+`routing`, `lvs` and `slack` open. Read flat, the design meets setup and hold
 at SS and FF in the functional and the scan shift mode, and misses the
 clock skew limit across both levels (125.0 ps at SS against 100 ps), as
 well as the two clock allocations of the specification and the flat
@@ -186,7 +188,7 @@ mutants, takes the slice through global placement with the flow's checks,
 runs `signoff run --early` on the placed slice and on the synthesized top,
 holds the placed slice to its floorplan and scan targets, and runs the
 project's tests (`tests/`). It ends with one line, `N passed, N failed`.
-From a fresh clone of commit 4fbfac2 with an empty HOME it took 38.6
+From a fresh clone of commit dca34ff with an empty HOME it took 23.0
 minutes beside the slice's sign-off and reported 8 passed.
 
 The other targets are listed below.
