@@ -62,7 +62,8 @@ it builds the slice as run S37 and the top as run T32 on the slice's views
 Each miss stands in `signoff/pending` with its figure, so that a run on
 this commit lists them as open: the slice's sign-off of run S37 on commit
 dca34ff, with those rows, gives SIGNOFF OPEN with 25 checks passed and
-`routing`, `lvs` and `slack` open. Read flat, the design meets setup and hold
+`routing`, `lvs` and `slack` open, and the top's of run T32 after it
+SIGNOFF OPEN with 27 passed and `drc`, `lvs` and `levels` open. Read flat, the design meets setup and hold
 at SS and FF in the functional and the scan shift mode, and misses the
 clock skew limit across both levels (125.0 ps at SS against 100 ps), as
 well as the two clock allocations of the specification and the flat
