@@ -486,8 +486,9 @@ Seam deadline after T                                                        700
 
 The seam term is the longest at any accepted ``BANKS`` value. Where the
 last seam block is a chroma block, its completion is on the right slice's
-``stat_in`` 19 cycles after it is accepted at ``BANKS`` = 4 and 20 cycles
-after at ``BANKS`` = 3, 5 and 6; a luma last block takes 17 or 18.
+``stat_in`` at most 19 cycles after it is accepted at ``BANKS`` = 4 and at
+most 20 at ``BANKS`` = 3, 5 and 6; a luma last block takes at most 18, and
+at most 19 at ``BANKS`` = 3.
 
 The last seam block of row r must therefore be accepted on the right core's
 port within 700 cycles after T. The testbench's core model obeys and checks
