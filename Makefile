@@ -143,11 +143,26 @@ slice_eco_clock = $(SLICE_ORFS) command ECO_INPUT_DB=$(1) ECO_SPEF=$(2) \
 	    ECO_CLOCK_MARGIN_PS=$(SLICE_ECO_CLOCK_MARGIN_PS) \
 	    OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/eco_clock.tcl' \
 	    > $(SLICE_LOGS)/5_4_eco_clock.log 2>&1
-SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),eco,route)
+# Closing repairs on the ECO stage's result (flow/slice/close.tcl):
+# repeaters on long nets of the paths that miss setup at SS, SLVT cells on
+# the paths still under SLICE_CLOSE_SETUP_PS where hold at FF keeps
+# SLICE_CLOSE_HOLD_PS, and the nets that the last detailed route left with
+# markers laid again. The figures are in ps.
+SLICE_CLOSE    ?= 1
+SLICE_CLOSE_WIRE_PS  = 40
+SLICE_CLOSE_SETUP_PS = 15
+SLICE_CLOSE_HOLD_PS  = 5
+SLICE_CLOSE_ARGS = $(SLICE_ECO_ARGS) CLOSE_WIRE_PS=$(SLICE_CLOSE_WIRE_PS) \
+                   CLOSE_SETUP_PS=$(SLICE_CLOSE_SETUP_PS) CLOSE_HOLD_PS=$(SLICE_CLOSE_HOLD_PS)
+SLICE_CLOSE_IN  = $(SLICE_STAMPS)/eco flow/slice/close.tcl flow/slice/close_report.tcl \
+                  flow/common/eco_lib.tcl flow/common/eco_parasitics.tcl flow/common/eco_route.tcl \
+                  flow/common/eco_fill.tcl constraints/frw_slice_budgets.sdc \
+                  flow/common/eco_fast_hold.tcl flow/common/unique_net_names.tcl
+SLICE_BEFORE_FINAL = $(if $(filter 1,$(SLICE_ECO)),$(if $(filter 1,$(SLICE_CLOSE)),close,eco),route)
 SLICE_FINAL_IN  = $(SLICE_STAMPS)/$(SLICE_BEFORE_FINAL) flow/slice/final.mk \
                   flow/common/unique_net_names.tcl
 
-.PHONY: slice-cts slice-route slice-eco slice-final slice-signoff
+.PHONY: slice-cts slice-route slice-eco slice-close slice-final slice-signoff
 
 # Detailed routing of the ECO stage for both levels, $(1) the level's ORFS
 # command, $(2) its logs and $(3) its results: each attempt is a session of
@@ -225,7 +240,8 @@ slice-eco: slice-route
 	  --settings "clock_slew=$(SLICE_ECO_CLOCK_SLEW_PS) hold_margin=$(SLICE_ECO_HOLD_MARGIN_PS) rounds=$(SLICE_ECO_ROUNDS) slew_margin=$(SLICE_ECO_SLEW_MARGIN)" \
 	             "sram_lead=$(SLICE_ECO_SRAM_LEAD_PS) leaf_late=$(SLICE_ECO_LEAF_LATE_PS) clock_margin=$(SLICE_ECO_CLOCK_MARGIN_PS)" \
 	  --outputs $(SLICE_RESULTS)/5_route.odb \
-	  -- sh -c "$(SLICE_ORFS) command ECO_SPEF=5_3_leaves_before.spef \
+	  -- sh -c "rm -f $(SLICE_RESULTS)/5_5_eco_result.odb $(SLICE_RESULTS)/5_5_eco_result_drc.rpt && \
+	            $(SLICE_ORFS) command ECO_SPEF=5_3_leaves_before.spef \
 	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_leaves_parasitics.log 2>&1 && \
 	            $(SLICE_ORFS) command ECO_CLOCK_SLEW_PS=$(SLICE_ECO_CLOCK_SLEW_PS) ECO_SPEF=5_3_leaves_before.spef \
@@ -245,7 +261,47 @@ slice-eco: slice-route
 	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
 	            > $(SLICE_LOGS)/5_4_eco_fill.log 2>&1 \
 	            $(if $(filter 2 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),1,slice_eco_clock)) \
-	            $(if $(filter 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),2,slice_eco_clock))"
+	            $(if $(filter 3,$(SLICE_ECO_ROUNDS)),&& $(call eco_again,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS),$(SLICE_ECO_ARGS),2,slice_eco_clock)) && \
+	            $(call slice_eco_saved)"
+
+# The ECO stage's result and its last router report, kept for the closing
+# stage, which starts from them each time it runs. A build whose ECO stage
+# ran before this copy was made gets it from the stage's 5_route.odb.
+# Its last round's logs go to a folder of their own, as eco_again does for
+# the rounds before.
+slice_eco_saved = cp $(SLICE_RESULTS)/5_route.odb $(SLICE_RESULTS)/5_5_eco_result.odb && \
+	    cp $(SLICE_WORK)/reports/asap7/frw_slice/base/5_4_eco_drc.rpt $(SLICE_RESULTS)/5_5_eco_result_drc.rpt && \
+	    rm -rf $(SLICE_LOGS)/eco_round$(SLICE_ECO_ROUNDS) && mkdir -p $(SLICE_LOGS)/eco_round$(SLICE_ECO_ROUNDS) && \
+	    mv $(SLICE_LOGS)/5_4_eco*.log $(SLICE_LOGS)/eco_round$(SLICE_ECO_ROUNDS)/
+
+# Closing repairs, then the ECO stage's own detailed route, fill and
+# extraction on them, and the slice's timing with its sign-off budgets
+slice-close: slice-eco
+	@$(STAMP) $(SLICE_STAMPS)/close --inputs $(SLICE_CLOSE_IN) \
+	  --settings "wire=$(SLICE_CLOSE_WIRE_PS) setup=$(SLICE_CLOSE_SETUP_PS) hold=$(SLICE_CLOSE_HOLD_PS)" \
+	  --outputs $(SLICE_RESULTS)/5_route.odb \
+	  -- sh -c "{ test -f $(SLICE_RESULTS)/5_5_eco_result.odb || $(call slice_eco_saved); } && \
+	            cp $(SLICE_RESULTS)/5_5_eco_result.odb $(SLICE_RESULTS)/5_6_close_input.odb && \
+	            cp $(SLICE_RESULTS)/5_5_eco_result_drc.rpt $(SLICE_RESULTS)/5_6_close_input_drc.rpt && \
+	            $(SLICE_ORFS) command ECO_INPUT_DB=5_6_close_input.odb ECO_SPEF=5_6_close_input.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_parasitics.tcl' \
+	            > $(SLICE_LOGS)/5_6_close_parasitics.log 2>&1 && \
+	            rm -f $(SLICE_RESULTS)/5_4_eco_grt.odb $(SLICE_RESULTS)/5_4_eco_routed.odb \
+	                  $(SLICE_WORK)/reports/asap7/frw_slice/base/5_6_close_paths.rpt && \
+	            $(SLICE_ORFS) command $(SLICE_CLOSE_ARGS) CLOSE_STEP=route \
+	              ECO_INPUT_DB=5_6_close_input.odb ECO_SPEF=5_6_close_input.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/close.tcl' \
+	            > $(SLICE_LOGS)/5_6_close_route.log 2>&1 && \
+	            { $(call eco_route,$(SLICE_ORFS),$(SLICE_LOGS),$(SLICE_RESULTS)); } && \
+	            $(SLICE_ORFS) command OR_ARGS='-exit $(PROJECT_ROOT)/flow/common/eco_fill.tcl' \
+	            > $(SLICE_LOGS)/5_6_close_fill.log 2>&1 && \
+	            $(SLICE_ORFS) command $(SLICE_CLOSE_ARGS) CLOSE_STEP=swap ECO_SPEF=5_4_eco.spef \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/close.tcl' \
+	            > $(SLICE_LOGS)/5_6_close_swap.log 2>&1 && \
+	            $(SLICE_ORFS) command $(SLICE_ECO_ARGS) \
+	              OR_ARGS='-exit $(PROJECT_ROOT)/flow/slice/close_report.tcl' \
+	            2>&1 | tee $(SLICE_LOGS)/5_6_close_report.log | grep '^close:'; \
+	            test -s $(SLICE_WORK)/reports/asap7/frw_slice/base/5_6_close_paths.rpt"
 
 # Final database, netlist, parasitics, reports and GDS
 slice-final: slice-$(SLICE_BEFORE_FINAL)
