@@ -18,25 +18,22 @@ edge, and the frame-store compressor connects to the middle of the south
 edge. The block has one clock, ``clk``, and one synchronous reset,
 ``rst_n``.
 
-``make`` on the current commit builds slice run S37 and top run T32 on its
+``make`` on the current commit builds slice run S38 and top run T33 on its
 views; its RTL gives the seam receive FIFO and the seam credits 32 entries
-(commit 3cbb817). Neither level is signed off: the slice misses setup at
-SS by 41.7 ps on paths from ``rst_n`` against that port's budget, and its
-last detailed route left a short between the supplies and one net, which
-the top's LVS reads too; every other check of the slice passes, and the
-top meets setup and hold on the slice's views. Read flat, the design meets
-setup and hold at SS and FF in the functional and the scan shift mode, and
-misses the clock skew limit across both levels (125.0 ps at SS against
-100 ps). The README and ``signoff/pending`` list each miss with its
-figure. The last layouts of this logic that passed both sign-offs are
-slice run S34 and top run T31 (commit 4fbfac2), synthesized from an older
-text of two RTL files; the current flow does not rebuild them. Where a
-section below gives figures of runs S34 and T31, they were not measured
-again on runs S37 and T32. The earlier RTL, with 16 seam credits, was
-signed off by the release run V2 (slice run S33, top runs T29 and T30).
-Release 1.0 was built by the release run V1 (``make signoff`` on a fresh
-clone of commit 3bdf8f6), whose slice and top are runs S8 and T12 bit for
-bit. Every figure below names the run that made it.
+(commit 3cbb817). Both levels pass sign-off: the slice with +18.4 ps of
+setup at SS and +4.6 ps of hold at FF, and the top with +10.1 and +3.7 ps
+on the slice's views. Read flat, the design meets setup and hold at SS
+and FF in the functional and the scan shift mode, and misses the clock
+skew limit across both levels (127.5 ps at SS against 100 ps). The README
+and ``signoff/pending`` list each miss with its figure. Where a section
+below gives figures of runs S34 and T31 (commit 4fbfac2, the last layouts
+of this logic before runs S38 and T33 to pass both sign-offs), they were
+not measured again on runs S38 and T33. The earlier RTL, with 16 seam
+credits, was signed off by the release run V2 (slice run S33, top runs
+T29 and T30). Release 1.0 was built by the release run V1 (``make
+signoff`` on a fresh clone of commit 3bdf8f6), whose slice and top are
+runs S8 and T12 bit for bit. Every figure below names the run that made
+it.
 
 Ports, formats, registers and ordering rules are given in the Nyasa-FRW
 interface specification. The floorplan, clock and budget derivations are

@@ -225,6 +225,11 @@ SX2    slice  SX1 without buffer        ECO        --        --         --      
               removal (trial)           (crashed)
 T32    top    on S37's views (commit    GDS        +18.3     0          +1.1         --        0    3,273
               a99edc4)
+S38    slice  closing stage after the   GDS        +18.4     0          +4.6         0         0    6,311
+              ECO stage (commit
+              314da42)
+T33    top    on S38's views (commit    GDS        +10.1     0          +3.7         --        0    3,252
+              314da42)
 =====  =====  ========================  =========  ========  =========  ===========  ========  ===  ===========
 
 Hold at the slice before the clock tree is the link inputs' budget of
@@ -344,3 +349,10 @@ were then taken into run S37's checkout (commit a99edc4), where ``make
 top-final`` ran the final stage again with the same database; its slack
 is that of its sign-off with ``--record`` on commit a99edc4
 (``closure_top.rst``, section 21).
+Run S38 (8 threads) is ``make slice-final`` on a clean checkout of commit
+314da42 with run S37's build up to its ECO stage, whose stamps are the
+same; it ran the closing stage and the final stage, and its slack is that
+of its sign-off with ``--record`` on commit efcea5d (``closure_slice.rst``,
+section 28). Run T33 (8 threads) is ``make top-final`` on run S38's views
+in the same checkout, from synthesis; its slack is that of its sign-off
+with ``--record`` on commit efcea5d (``closure_top.rst``, section 22).

@@ -10,7 +10,7 @@ the right arrive over a one-cycle link. The top's release sequencer lets each
 finished superblock out as line bursts over an OR spine to one output port
 for the frame-store compressor. The design has 64 SRAMs.
 
-![Routed top of run T32: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t32_routed.png)
+![Routed top of run T33: eight slices against the north edge, the top's units and the H-tree in the south band](runs/images/top_t33_routed.png)
 
 The RTL last changed at commits 3cbb817 and 44376b5. The first gives the
 seam receive FIFO and the forwarder's credits 32 entries, so that cores on
@@ -21,7 +21,7 @@ second lets the gather take the next superblock's blocks during a flush at
 built through scan, clock trees, routing and GDS at a fixed outline, set
 from 52% flat utilization of the first full pass's routed cells and SRAMs
 (specification, section 6.1). The outline and the areas and power of runs
-S37 (slice) and T32 (top), which `make` builds from this commit, are given
+S38 (slice) and T33 (top), which `make` builds from this commit, are given
 below.
 
 | Item | Value |
@@ -30,9 +30,9 @@ below.
 | Slice | 113.184 x 181.44 um, eight in a row on a 124.848 um pitch |
 | Channels between slices | 11.664 um |
 | SRAMs | 32 `fakeram_256x128` and 32 `fakeram7_256x32`, 56,179.2 um2 |
-| Slice standard cells, routed | 6,311.2 um2 (run S37) |
-| Top standard cells, routed | 3,273.0 um2 (run T32) |
-| Power of the workload | 372.0 mW (run T32, each slice taken at 45.49 mW); run S37's slice alone 46.7 mW |
+| Slice standard cells, routed | 6,311.5 um2 (run S38) |
+| Top standard cells, routed | 3,252.1 um2 (run T33) |
+| Power of the workload | 372.0 mW (run T33); run S38's slice alone 46.7 mW |
 
 The ports and registers are specified in the interface specification
 (`doc/interface.rst`). The integration notes (`doc/integration.rst`) give the
@@ -42,34 +42,31 @@ hand-off views, pins, power grid, clock taps and slice port budgets.
 
 `make signoff` builds both levels from synthesis, signs off each with
 `--record`, and then runs `make flat` and `make targets`. On this commit
-it builds the slice as run S37 and the top as run T32 on the slice's views
-(8 threads a level), and neither level is signed off:
+it builds the slice as run S38 and the top as run T33 on the slice's views
+(8 threads a level), and both levels are signed off:
 
-- Slice, run S37: **SIGNOFF FAIL**, 24 checks passed. `slack` fails with
-  -41.7 ps of setup at SS on 36 endpoints, whose worst paths run from the
-  `rst_n` port against its budget in the slice's SDC; flat, with the top's
-  real reset path, the same registers meet setup (+7.3 ps at SS for the
-  whole design). `routing` and `lvs` fail on 8 shorts on M4 and V4 between
-  the supplies and one net, which the ECO stage's last detailed route left
-  (`runs/closure_slice.rst`, section 27).
-- Top, run T32: **SIGNOFF FAIL**, 26 checks passed. It meets setup and
-  hold on the slice's views (+18.3 ps at SS, +1.1 ps at FF), and every
-  check that it fails comes from the slice's short: `drc` finds 14 markers
-  in two rules on those wires in slice copies 3 and 5, `lvs` reads the
-  short as one between VDD and VSS, and `levels` reads the slice's failed
-  sign-off (`runs/closure_top.rst`, section 21).
+- Slice, run S38: **SIGNOFF PASS**, 27 checks passed (+18.4 ps of setup
+  at SS, +4.6 ps of hold at FF, no router marker, LVS clean). Its closing
+  stage, after the ECO stage, put two repeaters on long nets of the reset
+  input's budget paths, laid the one net of the ECO stage's last shorts
+  again away from an SRAM edge, and swapped 15 cells of the slowest paths
+  to SLVT (`runs/closure_slice.rst`, section 28).
+- Top, run T33: **SIGNOFF PASS**, 29 checks passed (+10.1 ps of setup at
+  SS, +3.7 ps of hold at FF on the slice's views; `levels` reads the
+  slice's sign-off as passed) (`runs/closure_top.rst`, section 22).
 
-Each miss stands in `signoff/pending` with its figure, so that a run on
-this commit lists them as open: the slice's sign-off of run S37 on commit
-dca34ff, with those rows, gives SIGNOFF OPEN with 25 checks passed and
-`routing`, `lvs` and `slack` open, and the top's of run T32 after it
-SIGNOFF OPEN with 27 passed and `drc`, `lvs` and `levels` open. Read flat, the design meets setup and hold
+`make signoff` itself was not run as one command on this commit: its steps
+were run one by one on the builds of runs S38 and T33, in its order (the
+slice's sign-off beside the top's build, `make flat` beside the top's
+sign-off, then `make targets`). Read flat, the design meets setup and hold
 at SS and FF in the functional and the scan shift mode, and misses the
-clock skew limit across both levels (125.0 ps at SS against 100 ps), as
+clock skew limit across both levels (127.5 ps at SS against 100 ps), as
 well as the two clock allocations of the specification and the flat
-utilization target (see Open items). The top's `levels` check reads the
-slice's own sign-off report, so the slice's run must be complete before
-the top's begins, as `make signoff` orders them.
+utilization target (see Open items); `make flat` and `make targets` fail on
+those, so `make signoff` ends with a failed status although both
+sign-offs pass. The top's `levels` check reads the slice's own sign-off
+report, so the slice's run must be complete before the top's begins, as
+`make signoff` orders them.
 
 The earlier RTL, with 16 seam credits, passed both sign-offs as runs S33
 and T30 (release run V2 on commit 7a257a1, `runs/release_1_1.rst`), and
@@ -81,74 +78,67 @@ already applied, so these margins are what is left over.
 
 | Level | Run | Setup at SS | Hold at FF |
 |---|---|---|---|
-| Slice | S37 sign-off | **-41.7 ps** (reset input budget paths) | +4.5 ps |
-| Top, on the slice views | T32 sign-off | +18.3 ps | +1.1 ps |
-| Flat, functional mode, both netlists with their SPEF | `make flat` on T32 with S37 | +7.3 ps | +1.0 ps |
-| Flat, scan shift mode | `make flat` on T32 with S37 | +5,839.3 ps | +1.0 ps |
+| Slice | S38 sign-off | +18.4 ps | +4.6 ps |
+| Top, on the slice views | T33 sign-off | +10.1 ps | +3.7 ps |
+| Flat, functional mode, both netlists with their SPEF | `make flat` on T33 with S38 | +4.8 ps | +3.7 ps |
+| Flat, scan shift mode | `make flat` on T33 with S38 | +5,956.6 ps | +3.7 ps |
 
-The views of run S37 (abstract and Liberty) carry the slice's internal
-paths as its sign-off reads them: every internal path meets setup at SS,
-the paths from `rst_n` miss their budget by up to 41.7 ps, and hold at FF
-has 4.5 ps to spare. The SRAM models have a typical view only and take a
-10% derate, and the timing figures that rest on them are estimates
-(specification, section 2).
+The views of run S38 (abstract and Liberty) carry the slice's internal
+paths as its sign-off reads them. The SRAM models have a typical view only
+and take a 10% derate, and the timing figures that rest on them are
+estimates (specification, section 2).
 
 ## Targets and results
 
-The table gives each target with the figure of runs S37 and T32. `make
+The table gives each target with the figure of runs S38 and T33. `make
 flat`, `make targets` and the simulations ran on their final databases and
 netlists.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, S37 and T32 sign-off |
+| Output rate, all eight cores at one block every 10 cycles | at least 0.8 words a cycle | 0.828 | bench `+test=workload`, S38 and T33 sign-off |
 | Core stall cycles in that workload | 0 | 0 | same |
 | Core stall cycles with random block order and seams at once | 0 | 0, at most 21 of 32 seam credits out | bench `+test=seam_orders` |
 | The same at `BANKS` of 3, 5 and 6 | 0 | 0, at most 33, 35 and 26 of 64 credits out | `tests/test_banks.py` |
 | Release request to output word | at most 8 cycles | 7 (15 from the last pixel block) | bench `+test=latency`, `make targets` |
-| Cells per slice | 22,000 planned, ceiling 44,000 | 31,582 after synthesis | S37 sign-off |
-| SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S37 and T32 sign-off |
-| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels (mutants 90% at the slice and 96.7% at the top, control mutants 100% at both) | S37 and T32 sign-off |
-| Slice setup and hold, routed, SS and FF | signoff | **not met** with -41.7 ps setup at SS (36 endpoints, worst paths from `rst_n`), +4.5 ps hold at FF | S37 sign-off |
-| Slice slew and clock pin slew | signoff | no pin over its limit (worst 0.3161 ns at SS), clock pin slew 52.1 ps at TT | S37 sign-off |
-| Slice routing, LVS, DRC | signoff | **not met**: 8 router markers (shorts between the supplies and one net on M4 and V4), 1 LVS short; DRC passes (15,401 markers in the rules that stock blocks also break, not judged) | S37 sign-off |
-| Top setup and hold, routed, SS and FF | signoff | +18.3 ps setup at SS, +1.1 ps hold at FF | T32 sign-off |
-| Top slew and clocks | signoff | no pin over its limit (worst 0.3179 ns at SS), port register skew 35.0 ps at SS, clock pin slew 32.4 ps at TT | T32 sign-off |
-| Top routing, LVS, DRC | signoff | 0 router markers; **not met**: 14 DRC markers in two rules inside slice copies 3 and 5, on the wires of the slice's short, and 1 LVS short (VDD to VSS, the slice's); 123,355 markers in 16 rules that stock blocks also break, not judged | T32 sign-off |
-| Static IR drop | 1% slice, 2% top, 3% together | slice 0.69%, top 1.108% (VSS), 1.676% together | S37 and T32 sign-off, `make targets` |
-| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | T32 sign-off |
-| Flat timing, functional mode, SS and FF | project script | setup +7.3 ps at SS, hold +20.8 ps at SS and +1.0 ps at FF; seam, status, spine, release and configuration paths met | `make flat` |
-| Flat timing, scan shift mode, SS and FF | project script | setup +5,839.3 ps at SS, hold +20.8 ps at SS and +1.0 ps at FF; `scan_en` to every slice's scan enables and clock gates and `scan_in` to each slice's first flops met | `make flat` |
-| Slice budgets in all eight placements | specification, section 8 | met in all eight copies at both corners, worst +18.6 ps | `make flat` |
-| Clock insertion across both levels | 600 ps | 575.0 ps at SS, 416.1 ps at FF | `make flat` |
-| Clock skew across both levels, SRAM clock pins included | 100 ps | **not met** with 125.0 ps at SS, 100.6 ps at FF | `make flat` |
-| H-tree, `clk` pin to tap | 240 ps at SS (allocation, specification, section 7.2) | **not met** with 252.7 ps at SS (176.5 ps at FF) | `make flat` |
-| Slice tree, slice clock pin to register | 260 ps at SS (allocation, specification, section 7.2) | **not met** with 322.3 ps at SS | `make flat` |
-| Tap window, read flat | 20 ps | 8.8 ps at SS, 6.1 ps at FF | `make flat` |
+| Cells per slice | 22,000 planned, ceiling 44,000 | 31,582 after synthesis | S38 sign-off |
+| SRAM macros | 64 | 64 (8 slices x 4 banks x 2) | S38 and T33 sign-off |
+| Testbench, coverage, mutants, gate simulation, equivalence | signoff | pass on both levels (mutants 90% at the slice and 96.7% at the top, control mutants 100% at both) | S38 and T33 sign-off |
+| Slice setup and hold, routed, SS and FF | signoff | +18.4 ps setup at SS, +4.6 ps hold at FF | S38 sign-off |
+| Slice slew and clock pin slew | signoff | no pin over its limit (worst 0.3161 ns at SS), clock pin slew 52.4 ps at TT | S38 sign-off |
+| Slice routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (15,403 markers in the rules that stock blocks also break, not judged) | S38 sign-off |
+| Top setup and hold, routed, SS and FF | signoff | +10.1 ps setup at SS, +3.7 ps hold at FF | T33 sign-off |
+| Top slew and clocks | signoff | no pin over its limit (worst 0.3178 ns at SS), port register skew 36.2 ps at SS, clock pin slew 37.4 ps at TT | T33 sign-off |
+| Top routing, LVS, DRC | signoff | 0 router markers, LVS clean, DRC passes (122,933 markers in 16 rules that stock blocks also break, not judged) | T33 sign-off |
+| Static IR drop | 1% slice, 2% top, 3% together | slice 0.69%, top 1.154% (VSS), 1.722% together | S38 and T33 sign-off, `make targets` |
+| Die area and aspect | 200,000 to 203,000 um2, 4.5 to 5.5 | 202,020 um2, 4.85 | T33 sign-off |
+| Flat timing, functional mode, SS and FF | project script | setup +4.8 ps at SS, hold +21.6 ps at SS and +3.7 ps at FF; seam, status, spine, release and configuration paths met | `make flat` |
+| Flat timing, scan shift mode, SS and FF | project script | setup +5,956.6 ps at SS, hold +21.6 ps at SS and +3.7 ps at FF; `scan_en` to every slice's scan enables and clock gates and `scan_in` to each slice's first flops met | `make flat` |
+| Slice budgets in all eight placements | specification, section 8 | met in all eight copies at both corners, worst +27.5 ps | `make flat` |
+| Clock insertion across both levels | 600 ps | 575.2 ps at SS, 416.2 ps at FF | `make flat` |
+| Clock skew across both levels, SRAM clock pins included | 100 ps | **not met** with 127.5 ps at SS, 103.0 ps at FF | `make flat` |
+| H-tree, `clk` pin to tap | 240 ps at SS (allocation, specification, section 7.2) | **not met** with 252.8 ps at SS (176.5 ps at FF) | `make flat` |
+| Slice tree, slice clock pin to register | 260 ps at SS (allocation, specification, section 7.2) | **not met** with 322.4 ps at SS | `make flat` |
+| Tap window, read flat | 20 ps | 11.1 ps at SS, 8.2 ps at FF | `make flat` |
 | Scan chains, shift simulation | 34 whole chains | 34 chains, 80,355 flops pass | `scripts/scan_shift_sim.sh` on the final netlists |
 | Four-state simulation after reset | no unknown control output | 57 control signals known after reset, on the RTL and the final netlists | `scripts/sim_four_state.sh all` |
-| Hold buffers | under 10% of cell area | 6.72% of the top's cell area | `make targets` |
-| SLVT share of cells | at most 32% | 12.27% | `make targets` |
+| Hold buffers | under 10% of cell area | 6.15% of the top's cell area | `make targets` |
+| SLVT share of cells | at most 32% | 12.31% | `make targets` |
 | Flat utilization at the fixed outline | 51 to 53% | **not met** with 55.59% | `make targets` |
 | Channel width | at most 12 um | 11.664 um | `make targets` |
 | Seam and status links flop to flop | no cell between | 0 cells between | `make targets` |
 
 ## Open items
 
-These rows stand in `signoff/pending`, each with its figure and cause. The
-first two rows are sign-off items of run S37, the next two of run T32,
-and the rest the project's own targets.
+These rows stand in `signoff/pending`, each with its figure and cause. All
+are the project's own targets; neither level's sign-off has an open row.
 
 | Row | Figure | Limit | Cause |
 |---|---|---|---|
-| `frw_slice:slack:setup/func/SS` | -41.7 ps at SS, 36 endpoints | 0 | The worst paths run from `rst_n` through the reset's input buffers and cross the slice on one routed net of 124 um half perimeter. The ECO stage's third round resized a cell on them and timed the resized cell's nets on their placement estimate, which read them met; routed, they miss. Flat, with the top's reset path in place of the budget, they meet. |
-| `frw_slice:routing:rules/Short/M4`, `frw_slice:routing:shorts`, `frw_slice:lvs:shorts` | 8 markers, 2 shorts on V4, 1 LVS short | 0 | The ECO stage's third detailed route stopped at its last iteration with 8 shorts between VDD, VSS and one net at the west edge of SRAM column 2 (x = 72.5 to 73.3 um). |
-| `frw_top:drc:rule/M4.AUX.3`, `frw_top:drc:rule/M4.S.1`, `frw_top:lvs:shorts` | 12 and 2 DRC markers, 1 LVS short | 0 | The slice's short, read in the merged GDS (copies 3 and 5 for DRC, whose deck ran on 416 of 2,079 windows). |
-| `frw_top:levels:frw_slice` | the slice's sign-off fails | pass | The rows above. |
-| `flat_clock_skew` | 125.0 ps at SS (100.6 ps at FF) | 100 ps | The two halves of one gather group's clock gate (16 registers each) arrive about 68 ps after the slice's register mean at SS, and the ECO stage's clock sessions did not bring them in; the earliest pins are the SRAMs' clock pins, which the ECO stage sets about 40 ps ahead of the register mean (48.5 ps ahead of the slice registers' mean, read flat). |
-| `htree_insertion` | 252.7 ps at SS (176.5 ps at FF) | 240 ps | The tree stage extracts 195.5 ps from the drawn wires alone (run T31). The rest is coupling and the loaded repeaters across the die at SS, after the tracks beside the tree's M6 and M7 wires were blocked for signals (run T27: 306.2 ps). |
-| `slice_clock_insertion` | 322.3 ps at SS (copy 4) | 260 ps | The trunk buffer between the two halves of the slice's tree alone takes the mean register arrival from 273.0 to 288.0 ps (runs S30 to S33), and the latest leaves of run S37 stand about 68 ps after its mean. |
-| `flat_utilization` | 55.59% | 51 to 53% | The 32-entry receive FIFO, which keeps cores free of back-pressure on the schedule, grew each slice's routed cells to about 6,300 um2 (run S37: 6,311.2 um2). At the largest die area of the top's limits (203,000 um2) the same cells and SRAMs would still fill about 55%, so no outline within the limits reaches 53% with this RTL. |
+| `flat_clock_skew` | 127.5 ps at SS (103.0 ps at FF) | 100 ps | The latest registers are the two halves of one gather group's clock gate (16 registers each), on the slice tree's branch of `clktree_2_2`, whose input net takes 59.6 ps of wire with 198.0 ps of slew at SS, so that the branch switches 58.8 ps after its neighbour `clktree_2_5`. The earliest pins are the SRAMs' clock pins, which the ECO stage sets about 40 ps ahead of the register mean. No attempt at it yet on this slice's tree. |
+| `htree_insertion` | 252.8 ps at SS (176.5 ps at FF) | 240 ps | The tree stage extracts 195.5 ps from the drawn wires alone (run T31). The rest is coupling and the loaded repeaters across the die at SS, after the tracks beside the tree's M6 and M7 wires were blocked for signals (run T27: 306.2 ps). |
+| `slice_clock_insertion` | 322.4 ps at SS (copy 4) | 260 ps | The trunk buffer between the two halves of the slice's tree alone takes the mean register arrival from 273.0 to 288.0 ps (runs S30 to S33), and the latest leaves stand on the slow branch of `clktree_2_2` (row `flat_clock_skew`). |
+| `flat_utilization` | 55.59% | 51 to 53% | The 32-entry receive FIFO, which keeps cores free of back-pressure on the schedule, grew each slice's routed cells to about 6,300 um2 (run S38: 6,311.5 um2). At the largest die area of the top's limits (203,000 um2) the same cells and SRAMs would still fill about 55%, so no outline within the limits reaches 53% with this RTL. |
 
 The total insertion meets 600 ps, so the two tree rows miss only their
 allocation.
@@ -205,12 +195,13 @@ The other targets are listed below.
 | `make handoff` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) with their read-back and manifest |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each with `--record`, then `make flat` and `make targets`, ending with each verdict |
 
-From an empty build folder, the slice took 3 hours 34 minutes of stages
-(route stage 71 minutes and ECO stage 127 minutes, beside a second slice
-build) and the top 48 minutes at 8 threads (runs S37 and T32). The slice's
-sign-off then took 20 minutes at 7 threads, the top's 39 minutes
-at 8, `make flat` 26 minutes beside it and `make targets`
-7 minutes.
+From an empty build folder, the slice took 3 hours 34 minutes of stages up
+to its ECO stage (route stage 71 minutes and ECO stage 127 minutes, beside
+a second slice build; run S37), then 22 minutes of closing stage and 3 of
+final stage (run S38), and the top 58 minutes at 8 threads (run T33). The
+slice's sign-off then took 26 minutes at 6 threads beside the top's build,
+the top's 43 minutes at 8, `make flat` 26 minutes beside it and `make
+targets` 7 minutes.
 
 ## Tools
 
@@ -256,8 +247,8 @@ The release run V2 of release 1.1 is recorded in `runs/release_1_1.rst`.
 The seam receive FIFO and its credits then grew to 32 entries (commit
 3cbb817), and both levels were laid out again as runs S34 and T31 and signed
 off (`runs/closure_slice.rst`, sections 25 and 26, and `runs/closure_top.rst`,
-section 20). Runs S37 and T32 are the layouts that `make` builds from
-the current RTL text and flow, with the misses listed above
-(`runs/closure_slice.rst`, section 27, and `runs/closure_top.rst`, section
-21).
+section 20). Runs S38 and T33 are the layouts that `make` builds from
+the current RTL text and flow, and both pass sign-off
+(`runs/closure_slice.rst`, sections 27 and 28, and `runs/closure_top.rst`,
+sections 21 and 22).
 The table of all runs is `runs/index.rst`.
