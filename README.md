@@ -55,6 +55,12 @@ it builds the slice as run S38 and the top as run T33 on the slice's views
   SS, +3.7 ps of hold at FF on the slice's views; `levels` reads the
   slice's sign-off as passed) (`runs/closure_top.rst`, section 22).
 
+Signed off again on commit dd9e9ce without `--record`, after the records
+were committed, the slice gives SIGNOFF PASS with 28 checks passed (42
+minutes at 4 threads, beside the continuous-integration check) and the
+top SIGNOFF PASS with 30 (32 minutes at 14 threads), each with `record`
+within 2% of `runs/signoff.csv`.
+
 `make signoff` itself was not run as one command on this commit: its steps
 were run one by one on the builds of runs S38 and T33, in its order (the
 slice's sign-off beside the top's build, `make flat` beside the top's
@@ -179,7 +185,7 @@ mutants, takes the slice through global placement with the flow's checks,
 runs `signoff run --early` on the placed slice and on the synthesized top,
 holds the placed slice to its floorplan and scan targets, and runs the
 project's tests (`tests/`). It ends with one line, `N passed, N failed`.
-From a fresh clone of commit dca34ff with an empty HOME it took 23.0
+From a fresh clone of commit dd9e9ce with an empty HOME it took 24.2
 minutes beside the slice's sign-off and reported 8 passed.
 
 The other targets are listed below.
